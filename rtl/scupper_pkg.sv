@@ -1,0 +1,35 @@
+// Scupper-VPC package
+
+package scupper_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int TONE_CYCLES = 32 / LANES;
+
+  // stream and block geometry
+  localparam int LINES = 16;
+  localparam int PARTS = 8;
+  localparam int BLOCK_TONES = 32;
+  localparam int SYMBOL_BLOCKS = 64;
+  localparam int ROW_BITS = 512;
+  localparam int WORD_BITS = 128;
+  localparam int SCALE_ONE = 32768;
+
+  // input kinds
+  localparam logic [1:0] KIND_ROW = 2'd0;
+  localparam logic [1:0] KIND_MASK = 2'd1;
+  localparam logic [1:0] KIND_CONTROL = 2'd2;
+
+  // transport timing between the spine and the partitions, in cycles
+  localparam int FILL_LATENCY = 16;
+  localparam int DROP_WAIT = 24;
+  localparam int PASS_LATENCY = 24;
+  localparam int EMIT_LATENCY = 32;
+  localparam int EMIT_SCALE_READ_LAST = 24;
+  localparam int EMIT_READ_END = 16 * 31 + EMIT_SCALE_READ_LAST + 1;
+  localparam int MEASURE_READ_END = 32 * TONE_CYCLES;
+
+  // reset
+  localparam int RESET_MIN_CYCLES = 8;
+
+endpackage
