@@ -1,0 +1,142 @@
+Scupper-VPC Design Review
+=========================
+
+The architecture was reviewed before any design work by reviewers who had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. The plan was then changed for every finding, and
+*Scupper-VPC Specification* holds the changed rules. Findings 11 and 12 come from the same kind of
+review of the symbol sync rules.
+
+Each row names the test or run that covers the finding. Testbench runs are those of the
+top-level testbench (``tb/scupper_tb.sv``), selected by ``+test=NAME``. Every testbench run
+compares every emitted row with the reference model and checks it against its mask. The last
+column says whether the test is built in this milestone (the first synthesis and the floorplan)
+or in the next one (routing and flat timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - built
+   * - 1
+     - At 4 lanes and N = 4, update 1 reads two powers a cycle while pass 1 already returns
+       powers for update 2. The engine would need four powers a cycle and the scale memories 150%
+       of their ports. Run one after the other, a block takes about 1,575 cycles, over the bound
+       of 1,536.
+     - high
+     - Update 1 of the next block runs during the emit pass, paced tone by tone behind the emit
+       reads. A pass starts only when its powers reach the engine after the previous update's
+       last input.
+     - ``workload`` run, figure ``block_cycles`` against 6,144 / LANES. RTL assertions of one
+       access per memory port per cycle and of one update feeding the engine.
+     - this
+   * - 2
+     - The safe rule applied to squares of truncated values breaks the mask. With N = 2, a line
+       of sixteen coefficients of 19 and A = 3, among diagonal lines of 1000 and A = 100, emits
+       power 15 above 9. Two coefficients of 20 with scales of 0.5475 and A = 14 emit 200 above
+       196.
+     - high
+     - Measured parts are rounded away from zero and the power up, emitted parts are truncated,
+       and the update and the inverse square root round down. The specification proves the
+       bound.
+     - Both cases in ``tests/cases`` (``cases`` run). The model's exhaustive inverse square root
+       check and random mask check.
+     - this
+   * - 3
+     - In an emit pass in lockstep at 4 lanes, partitions 5 to 7 drive rows that the next tone
+       has already partly overwritten. At 2 lanes every partition but partition 0 does.
+     - high
+     - Partition p delays its emit-pass work by 2p cycles, taken from ``part_id``.
+     - Exact row comparison in the ``workload`` and ``cases`` runs at 4 lanes. The same runs at
+       2 lanes.
+     - this (4 lanes), next (2 lanes)
+   * - 4
+     - A mask or control packet sent just after a block's rows changes that block or not,
+       depending on input gaps and ``out_ready`` stalls.
+     - high
+     - A packet applies to every block whose last row is accepted after it. The mask word and
+       count are latched per bank at the seal, and the decoder takes nothing after the last row
+       until the block's update 1 has read its powers.
+     - ``packets`` run: one stream with the packet early, after a 20-cycle gap and under an
+       ``out_ready`` stall, which must give equal rows.
+     - this
+   * - 5
+     - Fill powers of the next block reach the single-port row-norm memory while update 1 reads
+       it. A continuous stream from reset gives about 8 collisions, and a long ``out_ready``
+       stall overwrites all 512 powers of a block.
+     - high
+     - The decoder stops after each block's last row until that block's update 1 has read its
+       last power, and update 1 starts only when all 256 fill words are in.
+     - ``stream`` run (continuous from reset) and ``backpressure`` run (a long stall with the
+       stream running). RTL assertion on the row-norm memory port.
+     - this
+   * - 6
+     - Hold froze the pass engines but not the broadcast writes, lanes and emit buffer. With
+       ``out_ready`` low early in an emit pass, scale words are lost and rows leave with stale
+       scales or overwritten.
+     - high
+     - Hold stops the whole read side of every partition in one cycle, and never the broadcast
+       writes, the power capture or the update engine. Update 1 of the next block waits at its
+       pacing gate.
+     - ``backpressure`` run: ``out_ready`` falling in each of the first 300 cycles of an emit
+       pass, at N = 1 and N = 4, over several seeds. The same at 2 lanes.
+     - this (4 lanes), next (2 lanes)
+   * - 7
+     - ``in_first`` on the row of tone k, line 1 gives partition 0 three rows in three cycles,
+       and its fill meter pairs an old power with a new one.
+     - medium
+     - The decoder holds the restart row until the intakes have drained, and a drop marker
+       clears the intakes and fill meters.
+     - ``restart`` run: ``in_first`` at each of the 16 line positions and on a block boundary.
+     - this
+   * - 8
+     - At 2 lanes the cell area gives a partition width of about 91 to 93 um under its 95 um
+       height, so the long side is no longer on the spine.
+     - medium
+     - The outline is frozen at the chosen ``LANES``, and the floorplan check fails when the
+       width is not larger than the height.
+     - Cell area of the first synthesis. Floorplan check, seen failing once on a square outline.
+     - this
+   * - 9
+     - The spine needs about 21,000 cells, not 14,000, and the hub and egress station fill 94%
+       of a 48 x 60 um region.
+     - medium
+     - An east column of about 85 um. The spine estimate is corrected from the first synthesis.
+     - Cell counts per level from the first synthesis, and the placed density map.
+     - this
+   * - 10
+     - The fallback of a register at every pair gives latencies of 2 to 5 cycles when chained,
+       and no gain when fed in parallel.
+     - medium
+     - The fallback is a mid-spine station for the far pairs and a matching register at the
+       source end for the near pairs, latency 2 everywhere.
+     - Bus plan: latency per partition (this milestone), worst slack per segment from flat
+       routed timing (next).
+     - this, next
+   * - 11
+     - A row without ``in_first`` at a symbol start, after reset or after tone 2047 line 15, had
+       no defined outcome. Taken as the next row position, it shifts every later row of the
+       symbol and puts ``out_first`` on the wrong row.
+     - medium
+     - While the decoder waits for a symbol it accepts and discards rows until one has
+       ``in_first``, still processes packets, and sets ``err_sync`` for each discarded row.
+       Discarded rows are never emitted.
+     - ``sync`` run: rows without ``in_first`` after reset and after a symbol's last row, with
+       packets among them.
+     - this
+   * - 12
+     - A restart shortly after line 2p + 1 of a tone leaves its fill power in the meter or on
+       the return bus when the drop marker clears the hub's count. The power is then counted for
+       the new block, and update 1 starts before that block's last fill word is in.
+     - high
+     - The fill bus carries ``fn_part`` and ``fn_tone``, and the hub writes the row-norm memory
+       at that address. The drop marker goes out only DROP_WAIT cycles after the last row, once
+       every fill power in flight has been captured, and the hub clears its count with it.
+     - ``restart`` run at every line position. RTL assertion that no ``fn_`` word arrives between
+       the drop marker and the first row of the new symbol.
+     - this

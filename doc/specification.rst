@@ -1,0 +1,599 @@
+Scupper-VPC Specification
+=========================
+
+Scupper-VPC is the normalized precoder power scaler of a 16-line G.fast vectoring processor.
+After each sync symbol the tracking engine streams the updated precoder rows of the 2,048 tones
+of the 106 MHz profile. Scupper-VPC rescales the columns of each tone's 16 x 16 precoder, so that
+no line's transmit power, crosstalk precompensation included, exceeds its PSD mask, and streams
+the rescaled rows on to the coefficient memory controller. Because whole columns are scaled, the
+crosstalk cancellation of the precoder is kept.
+
+The design is a spine with eight hardened partitions, built in ASAP7 for one clock of 941 ps
+(1.0625 GHz). It contains 27 SRAMs. Its ports, packets and the behaviour seen at them are
+specified in *Scupper-VPC Interface*. The findings of the design review and the tests that cover
+them are listed in *Scupper-VPC Design Review*. The tools that run each step of the flow are
+listed in the README of the ``tools`` folder.
+
+Operation
+---------
+
+A row is the precoder row of line i at tone k: sixteen complex coefficients P(k,i,j), one per
+column j. A symbol carries 2,048 tones of 16 rows, tone-major, with lines 0 to 15 in order
+within a tone. Tones are processed in blocks of 32, so a symbol has 64 blocks of 512 rows, and
+block b holds tones 32b to 32b + 31.
+
+Each tone k has sixteen column scales s(k,j) between 0 and 1.0. The emitted coefficient is
+P(k,i,j) times s(k,j), truncated toward zero. Every emitted row must meet the mask rule
+
+.. math::
+
+   n(k,i) = \sum_j |P'(k,i,j)|^2 \le A(b,i)^2
+
+where P'(k,i,j) is the emitted coefficient and A(b,i) is the mask limit of line i in block b, given as an amplitude in coefficient LSBs.
+The mask limits and the iteration count N (1 to 4) arrive as packets in the row stream.
+
+The scales are found by iteration, one block at a time:
+
+1. Fill measurement. As a row is written into its partition, its unscaled power is measured and
+   sent to the spine, which keeps it in the row-norm memory.
+2. Update. For each row the spine computes a scale update r, which is A times the inverse square
+   root of the measured power, capped at 1.0. Updates 1 to N-1 use the line rule, which
+   multiplies the scale of column i by r(k,i). Update N uses the safe rule, which multiplies all
+   sixteen scales of tone k by the smallest r of the tone.
+3. Pass. Each partition reads its rows and scales them with the current scales. Passes 1 to N-1
+   return each row's scaled power to the spine for the next update. Pass N emits the rescaled
+   rows.
+
+With N = 1 the single update is the safe rule on the fill powers, and pass 1 emits.
+
+Arithmetic
+----------
+
+Every value is an integer, and the reference model (``model/scupper_model.py``) implements the
+rules below exactly. The RTL must produce the model's rows bit for bit.
+
+=====================  ==========  ===================================================
+quantity               format      value
+=====================  ==========  ===================================================
+coefficient part c     s16         two's complement, real and imaginary part each
+scale s                u16         s / 32768, range 0 to 32768 (32768 is 1.0)
+mask amplitude A       u16         amplitude in coefficient LSBs, the mask is A squared
+row power p            u32         units of 16 LSB squared
+scale update r         u16         r / 32768, range 0 to 32768
+=====================  ==========  ===================================================
+
+Scaled parts
+~~~~~~~~~~~~
+
+For a coefficient part c and a scale s, the product m = \|c\| s is at most 2^30. A pass emits and
+measures different roundings of it:
+
+=============  ======================================  ==============================
+value          definition                              rounding
+=============  ======================================  ==============================
+emitted part   e = sign(c) (m >> 15)                   toward zero
+measured part  a = (m + 32767) >> 15                   magnitude away from zero
+=============  ======================================  ==============================
+
+The row power is the sum n of a_re^2 + a_im^2 over the sixteen coefficients (at most 2^35, 36
+bits), and p = (n + 15) >> 4, which fits 32 bits. The fill measurement uses s = 32768, so a is
+\|c\|.
+
+A pass must never square the values that it would emit. Truncating P s r can exceed r times the
+truncated P s, and the safe rule is only exact on upper bounds. *Scupper-VPC Design Review* gives
+two rows that break the mask that way, and ``tests/cases`` holds both.
+
+Inverse square root
+~~~~~~~~~~~~~~~~~~~
+
+For p of 1 or more, the inverse square root is computed on a normalized mantissa X and an
+exponent e, so that y1 2^e approximates 2^31 / sqrt(p). The steps are:
+
+=======  ====================================================  ======
+value    definition                                            bits
+=======  ====================================================  ======
+lz       leading zeros of p as a 32-bit number                 5
+sh       lz with bit 0 cleared                                 5
+e        sh / 2                                                4
+M        p << sh (bit 31 or bit 30 is set)                     32
+X        (M + 65535) >> 16, from 2^14 to 2^16                  17
+idx      X >> 9, from 32 to 128                                8
+y0       SEED[idx] = floor(65536 sqrt(32 / (idx + 1)))         16
+u        (X y0 + 16383) >> 14                                  17
+v        (u y0 + 65535) >> 16                                  16
+w        196608 - v, or 0 if v is above 196608                 18
+y1       (y0 w) >> 17                                          16
+=======  ====================================================  ======
+
+The seed table has 97 entries, from SEED[32] = 64535 to SEED[128] = 32640. You can print it
+with ``python3 model/scupper_model.py seeds``. The widths in the table are the largest that any
+X gives (the model checks all of them). In particular v never exceeds 65,535, so the clamp of w
+never acts, and y1 lies between 32,767 and 65,512.
+
+The value X / 2^14 lies in [1, 4], and y1 / 65536 approximates its inverse square root. The
+Newton step y0 (3 - x y0^2) / 2 never overshoots 1 / sqrt(x), whatever the seed, and its rounding
+(u and v up, y1 down) keeps it below. The model checks every X from 2^14 to 2^16 with the integer
+test y1^2 X <= 2^46, so that
+
+.. math::
+
+   y_1 \le \frac{2^{23}}{\sqrt{X}} .
+
+The largest relative error of y1 over all X is 3.66e-4 (11.4 bits), and with the rounding of X it
+stays below 4e-4 over p.
+
+Scale update
+~~~~~~~~~~~~
+
+For a row of power p and mask amplitude A:
+
+* if p = 0, then r = 32768
+* otherwise r = min(32768, ((A y1) << e) >> 18)
+
+A y1 is below 2^32, and the shifted value needs 47 bits before the final shift.
+
+Update rules
+~~~~~~~~~~~~
+
+===========  =================================  ==============================================
+rule         used for                           new scales of tone k
+===========  =================================  ==============================================
+line rule    updates 1 to N-1                   s(k,i) = (s(k,i) r(k,i)) >> 15 for each row i
+safe rule    update N                           s(k,j) = (s(k,j) rho) >> 15 for every column j,
+                                                with rho the smallest r(k,i) of the tone
+===========  =================================  ==============================================
+
+Update 1 starts from s = 32768 and uses the fill powers, so the line rule writes s(k,i) = r(k,i).
+Pass q (q = 1 to N-1) measures every row with the scales of update q, and update q + 1 uses
+those powers. Pass N emits with the scales of update N.
+
+Mask bound
+~~~~~~~~~~
+
+Every emitted row meets its mask under these roundings, for every N, every mask and every input.
+Take one tone. Let s_j be the scales that the last measurement used (those of update N-1, or
+32768 for N = 1), n_i and p_i the measured sum and power of row i, r_i its update, and rho the
+smallest r_i. The emitted scales are s'_j = (s_j rho) >> 15.
+
+*Emitted parts.* For a part c in column j, the truncations and the rounding of a give
+
+.. math::
+
+   |e| = \left\lfloor \frac{|c|\, s'_j}{2^{15}} \right\rfloor
+       \le \frac{|c|\, s_j\, \rho}{2^{30}}
+       \le \frac{a\, \rho}{2^{15}},
+   \qquad \text{because } a \ge \frac{|c|\, s_j}{2^{15}} .
+
+*Row power.* Summing the squares over the row, and because p_i rounds n_i / 16 up,
+
+.. math::
+
+   n_{\mathrm{emit},i} \le \frac{\rho^2}{2^{30}}\, n_i \le \frac{\rho^2}{2^{30}}\, 16\, p_i .
+
+*Update.* If p_i = 0, every a of the row is 0, so every emitted part is 0 and the row meets any
+mask. Otherwise p_i = M / 4^e and X >= M / 2^16, so the bound on y1 gives
+
+.. math::
+
+   y_1 \le \frac{2^{23}}{\sqrt{X}} \le \frac{2^{31}}{\sqrt{M}} = \frac{2^{31}}{2^{e}\sqrt{p_i}},
+   \qquad
+   r_i \le \frac{A_i\, y_1\, 2^{e}}{2^{18}} \le \frac{2^{15} A_i}{\sqrt{16\, p_i}} .
+
+The cap at 32768 and the floor of the shift only lower r_i.
+
+*Safe rule.* Since rho <= r_i,
+
+.. math::
+
+   n_{\mathrm{emit},i} \le \frac{r_i^2}{2^{30}}\, 16\, p_i \le A_i^2 .
+
+The bound needs the measured parts rounded up, the power rounded up, y1 at or below the true
+inverse square root and r rounded down. The model's checks were seen to fail when the rounding
+of a, of p, of r or of the Newton step is reversed.
+
+The roundings cost little on large coefficients and much on small ones. The first rounding case
+of ``tests/cases`` emits zeros on a line whose mask allows power 9.
+
+Architecture
+------------
+
+Partition p owns lines 2p and 2p+1. The spine holds the stations, the packet decoder and the hub.
+
+=========  ===================  ==================================================================
+level      unit                 job
+=========  ===================  ==================================================================
+spine      ingress station      input registers, two-entry skid behind the registered ``in_ready``,
+                                reset synchronizer
+spine      packet decoder       row, mask and control packets, row, tone and block counters,
+                                symbol sync, seals each block, drives the ingress bus
+spine      hub                  norm capture, row-norm memory, update engine, master scales, mask
+                                memory, per-bank mask and count registers, sequencer, broadcast
+spine      update engine        two lanes of seeded inverse square root, mask multiply, line and
+                                safe rules, scale multiply
+spine      egress station       OR-merged row bus, egress FIFO, hold, output registers
+partition  row intake           input registers, two-row buffer, writes the filling bank one
+                                128-bit word a cycle
+partition  fill meter           four complex squares a cycle on the words being written
+partition  pass engine          bank and tone sequencing, local scale reads, broadcast writes
+partition  lanes                ``LANES`` complex-by-real multiplies and squares a cycle, two row
+                                accumulators
+partition  row output           two-row emit buffer, drives the egress bus in its slot
+=========  ===================  ==================================================================
+
+``LANES`` is 4 as planned and may be 2. It is a constant of the package ``scupper_pkg`` and is
+never overridden in an instance.
+
+Every SRAM sits behind a wrapper and has a single port. A read returns the word in the next cycle
+only, so read data is registered at the macro before any arithmetic.
+
+=========  ===============  =====  ==============================================================
+where      macro            count  content and use
+=========  ===============  =====  ==============================================================
+hub        fakeram_256x64   1      row norms of one block at {tone, partition}, two 32-bit powers.
+                                   Written by fill powers, read by update 1
+hub        fakeram7_128x64  1      master scales of one block at {tone, word}, four scales a word.
+                                   Read and rewritten by updates 2 to N
+hub        fakeram7_64x256  1      mask limits at the block index, sixteen amplitudes. Written by
+                                   mask packets, read when a block is sealed
+partition  fakeram_256x128  2 x 8  two banks of one block each, 64 rows of four words. One bank
+                                   fills while the other is processed
+partition  fakeram7_128x64  8      local copy of the block's scales, written by the broadcast, read
+                                   by the lanes
+=========  ===============  =====  ==============================================================
+
+At 4 lanes the master and local scale memories are busy in every cycle of a pass. The lanes read
+a scale word once for both rows of a tone by interleaving the two rows word by word, and a
+broadcast word that meets a lane read waits one cycle in the partition.
+
+Schedule
+--------
+
+All eight partitions run in lockstep from the same commands. A tone takes TONE_CYCLES = 32 /
+LANES cycles in a measure pass and 16 cycles in the emit pass, where the egress bus carries one
+row a cycle. For a block in bank X with iteration count N, the sequencer runs these steps:
+
+1. Update 1 starts when all 256 fill words of the block are in the row-norm memory and the update
+   engine is free. It reads the norms tone by tone, two powers a cycle, writes four master-scale
+   words per tone and broadcasts them.
+2. Pass 1 starts when update 1 has broadcast its last word, plus 4 cycles. Passes then run back to
+   back, each starting at pass cycle MEASURE_READ_END of the one before. The hub updates the
+   scales of tone k as soon as the powers of tone k arrive, so they reach every local scale memory
+   long before the next pass reads tone k.
+3. The emit pass starts at pass cycle MEASURE_READ_END of pass N-1 (with N = 1, as pass 1 in step
+   2). Partition p delays its emit-pass reads by 2p cycles, so that its two rows are complete just
+   before its slot and are not overwritten by the next tone.
+4. Bank X is free for filling once every partition has issued its last emit-pass read.
+
+Update 1 of the next block runs during this block's emit pass. It starts once update N has taken
+its last input, because two updates must never feed the engine at once, and it is paced by the
+emit pass. A broadcast word of tone k reaches a partition only at pass cycle 16k +
+EMIT_SCALE_READ_LAST + 4 or later, after every partition has read tone k for the emit.
+
+After a block's last row, the decoder accepts nothing, packets included, until that block's
+update 1 has read its last power. This keeps the fill powers of the next block away from those
+reads on the single port of the row-norm memory. It also accepts no row of a block until the
+block's bank is free. In steady state neither wait costs throughput, because no bank is free in
+that window anyway.
+
+The RTL asserts one access per SRAM port per cycle, one update feeding the engine at a time, and
+that an update of tone k lands in the local scales before the next pass reads tone k.
+
+Cycle budget
+~~~~~~~~~~~~
+
+In steady state a block of N = 4 takes three measure passes of MEASURE_READ_END = 32 TONE_CYCLES
+cycles and the emit pass up to the start of the next block's pass 1. The next pass 1 waits for
+update 1's tone 31, which is paced to pass cycle 16 x 31 + EMIT_SCALE_READ_LAST + 4 (522 at 4
+lanes, where EMIT_SCALE_READ_LAST is TONE_CYCLES + 14),
+plus the transport, its last three words and the 4-cycle gap, which is about 540 cycles into the
+emit pass. These are first estimates.
+
+===========================================  =========  =========
+step                                         4 lanes    2 lanes
+===========================================  =========  =========
+update 1, in the previous emit pass          hidden     hidden
+three measure passes                         768        1,536
+emit pass to the next pass 1                 about 540  about 540
+block, N = 4                                 1,308      2,076
+bound (6,144 / LANES)                        1,536      3,072
+===========================================  =========  =========
+
+At 4 lanes the margin is 228 cycles (15%). The ingress needs 512 cycles for a block, so a
+full-rate source is throttled by the decoder. The testbench's workload run measures the figure
+``block_cycles``.
+
+Transport
+---------
+
+Every bus between the spine and a partition runs the full length of the spine and has the same
+latency to every partition, so that the schedule stays static and the egress rows merge in tone
+order. A partition port is driven by a flop on the sending side and captured by a flop on the
+receiving side, with no logic between them except the OR merge of the eight partitions' outputs
+in the spine. Each partition drives zeros on an output bus whenever its valid is low, and only
+in its own slot.
+
+==============  ===============================  ======  =======  ======================
+bus             from, to                         width   latency  ports
+==============  ===============================  ======  =======  ======================
+ingress rows    decoder (west) to partitions     524     1        ``ri_*``
+egress rows     partitions to egress (east)      514     1        ``ro_*``
+broadcast       hub (east) to partitions         72      1        ``sb_*``
+commands        hub (east) to partitions         5       1        ``sq_*``
+pass powers     partitions to hub, slot p        73      1        ``pn_*``
+fill powers     partitions to hub, fixed delay   73      1        ``fn_*``
+==============  ===============================  ======  =======  ======================
+
+The latency counts cycles from the sending flop to the capturing flop. The long runs use M4 and
+M6 in the spine strip and the free M6 tracks over the partitions. The bus plan lists each bus's
+stations, layers and feedthroughs, with its worst slack per segment from flat routed timing.
+
+If a segment cannot close in one cycle, the bus gets latency 2 at every placement: a station at
+mid-spine serves the far pairs, and a matching register at the source end serves the near pairs,
+so that no segment is longer than about 250 um. Registers chained at every pair are never used,
+because they would give latencies of 2 to 5 cycles. A change of latency changes the package's
+timing constants, which every unit uses by name.
+
+The partition ports and the cycle rules that the partitions and the hub keep are given in
+*Scupper-VPC Interface*, section Partition ports.
+
+Symbol sync
+-----------
+
+The decoder is either waiting (after reset, and after the last row of a symbol, tone 2047 line
+15) or in a symbol. A row with ``in_first`` starts a symbol at tone 0, line 0. Packets are
+processed in both states.
+
+Rows that arrive without ``in_first`` while the decoder is waiting are accepted and discarded,
+and each sets ``err_sync``. They never reach the ingress bus, so they are never emitted.
+
+A row with ``in_first`` inside a symbol is a restart. The decoder sets ``err_sync``, takes the
+row and holds it, and accepts nothing more. It then waits DROP_WAIT = 24 cycles after the last
+row went out on the ingress bus and sends the drop marker (``ri_drop``). The marker clears every
+partition's intake and fill meter, including a tone of which only line 2p arrived, and the hub
+clears its fill-word count in the same cycle. The partial block is discarded and its bank is
+reused. The decoder then sends the held row as tone 0, line 0 of a new symbol. Blocks sealed
+before the restart are processed and emitted as usual. The marker is sent on every restart,
+even when the partial block is empty.
+
+A fill power in flight must never survive the marker, or it would be counted for the new
+block. Two rules prevent it:
+
+* The fill bus carries the partition number and the tone (``fn_part``, ``fn_tone``), and the hub
+  writes the row-norm memory at {fn_tone, fn_part}. A power is stored at its own address,
+  whatever arrives around it.
+* A fill power reaches the partition port FILL_LATENCY = 16 cycles after the tone's second row
+  and the hub's capture flop one cycle later, so the last power of the dropped rows is captured
+  17 cycles after the last row. DROP_WAIT = 24 leaves 7 cycles of margin, and the count is
+  cleared only after that capture.
+
+The fill words of the last sealed block are never at risk, because the decoder takes no row
+after a seal until that block's update 1 has read all 256 words.
+
+Egress flow control
+-------------------
+
+Rows leave in input order, block by block. When ``out_ready`` is low the egress FIFO fills, and
+from its level the egress station asserts hold. The sequencer sends it to every partition as
+``sq_hold``. A held cycle freezes the whole read side of a partition (lane issue, lanes,
+accumulators, row output and slot counters), and the hub's pass counters freeze in step, shifted
+by the transport. Hold never stops broadcast writes, power capture or the update engine, and with
+the lane reads stopped the local scale port is free for those writes. Update 1 of the next block
+waits at its pacing gate.
+
+The FIFO must absorb every row that is already on its way when the hold threshold H is reached.
+The hold register is set from the FIFO's next level, so it is set at the same edge at which the
+level reaches H. The rows that still enter the FIFO after that edge are found by following the
+hold and the rows edge by edge, with ``out_ready`` low:
+
+====  ======================================  =============================================
+edge  hold path                               row written into the FIFO
+====  ======================================  =============================================
+0     level reaches H, hold register set      counted in H
+1     ``sq_hold`` flop set                    row 1, from the spine capture flop
+2     partition input flop set                row 2
+3     partition output flop loads no row      row 3
+4                                             row 4, the last row from the output flop
+5                                             none
+====  ======================================  =============================================
+
+So R = 4 rows arrive after the level reaches H, one for each register in the loop (hold
+register, ``sq_hold`` flop, partition input flop and partition output flop), and the depth must
+be at least H + R. The threshold must be at least 2, because with ``out_ready`` high a row enters
+and a row leaves in every cycle and the level stays at 1, and hold must never assert then. Every
+register that the RTL adds to the loop adds one row. When hold falls the rows resume after the
+same registers, so no row is lost or duplicated and the order is kept. The final threshold and
+depth are the RTL's and are listed under Figures from the RTL and later runs.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the top pin. It passes a two-flop synchronizer that asserts at once
+and releases on the second edge, and then a registered tree of equal depth to every partition.
+Every other flop has a synchronous reset, because the kit's scan flops have no asynchronous
+reset. Wide data registers whose valid bit is reset need no reset of their own.
+
+The minimum reset length follows from the tree. With D registered stages between the
+synchronizer and the farthest flop, that flop is cleared at the (D + 1)th rising edge after
+``rst_n`` falls. Every flop, and in particular the flops behind ``in_ready`` and ``out_valid``,
+must be in reset before ``rst_n`` rises, or a transfer could be accepted in the first cycle after
+reset by logic that has not yet been cleared. Hence
+
+.. math::
+
+   L_{\min} \ge D + 1 .
+
+The specification fixes RESET_MIN_CYCLES = 8 cycles of a running ``clk``, which allows a tree of
+up to 7 registered stages, for the buffering registers that a 520 um spine may need. Each flop then
+sees at least L + 2 reset edges, because the synchronizer holds its output low for two edges
+after the release. No pipeline or handshake needs more, because every valid bit and handshake
+register is cleared in one edge. The partitions leave reset in the same cycle, and the spine
+sends them no row or command before its mask fill has ended.
+
+After reset the hub fills the mask memory with 0xFFFF in every amplitude, which takes 64 write
+cycles, and ``in_ready`` stays low until the fill ends. The iteration count is 4 and the decoder
+is waiting. Everything that was in flight is lost.
+
+Clocking
+--------
+
+There is one clock, ``clk``, in both modes, and no asynchronous clock.
+
+==============================  =============================================
+item                            value
+==============================  =============================================
+``func`` mode period            941 ps (1.0625 GHz)
+``shift`` mode period           10 ns (scan shift at 100 MHz)
+uncertainty                     30 ps setup, 10 ps hold
+on-chip variation               5%
+setup corner                    SS, 0.63 V, 100 C
+hold corners                    FF and SS
+top input delay (``in_*``)      425 ps against the mean clock arrival
+top output delay (``out_*``)    470 ps against the mean clock arrival
+==============================  =============================================
+
+The SRAMs are clocked early from a branch of the register tree. This eases their 50 ps input
+hold and costs nothing on the read path, because read data is registered. The top's tree is
+balanced to the partitions' register arrivals as their timing views give them.
+
+The partition port budgets are one set, valid in every placement and orientation. The first set
+takes input delays up to 550 ps and output delays up to 600 ps. That leaves 361 ps (941 - 550 -
+30) for a partition's pin-to-flop path, and 311 ps (941 - 600 - 30) for its clock-to-output path.
+The rest of each cycle belongs to the spine's wires and the OR merge. Flat timing with both
+levels' parasitics proves the set, and the final budgets are listed with the run results.
+
+The multipliers and the inverse square root are pipelined so that placed slack at SS, with scan,
+clock gates, variation and uncertainty, is within 5% of the period.
+
+Power
+-----
+
+Partitions strap on M5 and M6, with their power pins on M6. The top adds M7 straps that meet
+the partitions' M6, and an M8 and M9 mesh. Static IR drop is fed from a flip-chip bump array on
+M9, each rail on a 50 um pitch with the two rails offset by 25 um, which gives about 50 bumps a
+rail on the die. Each bump is taken as points along its M9 straps.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. A
+partition gets 1.0% and the top 2.0%. A partition's current enters at its M6 pins and travels at
+most half its height to a cell, while the top carries the current of all eight partitions and the
+spine from the bumps through three metal levels.
+
+============================  ========  =====  ==============
+macro                         power     count  total
+============================  ========  =====  ==============
+fakeram_256x128 (banks)       2 mW      16     32 mW
+fakeram7_128x64 (scales)      1 mW      9      9 mW
+fakeram7_64x256 (masks)       2 mW      1      2 mW
+fakeram_256x64 (norms)        1.5 mW    1      1.5 mW
+============================  ========  =====  ==============
+
+A partition's macros draw 5 mW and the hub's 4.5 mW. The logic power is taken from the activity
+of the testbench's workload run.
+
+Threshold voltages
+------------------
+
+Flops and clock buffers use LVT cells. Other cells may use LVT or RVT freely, and SLVT cells are
+allowed on critical paths up to 32% of the cells at each level and overall.
+
+Scan
+----
+
+Every flop except the two synchronizer flops is a scan flop, and the design is full scan in the
+``shift`` mode. Each level has 8 chains. Top chain c runs from ``scan_in[c]`` through spine
+segment c and then through chain c of ``u_part0`` to ``u_part7`` in order, to ``scan_out[c]``.
+The clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. The RTL ties ``scan_out`` to 0, and the flow replaces the flops and
+stitches the chains. Nothing but the clock gates reads ``scan_en``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle with its long side on the spine and every port on that edge. One
+abstract serves both rows: north partitions are placed R0 and south partitions MX, which keeps
+every x coordinate, so a pin sits at the same x in both rows.
+
+The height is set by the 84 um banks. It is 95.04 um, a multiple of two cell rows (0.54 um) and
+of the M6 pitch (0.064 um), so rows and M6 tracks line up in both orientations. The width is a
+multiple of 1.728 um, which is a whole number of M3, M5 and M7 pitches and of placement sites, so
+tracks and straps land on the top's grid.
+
+The width follows from the cell area at 53% utilization of the area left by the macros. The
+macros take 3,170 um2 (two banks of 16.72 x 84 um and one scale memory of 16.72 x 21.6 um). At the
+first estimate of 24,000 cells of 0.15 um2 on average, the cell area is about 3,600 um2 and needs
+about 6,800 um2 beside the macros, so
+
+.. math::
+
+   W = \frac{6800 + 3170}{95.04} \approx 104.9 \text{ um},
+
+rounded up to 61 x 1.728 = 105.408 um. The long side stays on the spine only while the cell area
+exceeds 0.53 x (95.04^2 - 3,170) = 3,107 um2. That holds at 4 lanes and may fail at 2 lanes, so
+the outline is frozen at the chosen ``LANES`` from the first synthesis, and the floorplan check
+fails when the width is not larger than the height.
+
+Bank 0 stands on the west flank with its pins east, bank 1 on the east flank with its pins west,
+and the scale memory between them. All three sit against the far edge, which leaves a band of
+11.04 um along the spine edge for pin escape. The lanes lie between the banks, and the row intake,
+fill meter and row output lie along the spine edge.
+
+A partition has 1,283 signal pins (615 inputs and 668 outputs), grouped by interface in bit
+order and alternating between M3 and M5. At a pin pitch of 0.144 um on each layer (every fourth
+M3 track and every third M5 track), the 642 pins of one layer take 92.4 um of the 105.4 um edge.
+
+The partition routes M1 to M6. Every third M6 track over it (495 of its 1,485 tracks) is left
+free for the top's runs to the far pairs, and the abstract shows the real M6 shapes.
+
+Top
+~~~
+
+The top is about 520 x 250 um. Four mirrored pairs run from west to east, pair j holding
+partition 2j in the north row and 2j + 1 in the south row. The channels between partitions are
+about 4 um and never more than 10 um. A spine strip of about 60 um lies between the rows, and an
+east column of about 85 um holds the hub and the egress station.
+
+=========================  ==============================================================
+dimension                  derivation
+=========================  ==============================================================
+width, about 520 um        4 x 105.408 + 3 x 4 um channels + 85 um east column
+height, about 250 um       2 x 95.04 + 60 um spine strip
+=========================  ==============================================================
+
+The decoder and the ingress station sit at the west end of the strip with ``in_*`` on the west
+edge. The hub and the egress station sit in the east column at the strip's level, with ``out_*``
+on the east edge and the three hub SRAMs along that edge above and below, pins facing the hub.
+The spine needs about 21,000 cells, first estimated at 14,000, and the hub and egress station
+need about 5,000 um2 with their SRAMs, which sets the east column.
+
+The strip height is set by the long runs. The buses carry about 1,260 wires along the spine. In
+a 60 um strip M4 gives 1,250 tracks and M6 gives 937, and each row of partitions adds 495 free
+M6 tracks. The buses then take about 40% of the long-run tracks, which leaves the rest to the
+spine's own logic. The congestion map of the first placement confirms or changes the strip.
+
+The top routes M1 to M7, and M8 and M9 carry power only.
+
+Figures from the RTL and later runs
+-----------------------------------
+
+The figures below are not fixed by this specification. Each is filled in from the RTL or from
+the run named, and until then the estimate stands. TC stands for TONE_CYCLES.
+
+=================================  ========================  =========  =====================
+figure                             source                    estimate   value
+=================================  ========================  =========  =====================
+reset tree depth D                 RTL                       at most 7  open
+egress FIFO threshold H, depth     RTL                       2, 6       open
+PASS_LATENCY, EMIT_LATENCY,        RTL package               TC + 15,   open
+EMIT_SCALE_READ_LAST                                         TC + 8,
+                                                             TC + 14
+partition cells                    first synthesis           24,000     open
+spine cells                        first synthesis           21,000     open
+partition width                    first synthesis           105.408    open
+``block_cycles``, 4 lanes          testbench workload        1,308      open
+partition port budgets             flat routed timing        550, 600   open
+bus latency and slack per segment  bus plan, flat timing     1 cycle    open
+logic power                        workload activity         none       open
+static IR drop per level           sign-off                  none       open
+=================================  ========================  =========  =====================
