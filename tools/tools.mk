@@ -1,0 +1,33 @@
+# Tool commands for make
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+
+# synthesis: $(call synthesize,top,output folder,constraints,sources)
+synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }; grep -h "FLOW-040" $(2)/synth.log
+
+# one layout stage: $(call layout_stage,script,log)
+# A constraint that matches nothing is only a warning of the timer, so the
+# log is searched for it and the stage fails on it.
+layout_stage = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+  || { grep -h "FAIL\|ERROR\|Error" $(2) | tail -20; exit 1; }; \
+  if grep -h "WARNING STA-[0-9]*\] .* not found" $(2); then echo "FAIL constraint matches nothing"; exit 1; fi
+
+# equivalence reference: $(call equivalence_reference,top,libraries,output,sources,log)
+# The scan outputs are left out because the RTL ties them low and the
+# layout drives them from the chains.
+equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+  --remove-port scan_out -o $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
+# equivalence job from the template: $(call equivalence_job,libraries,output)
+equivalence_job = sed "s|LIBERTY|$(foreach lib,$(1),'$(lib)',)|; s|,\]|]|" tools/eqcheck_part.yaml > $(2)
+
+# equivalence check in its own folder: $(call equivalence_check,folder,job)
+# The checker refuses linked paths and inputs beside the job, so it runs in
+# the resolved folder with its inputs one level down.
+equivalence_check = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2) > eqcheck.log 2>&1; \
+  status=$$?; tail -5 eqcheck.log; exit $$status
