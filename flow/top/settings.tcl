@@ -1,0 +1,78 @@
+# Top level layout settings
+
+# partitions
+set top_part_master scupper_part
+set top_part_pattern {u_part[0-7]}
+set top_pairs 4
+set top_grid_step 1.728
+set top_channel 3.456
+
+# Rows keep this far from every macro, partitions and memories alike.
+set top_macro_halo_x 1.728
+set top_macro_halo_y 1.08
+
+# spine strip and east column, snapped in the floorplan
+set top_strip_height 60.0
+set top_column_width 85.0
+
+# hub memories, each against the east edge
+set top_norm_master fakeram_256x64
+set top_scale_master fakeram7_128x64
+set top_mask_master fakeram7_64x256
+set top_memory_gap 2.0
+
+# pins, listed from the south end of each edge
+set top_pin_layers {M4 M6}
+set top_pin_length 0.096
+set top_west_groups {
+  {in_data*}
+  {in_kind* in_first in_valid in_ready}
+  {err_sync}
+  {clk rst_n}
+  {scan_en scan_in*}
+}
+set top_east_groups {
+  {out_data*}
+  {out_first out_valid out_ready}
+  {scan_out*}
+}
+
+# routing
+set top_min_layer M2
+set top_max_layer M7
+
+# taps
+set top_tap_distance 25
+set top_row_min_width 14.0
+
+# power grid
+set top_rail_width 0.018
+set top_m5_width 0.12
+set top_m5_spacing 0.072
+set top_m5_pitch 10.368
+set top_m5_offset 1.296
+set top_m6_width 0.288
+set top_m6_spacing 0.096
+set top_m6_pitch 12.096
+set top_m6_offset 3.024
+set top_m7_width 0.544
+set top_m7_spacing 0.544
+set top_m7_pitch 12.096
+set top_m7_offset 2.592
+set top_m8_width 1.6
+set top_m8_spacing 1.6
+set top_m8_pitch 24.192
+set top_m8_offset 6.048
+set top_m9_width 1.6
+set top_m9_spacing 1.6
+set top_m9_pitch 24.192
+set top_m9_offset 6.048
+set top_m67_cut_pitch 0.078
+set top_m89_cut_pitch 0.114
+
+# scan
+set top_chains 8
+
+# placement
+set top_density 0.55
+set top_seed 1
