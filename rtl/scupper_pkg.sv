@@ -23,9 +23,9 @@ package scupper_pkg;
   // transport timing between the spine and the partitions, in cycles
   localparam int FILL_LATENCY = 16;
   localparam int DROP_WAIT = 24;
-  localparam int PASS_LATENCY = 24;
-  localparam int EMIT_LATENCY = 32;
-  localparam int EMIT_SCALE_READ_LAST = 24;
+  localparam int PASS_LATENCY = TONE_CYCLES + 15;
+  localparam int EMIT_LATENCY = TONE_CYCLES + 8;
+  localparam int EMIT_SCALE_READ_LAST = TONE_CYCLES + 14;
   localparam int EMIT_READ_END = 16 * 31 + EMIT_SCALE_READ_LAST + 1;
   localparam int MEASURE_READ_END = 32 * TONE_CYCLES;
 
