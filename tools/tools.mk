@@ -17,14 +17,16 @@ layout_stage = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /
   || { grep -h "FAIL\|ERROR\|Error" $(2) | tail -20; exit 1; }; \
   if grep -h "WARNING STA-[0-9]*\] .* not found" $(2); then echo "FAIL constraint matches nothing"; exit 1; fi
 
-# equivalence reference: $(call equivalence_reference,top,libraries,output,sources,log)
+# equivalence reference: $(call equivalence_reference,top,libraries,output,sources,log,black boxes)
 # The scan outputs are left out because the RTL ties them low and the
-# layout drives them from the chains.
+# layout drives them from the chains. Hardened blocks are compared at their pins.
 equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+  $(foreach box,$(6),--blackbox $(box)) \
   --remove-port scan_out -o $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
-# equivalence job from the template: $(call equivalence_job,libraries,output)
-equivalence_job = sed "s|LIBERTY|$(foreach lib,$(1),'$(lib)',)|; s|,\]|]|" tools/eqcheck_part.yaml > $(2)
+# equivalence job from the template: $(call equivalence_job,libraries,output,top)
+equivalence_job = sed "s|LIBERTY|$(foreach lib,$(1),'$(lib)',)|; s|,\]|]|; s|'scupper_part'|'$(or $(3),scupper_part)'|" \
+  tools/eqcheck_part.yaml > $(2)
 
 # equivalence check in its own folder: $(call equivalence_check,folder,job)
 # The checker refuses linked paths and inputs beside the job, so it runs in
