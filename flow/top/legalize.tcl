@@ -11,6 +11,12 @@ repair_design
 # legalize
 global_connect
 detailed_placement
+
+# setup repair of the long spine runs, then legalize again
+estimate_parasitics -placement
+repair_timing -setup
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -14,12 +14,8 @@ foreach lef [kit_macro_lefs scupper] {
 read_lef $::env(TOP_PART_LEF)
 read_def $top_dir/3_2_legal.def
 
-# Show cells, macros and pins, and leave the supply mesh out so that the
-# placement stays visible.
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/M4" visible true
-save_image -width 2000 $top_dir/3_2_legal.png
+# Leave the supply mesh out so that the placed cells stay visible. Cells are
+# drawn only where they span a few pixels, hence the wide picture.
+save_image -width 5000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $top_dir/3_2_legal.png
 puts "flow: wrote $top_dir/3_2_legal.png"

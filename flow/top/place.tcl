@@ -1,9 +1,44 @@
 # Top level global placement and scan stitching
 
 source flow/top/setup.tcl
-load_stage 2_3_scan
+load_stage 2_4_merge
 set block [ord::get_db_block]
 set_routing_layers -signal $top_min_layer-$top_max_layer
+
+# Keep the egress station's registers in the east column at the strip's
+# level, next to the out_* pins. Left free, its row buffers spread along the
+# strip and crowd the horizontal tracks that the spine buses need.
+set column_x 0
+set strip_low 0
+set strip_high [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $top_part_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column_x [expr {max($column_x, [$box xMax])}]
+  if {[$inst getOrient] eq "MX"} {
+    set strip_low [expr {max($strip_low, [$box yMax])}]
+  } else {
+    set strip_high [expr {min($strip_high, [$box yMin])}]
+  }
+}
+set column_x [expr {$column_x + round(($top_channel + $top_macro_halo_x) * [$block getDbUnitsPerMicron])}]
+set region [odb::dbRegion_create $block egress]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $column_x $strip_low [[$block getDieArea] xMax] $strip_high
+set group [odb::dbGroup_create $region egress]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $top_egress_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  stage_fail "no instance matches $top_egress_pattern"
+}
+puts "flow: $members egress cells kept east of x [expr {$column_x / double([$block getDbUnitsPerMicron])}]"
 
 # Place once for the flop locations alone. Timing-driven placement would
 # buffer the partitions' scan nets, which the stitching below expects whole.

@@ -12,6 +12,9 @@ set top_macro_halo_x 1.728
 set top_macro_halo_y 1.08
 
 # spine strip and east column, snapped in the floorplan
+# The strip carries about 1,260 bus wires the whole way (ingress 524, egress
+# 514, pass and fill powers 146, broadcast 77) on M4 and M6, which give 36
+# tracks per um. At 60 um the buses take 58% of those tracks.
 set top_strip_height 60.0
 set top_column_width 85.0
 
@@ -20,6 +23,13 @@ set top_norm_master fakeram_256x64
 set top_scale_master fakeram7_128x64
 set top_mask_master fakeram7_64x256
 set top_memory_gap 2.0
+
+# east column contents
+set top_egress_pattern {u_egress.*}
+
+# merge chains of the partitions' outputs, one gate a pair
+set top_merge_first_master OR2x2_ASAP7_75t_R
+set top_merge_next_master OR3x2_ASAP7_75t_R
 
 # pins, listed from the south end of each edge
 set top_pin_layers {M4 M6}
