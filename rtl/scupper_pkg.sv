@@ -3,7 +3,7 @@
 package scupper_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int TONE_CYCLES = 32 / LANES;
 
   // stream and block geometry
