@@ -1,0 +1,56 @@
+include = "signoff/scupper.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/3_2_legal.def"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scupper_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scupper_shift.sdc"]
+
+[[macro]]
+name = "scupper_part"
+lef = "build/part/scupper_part.lef"
+gds = "build/part/6_final.gds"
+lib = { slow = "build/part/scupper_part_slow.lib", fast = "build/part/scupper_part_fast.lib", typical = "build/part/scupper_part_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous and passes the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pin is held inactive by the tester"
