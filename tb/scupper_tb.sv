@@ -1,0 +1,1093 @@
+// Scupper-VPC top-level testbench
+
+module scupper_tb;
+
+  import scupper_pkg::*;
+  import scupper_tb_pkg::*;
+
+  // bench limits, in cycles
+  localparam int STALL_LIMIT = 12000;
+  localparam int FILL_CYCLES = 64;
+  localparam int SETTLE_CYCLES = 64;
+
+  // A flagged row may wait in the ingress registers and skid entries before
+  // the decoder sees it, so err_sync is only required once this many later
+  // transfers have been accepted and the pipeline has had time to settle.
+  localparam int ERROR_TRANSFERS = 6;
+  localparam int ERROR_SETTLE = 32;
+
+  // out_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_SWEEP = 2;
+
+  typedef struct {
+    logic [1:0] kind;
+    logic first;
+    row_t data;
+    int idle;
+    int serial;
+  } item_t;
+
+  typedef struct {
+    row_t data;
+    logic first;
+    longint unsigned amplitude;
+    int symbol;
+    int block;
+    int tone;
+    int line;
+  } expected_t;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic [1:0] in_kind;
+  logic in_first;
+  row_t in_data;
+  logic out_valid;
+  logic out_ready;
+  logic out_first;
+  row_t out_data;
+  logic err_sync;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  scupper dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_kind   (in_kind),
+    .in_first  (in_first),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_first (out_first),
+    .out_data  (out_data),
+    .err_sync  (err_sync),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run selection
+  string test_name;
+  int seed;
+  int max_failures;
+  longint unsigned trace_from;
+  longint unsigned trace_to;
+  real period_ns;
+  longint unsigned max_cycles;
+
+  // random sources, one per process
+  random_source stimulus_random;
+  random_source driver_random;
+
+  // input driver
+  item_t stimulus[$];
+  int serial_count;
+  int presented_serial;
+  int idle_serial;
+  int idle_left;
+  int gap_left;
+  int gap_percent;
+  int long_gap_percent;
+  logic garbage;
+
+  // egress driver
+  int ready_mode;
+  logic egress_hold;
+  logic ready_level;
+  int ready_left;
+  int ready_high_mean;
+  int sweep_stride;
+  longint unsigned sweep_offset;
+
+  // stream model
+  block_model filling;
+  block_model case_model;
+  longint unsigned mask_memory[SYMBOL_BLOCKS][LINES];
+  int iterations;
+  logic in_symbol;
+  int position;
+  int symbol_count;
+  int block_rows_held;
+  expected_t expected[$];
+
+  // monitor state
+  longint unsigned cycle;
+  int reset_edges;
+  int release_edges;
+  logic armed;
+  logic error_seen;
+  int transfers_after_error;
+  int cycles_after_transfers;
+  int stall_cycles;
+  logic previous_hold;
+  logic previous_first;
+  row_t previous_data;
+
+  // statistics
+  int failures;
+  int rows_accepted;
+  int rows_discarded;
+  int rows_dropped;
+  int packets_accepted;
+  int rows_checked;
+  int blocks_sealed;
+  int ready_falls;
+  logic [299:0] fall_offsets;
+  longint unsigned block_first_cycles[$];
+  row_t egress_log[$];
+  logic egress_logging;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+    $error("%s", message);
+    if (failures >= max_failures) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    $display("scupper_tb: %0d rows in, %0d rows checked, %0d cycles", rows_accepted, rows_checked, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    end
+    $finish;
+  endfunction
+
+  // clock from the period plusarg
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // model reset, as every reset of the design
+  function automatic void reset_model();
+    for (int block = 0; block < SYMBOL_BLOCKS; block++) begin
+      for (int line = 0; line < LINES; line++) begin
+        mask_memory[block][line] = 16'hFFFF;
+      end
+    end
+    iterations = 4;
+    in_symbol = 1'b0;
+    position = 0;
+    block_rows_held = 0;
+    expected.delete();
+    error_seen = 1'b0;
+    transfers_after_error = 0;
+    cycles_after_transfers = 0;
+  endfunction
+
+  function automatic void flag_error();
+    if (!error_seen) begin
+      transfers_after_error = 0;
+      cycles_after_transfers = 0;
+    end
+    error_seen = 1'b1;
+  endfunction
+
+  // seal a block and queue its emitted rows
+  function automatic void seal_block(int block);
+    expected_t entry;
+    longint unsigned power;
+    for (int line = 0; line < LINES; line++) begin
+      filling.amplitude[line] = mask_memory[block][line];
+    end
+    filling.count = iterations;
+    filling.run();
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      entry.tone = row / LINES;
+      entry.line = row % LINES;
+      entry.data = filling.emitted[entry.tone][entry.line];
+      entry.first = (block == 0 && row == 0);
+      entry.amplitude = filling.amplitude[entry.line];
+      entry.symbol = symbol_count;
+      entry.block = block;
+      power = filling.exact_power(entry.data);
+      if (power > entry.amplitude * entry.amplitude) begin
+        fail($sformatf("model row over its mask: block %0d tone %0d line %0d", block, entry.tone, entry.line));
+      end
+      expected.push_back(entry);
+    end
+    blocks_sealed++;
+  endfunction
+
+  // follow one accepted row through the symbol state
+  function automatic void accept_row(logic first, row_t data);
+    int block;
+    if (!in_symbol && !first) begin
+      flag_error();
+      rows_discarded++;
+      return;
+    end
+    if (in_symbol && first) begin
+      flag_error();
+      rows_dropped += block_rows_held;
+    end
+    if (first) begin
+      in_symbol = 1'b1;
+      position = 0;
+      block_rows_held = 0;
+      symbol_count++;
+    end
+    block = position / BLOCK_ROWS;
+    filling.rows[(position / LINES) % BLOCK_TONES][position % LINES] = data;
+    block_rows_held++;
+    position++;
+    rows_accepted++;
+    if (block_rows_held == BLOCK_ROWS) begin
+      seal_block(block);
+      block_rows_held = 0;
+    end
+    if (position == SYMBOL_TONES * LINES) begin
+      in_symbol = 1'b0;
+    end
+  endfunction
+
+  function automatic void accept_input(logic [1:0] kind, logic first, row_t data);
+    int block;
+    case (kind)
+      KIND_ROW: begin
+        accept_row(first, data);
+      end
+      KIND_MASK: begin
+        block = int'(data[261:256]);
+        for (int line = 0; line < LINES; line++) begin
+          mask_memory[block][line] = data[16 * line +: 16];
+        end
+        packets_accepted++;
+      end
+      KIND_CONTROL: begin
+        iterations = int'(data[1:0]) + 1;
+        packets_accepted++;
+      end
+      default: begin
+        packets_accepted++;
+      end
+    endcase
+  endfunction
+
+  // check one egress transfer
+  task automatic check_egress();
+    expected_t entry;
+    longint unsigned power;
+    if (expected.size() == 0) begin
+      fail("row emitted with nothing expected");
+      return;
+    end
+    entry = expected.pop_front();
+    rows_checked++;
+    if (egress_logging) begin
+      egress_log.push_back(out_data);
+    end
+    if (entry.tone == 0 && entry.line == 0) begin
+      block_first_cycles.push_back(cycle);
+    end
+    if ($isunknown(out_data) || $isunknown(out_first)) begin
+      fail($sformatf("unknown bits on egress at block %0d tone %0d line %0d", entry.block, entry.tone, entry.line));
+      return;
+    end
+    if (out_first !== entry.first) begin
+      fail($sformatf("out_first %b, expected %b, at symbol %0d block %0d tone %0d line %0d", out_first, entry.first,
+                     entry.symbol, entry.block, entry.tone, entry.line));
+    end
+    if (out_data !== entry.data) begin
+      fail($sformatf("row mismatch at symbol %0d block %0d tone %0d line %0d: %s", entry.symbol, entry.block, entry.tone,
+                     entry.line, case_model.row_difference(out_data, entry.data)));
+    end
+    power = case_model.exact_power(out_data);
+    if (power > entry.amplitude * entry.amplitude) begin
+      fail($sformatf("emitted power %0d over mask %0d squared at block %0d tone %0d line %0d", power, entry.amplitude,
+                     entry.block, entry.tone, entry.line));
+    end
+  endtask
+
+  // sample the ports and check them at every rising edge, then drive the next inputs
+  always @(posedge clk) begin
+    logic rst_sample;
+    logic moved;
+    logic present;
+
+    cycle++;
+    rst_sample = rst_n;
+    moved = 1'b0;
+
+    // reset behaviour
+    if (rst_sample !== 1'b1) begin
+      if (armed && reset_edges > 0) begin
+        if (in_ready !== 1'b0) begin
+          fail($sformatf("in_ready %b in reset cycle %0d", in_ready, reset_edges + 1));
+        end
+        if (out_valid !== 1'b0) begin
+          fail($sformatf("out_valid %b in reset cycle %0d", out_valid, reset_edges + 1));
+        end
+        if (err_sync !== 1'b0) begin
+          fail($sformatf("err_sync %b in reset cycle %0d", err_sync, reset_edges + 1));
+        end
+      end
+      armed = 1'b1;
+      reset_edges++;
+      release_edges = 0;
+      reset_model();
+      stall_cycles = 0;
+      previous_hold = 1'b0;
+    end else if (armed) begin
+      reset_edges = 0;
+      if (release_edges < FILL_CYCLES) begin
+        release_edges++;
+        if (in_ready !== 1'b0) begin
+          fail($sformatf("in_ready rose %0d cycles after reset, before the mask fill can end", release_edges));
+        end
+      end
+
+      // control outputs are known
+      if ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(err_sync)) begin
+        fail($sformatf("unknown control output: in_ready %b out_valid %b err_sync %b", in_ready, out_valid, err_sync));
+      end
+
+      // err_sync only after a flagged row, and soon after it
+      if (err_sync === 1'b1 && !error_seen) begin
+        fail("err_sync set with no sync error in the input");
+      end
+      if (error_seen) begin
+        if (transfers_after_error >= ERROR_TRANSFERS) begin
+          cycles_after_transfers++;
+        end
+        if (cycles_after_transfers > ERROR_SETTLE && err_sync !== 1'b1) begin
+          fail("err_sync not set after a sync error");
+        end
+      end
+
+      // egress held stable under backpressure
+      if (previous_hold) begin
+        if (out_valid !== 1'b1) begin
+          fail("out_valid dropped while out_ready was low");
+        end else if (out_data !== previous_data || out_first !== previous_first) begin
+          fail("out_data or out_first changed while out_ready was low");
+        end
+      end
+      previous_hold = (out_valid === 1'b1 && out_ready === 1'b0);
+      previous_data = out_data;
+      previous_first = out_first;
+
+      // print transfers inside the trace window
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        $display("  trace %0d: in %b%b kind %0d first %b | out %b%b first %b data %h | err %b | expected %0d", cycle,
+                 in_valid, in_ready, in_kind, in_first, out_valid, out_ready, out_first, out_data[63:0], err_sync,
+                 expected.size());
+      end
+
+      // egress transfer
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        check_egress();
+        moved = 1'b1;
+      end
+
+      // ingress transfer
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        if (error_seen) begin
+          transfers_after_error++;
+        end
+        accept_input(in_kind, in_first, in_data);
+        if (stimulus.size() > 0 && stimulus[0].serial == presented_serial) begin
+          void'(stimulus.pop_front());
+        end
+        moved = 1'b1;
+      end
+
+      // progress watchdog
+      if (moved) begin
+        stall_cycles = 0;
+      end else if ((stimulus.size() > 0 || expected.size() > 0) && out_ready === 1'b1) begin
+        stall_cycles++;
+        if (stall_cycles == STALL_LIMIT) begin
+          fail($sformatf("no transfer for %0d cycles with %0d inputs pending and %0d rows expected", STALL_LIMIT,
+                         stimulus.size(), expected.size()));
+          finish_run();
+        end
+      end
+    end
+
+    // present the next input, with gaps as the run asks
+    present = 1'b0;
+    if (stimulus.size() > 0) begin
+      if (stimulus[0].serial != idle_serial) begin
+        idle_serial = stimulus[0].serial;
+        idle_left = stimulus[0].idle;
+      end
+      if (idle_left > 0) begin
+        idle_left--;
+      end else if (gap_left > 0) begin
+        gap_left--;
+      end else if (gap_percent > 0 && driver_random.below(100) < gap_percent) begin
+        if (driver_random.below(100) < long_gap_percent) begin
+          gap_left = driver_random.between(8, 120);
+        end
+      end else begin
+        present = 1'b1;
+      end
+    end
+    if (present) begin
+      in_valid <= 1'b1;
+      in_kind <= stimulus[0].kind;
+      in_first <= stimulus[0].first;
+      in_data <= stimulus[0].data;
+      presented_serial = stimulus[0].serial;
+    end else begin
+      in_valid <= 1'b0;
+      presented_serial = -1;
+      if (garbage) begin
+        in_kind <= 2'(driver_random.below(4));
+        in_first <= 1'(driver_random.below(2));
+        in_data <= driver_random.bits();
+      end
+    end
+
+    // drive out_ready
+    sweep_offset = (block_first_cycles.size() > 0) ? cycle - block_first_cycles[$] : 300;
+    if (ready_mode == READY_ALWAYS) begin
+      ready_level = 1'b1;
+    end else if (ready_mode == READY_SWEEP && sweep_offset < 300) begin
+      ready_level = ((sweep_offset + block_first_cycles.size()) % sweep_stride) != 0;
+      ready_left = 0;
+      if (!ready_level) begin
+        ready_falls++;
+        fall_offsets[sweep_offset] = 1'b1;
+      end
+    end else if (ready_left > 0) begin
+      ready_left--;
+    end else if (ready_level) begin
+      ready_level = 1'b0;
+      ready_falls++;
+      if (block_first_cycles.size() > 0 && cycle - block_first_cycles[$] < 300) begin
+        fall_offsets[cycle - block_first_cycles[$]] = 1'b1;
+      end
+      case (driver_random.below(20))
+        0, 1: ready_left = driver_random.between(100, 1500);
+        2, 3, 4, 5, 6, 7: ready_left = driver_random.between(5, 60);
+        default: ready_left = driver_random.between(0, 3);
+      endcase
+    end else begin
+      ready_level = 1'b1;
+      ready_left = driver_random.between(0, 2 * ready_high_mean);
+    end
+    out_ready <= ready_level && !egress_hold;
+  end
+
+  // global watchdog
+  always @(posedge clk) begin
+    if (cycle == max_cycles) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // stimulus helpers
+  task automatic push_item(logic [1:0] kind, logic first, row_t data, int idle = 0);
+    item_t item;
+    item.kind = kind;
+    item.first = first;
+    item.data = data;
+    item.idle = idle;
+    item.serial = serial_count++;
+    stimulus.push_back(item);
+  endtask
+
+  task automatic send_mask(int block, longint unsigned amplitude[LINES], int idle = 0);
+    row_t data;
+    logic first;
+    data = '0;
+    for (int line = 0; line < LINES; line++) begin
+      data[16 * line +: 16] = 16'(amplitude[line]);
+    end
+    data[261:256] = 6'(block);
+    data[511:262] = 250'(stimulus_random.bits() >> 262) & {250{garbage}};
+    first = 1'(stimulus_random.below(2));
+    push_item(KIND_MASK, first, data, idle);
+  endtask
+
+  task automatic send_control(int count, int idle = 0);
+    row_t data;
+    logic first;
+    data = '0;
+    if (garbage) begin
+      data = stimulus_random.bits();
+    end
+    data[1:0] = 2'(count - 1);
+    first = 1'(stimulus_random.below(2));
+    push_item(KIND_CONTROL, first, data, idle);
+  endtask
+
+  task automatic send_random_control();
+    int count;
+    count = stimulus_random.between(1, 4);
+    send_control(count);
+  endtask
+
+  task automatic send_reserved(int idle = 0);
+    row_t data;
+    logic first;
+    first = 1'(stimulus_random.below(2));
+    data = stimulus_random.bits();
+    push_item(2'd3, first, data, idle);
+  endtask
+
+  // rows from a position of a symbol onward
+  task automatic send_rows(int profile, int count, logic first = 1'b0, int line_start = 0);
+    for (int row = 0; row < count; row++) begin
+      push_item(KIND_ROW, first && row == 0, stimulus_random.row(profile, (line_start + row) % LINES));
+    end
+  endtask
+
+  task automatic send_block(int profile, logic first = 1'b0);
+    send_rows(profile, BLOCK_ROWS, first);
+  endtask
+
+  task automatic send_random_mask(int block);
+    longint unsigned amplitude[LINES];
+    for (int line = 0; line < LINES; line++) begin
+      amplitude[line] = stimulus_random.amplitude();
+    end
+    send_mask(block, amplitude);
+  endtask
+
+  // run control
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Change rst_n and the egress hold on the falling edge, away from the
+  // rising edge at which the bench samples them.
+  task automatic set_reset(logic level);
+    @(negedge clk);
+    rst_n = level;
+  endtask
+
+  task automatic set_hold(logic level);
+    @(negedge clk);
+    egress_hold = level;
+  endtask
+
+  task automatic apply_reset(int length);
+    set_reset(1'b0);
+    repeat (length - 1) @(negedge clk);
+    set_reset(1'b1);
+  endtask
+
+  // wait until every input is taken and every expected row is out, then check err_sync
+  task automatic drain(string label);
+    wait (stimulus.size() == 0 && expected.size() == 0);
+    wait_cycles(SETTLE_CYCLES);
+    if (err_sync !== error_seen) begin
+      fail($sformatf("err_sync %b after %s, expected %b", err_sync, label, error_seen));
+    end
+    $display("  %s: %0d rows checked, %0d blocks, %0d packets, %0d discarded, %0d dropped, cycle %0d", label, rows_checked,
+             blocks_sealed, packets_accepted, rows_discarded, rows_dropped, cycle);
+  endtask
+
+  function automatic void set_full_rate();
+    gap_percent = 0;
+    long_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    longint unsigned amplitude[LINES];
+    int blocks;
+    int first_block;
+    longint unsigned span;
+    longint unsigned block_cycles;
+    set_full_rate();
+    blocks = 10;
+    first_block = 2;
+    apply_reset(16);
+
+    // mask words near the typical row norm, so that most rows are scaled
+    for (int block = 0; block < blocks; block++) begin
+      for (int line = 0; line < LINES; line++) begin
+        amplitude[line] = 20000 + stimulus_random.below(30000);
+      end
+      send_mask(block, amplitude);
+    end
+    for (int block = 0; block < blocks; block++) begin
+      send_block(PROFILE_PRECODER, block == 0);
+    end
+    $display("  %0d blocks queued at full rate, N = 4, out_ready high", blocks);
+    drain("workload");
+
+    // steady-state block period from the first egress row of each block
+    if (block_first_cycles.size() != blocks) begin
+      fail($sformatf("%0d block starts seen, expected %0d", block_first_cycles.size(), blocks));
+      return;
+    end
+    span = block_first_cycles[blocks - 1] - block_first_cycles[first_block];
+    block_cycles = (span + (blocks - 1 - first_block) - 1) / (blocks - 1 - first_block);
+    $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  task automatic run_backpressure();
+    int count;
+    gap_percent = 3;
+    long_gap_percent = 10;
+    ready_mode = READY_SWEEP;
+    ready_high_mean = 12 + 8 * (seed % 4);
+    sweep_stride = 5 + seed % 4;
+    apply_reset(RESET_MIN_CYCLES);
+    for (int block = 0; block < 12; block++) begin
+      count = (block % 2 == 0) ? 1 : 4;
+      if (block == 5) begin
+        count = 2;
+      end
+      if (block == 8) begin
+        count = 3;
+      end
+      send_control(count);
+      if (block % 3 == 0) begin
+        send_random_mask(block);
+      end
+      send_block(PROFILE_MIXED, block == 0);
+    end
+    $display("  12 blocks queued, N = 1 to 4, random out_ready with long stalls");
+    drain("backpressure");
+    $display("  out_ready fell %0d times, at %0d of the first 300 cycles after a block's first row", ready_falls,
+             $countones(fall_offsets));
+  endtask
+
+  task automatic run_gaps();
+    int count;
+    int idle;
+    gap_percent = 35;
+    long_gap_percent = 12;
+    garbage = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_high_mean = 200;
+    apply_reset(RESET_MIN_CYCLES);
+    for (int block = 0; block < 6; block++) begin
+      count = stimulus_random.between(1, 4);
+      idle = stimulus_random.below(30);
+      send_control(count, idle);
+      send_random_mask(block);
+      send_rows(PROFILE_MIXED, 100, block == 0);
+      idle = stimulus_random.below(40);
+      send_reserved(idle);
+      send_random_mask(block);
+      send_rows(PROFILE_MIXED, 300, 1'b0, 100 % LINES);
+      send_reserved();
+      count = stimulus_random.between(1, 4);
+      send_control(count);
+      send_rows(PROFILE_MIXED, 112, 1'b0, 400 % LINES);
+    end
+    $display("  6 blocks queued with random input gaps, packets between rows");
+    drain("gaps");
+  endtask
+
+  // the same rows with packets at three timings give the same output
+  task automatic run_packets();
+    row_t rows[4][BLOCK_ROWS];
+    longint unsigned amplitude[5][LINES];
+    longint unsigned changed[3][LINES];
+    row_t reference[$];
+    set_full_rate();
+    for (int block = 0; block < 4; block++) begin
+      for (int row = 0; row < BLOCK_ROWS; row++) begin
+        rows[block][row] = stimulus_random.row(PROFILE_MIXED, row % LINES);
+      end
+    end
+    for (int line = 0; line < LINES; line++) begin
+      for (int block = 0; block < 5; block++) begin
+        amplitude[block][line] = 1000 + stimulus_random.below(30000);
+      end
+      for (int word = 0; word < 3; word++) begin
+        changed[word][line] = 500 + stimulus_random.below(8000);
+      end
+    end
+
+    for (int variant = 0; variant < 3; variant++) begin
+      apply_reset(RESET_MIN_CYCLES);
+      egress_log.delete();
+      egress_logging = 1'b1;
+      for (int block = 0; block < 5; block++) begin
+        send_mask(block, amplitude[block]);
+      end
+      send_control(1);
+      for (int row = 0; row < BLOCK_ROWS; row++) begin
+        push_item(KIND_ROW, row == 0, rows[0][row]);
+      end
+      send_control(2);
+      for (int row = 0; row < BLOCK_ROWS; row++) begin
+        push_item(KIND_ROW, 1'b0, rows[1][row]);
+      end
+
+      // packets after block 1, which must leave block 1 unchanged
+      if (variant == 2) begin
+        wait (out_valid === 1'b1);
+        set_hold(1'b1);
+      end
+      send_mask(1, changed[0], (variant == 1) ? 20 : 0);
+      send_mask(2, changed[1]);
+      send_control(3);
+      send_reserved();
+      for (int row = 0; row < BLOCK_ROWS; row++) begin
+        if (row == 200) begin
+          send_mask(2, changed[2]);
+        end
+        push_item(KIND_ROW, 1'b0, rows[2][row]);
+      end
+      send_control(4);
+      for (int row = 0; row < BLOCK_ROWS; row++) begin
+        push_item(KIND_ROW, 1'b0, rows[3][row]);
+      end
+      if (variant == 2) begin
+        wait_cycles(2000);
+        set_hold(1'b0);
+      end
+      drain($sformatf("packets variant %0d", variant));
+
+      // compare with the first variant
+      egress_logging = 1'b0;
+      if (variant == 0) begin
+        reference = egress_log;
+      end else if (egress_log.size() != reference.size()) begin
+        fail($sformatf("variant %0d emitted %0d rows, variant 0 emitted %0d", variant, egress_log.size(), reference.size()));
+      end else begin
+        for (int row = 0; row < reference.size(); row++) begin
+          if (egress_log[row] !== reference[row]) begin
+            fail($sformatf("variant %0d row %0d differs from variant 0", variant, row));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // in_first at every line position and on a block boundary
+  task automatic run_restart();
+    int tone;
+    int lines;
+    for (int place = 0; place <= LINES; place++) begin
+      if (place == 0 || place == 6 || place == 12) begin
+        if (place > 0) begin
+          send_block(PROFILE_MIXED, 1'b1);
+          drain($sformatf("restarts before place %0d", place));
+        end
+        apply_reset(RESET_MIN_CYCLES);
+        set_full_rate();
+        send_random_control();
+      end else if (place % 4 == 1) begin
+        send_random_control();
+      end
+
+      // a complete block 0 on even places, a partial block 0 on odd ones
+      if (place % 2 == 0) begin
+        send_block(PROFILE_MIXED, 1'b1);
+      end
+      tone = stimulus_random.below(BLOCK_TONES);
+      lines = place;
+      if (place == 0) begin
+        tone = stimulus_random.between(1, BLOCK_TONES - 1);
+      end
+      if (place == LINES) begin
+        tone = 0;
+        lines = 0;
+      end
+      if (place == 1) begin
+        tone = 0;
+      end
+      if (place % 2 == 0) begin
+        send_rows(PROFILE_MIXED, tone * LINES + lines);
+      end else begin
+        send_rows(PROFILE_MIXED, tone * LINES + lines, 1'b1);
+      end
+      if (place == 3) begin
+        push_item(KIND_ROW, 1'b1, stimulus_random.row(PROFILE_MIXED, 0));
+      end
+    end
+
+    // a clean block after the last restart
+    send_block(PROFILE_MIXED, 1'b1);
+    drain("restarts");
+    if (rows_dropped == 0) begin
+      fail("no partial block was dropped");
+    end
+  endtask
+
+  // rows without in_first after reset and after a symbol's last row
+  task automatic run_sync();
+    set_full_rate();
+    apply_reset(RESET_MIN_CYCLES);
+    send_control(1);
+    for (int block = 0; block < SYMBOL_BLOCKS; block++) begin
+      send_block(PROFILE_WIDE, block == 0);
+      if (block % 16 == 15) begin
+        wait (stimulus.size() < BLOCK_ROWS);
+        $display("  %0d blocks of the symbol queued, cycle %0d", block + 1, cycle);
+      end
+    end
+    drain("full symbol");
+    send_rows(PROFILE_WIDE, 2);
+    send_block(PROFILE_WIDE, 1'b1);
+    drain("rows after the symbol's last row");
+
+    apply_reset(RESET_MIN_CYCLES);
+    send_rows(PROFILE_WIDE, 3);
+    send_control(1);
+    send_block(PROFILE_WIDE, 1'b1);
+    drain("rows after reset");
+  endtask
+
+  // resets in mid-traffic, at the minimum length and from random states
+  task automatic run_reset();
+    int length;
+    set_full_rate();
+    ready_mode = READY_RANDOM;
+    ready_high_mean = 60;
+    apply_reset(RESET_MIN_CYCLES);
+    for (int round = 0; round < 7; round++) begin
+      send_random_control();
+      send_random_mask(0);
+      send_block(PROFILE_MIXED, 1'b1);
+      send_block(PROFILE_MIXED);
+      length = stimulus_random.below(300);
+      send_rows(PROFILE_MIXED, length);
+      if (round == 3) begin
+        length = stimulus_random.below(60);
+      end else begin
+        length = stimulus_random.between(100, 3000);
+      end
+      wait_cycles(length);
+      length = (round % 2 == 0) ? RESET_MIN_CYCLES : stimulus_random.between(RESET_MIN_CYCLES, 40);
+      $display("  reset for %0d cycles at cycle %0d, %0d rows out since the last", length, cycle, rows_checked);
+
+      // the next stream is offered through reset and in the first cycle after it
+      set_reset(1'b0);
+      stimulus.delete();
+      send_rows(PROFILE_MIXED, 1, 1'b1);
+      repeat (length - 1) @(negedge clk);
+      set_reset(1'b1);
+      send_rows(PROFILE_MIXED, BLOCK_ROWS - 1, 1'b0, 1);
+    end
+    drain("resets");
+  endtask
+
+  // rounding cases written by the reference model
+  task automatic run_case(string name);
+    row_t words[1026];
+    int mismatches;
+    // Fill with a marker first, so that a missing file or a short one is seen
+    // in a two-state simulator as well.
+    for (int word = 0; word < 1026; word++) begin
+      words[word] = {16{32'h5A5A_A5A5}};
+    end
+    $readmemh({"tests/cases/", name, ".hex"}, words);
+    for (int word = 0; word < 1026; word++) begin
+      if ($isunknown(words[word]) || words[word] === {16{32'h5A5A_A5A5}}) begin
+        fail($sformatf("case %s: word %0d missing or unreadable", name, word));
+        return;
+      end
+    end
+
+    // the file's own expected rows agree with the bench model
+    for (int line = 0; line < LINES; line++) begin
+      case_model.amplitude[line] = words[0][16 * line +: 16];
+    end
+    case_model.count = int'(words[1][1:0]) + 1;
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      case_model.rows[row / LINES][row % LINES] = words[2 + row];
+    end
+    case_model.run();
+    mismatches = 0;
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      if (case_model.emitted[row / LINES][row % LINES] !== words[514 + row]) begin
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("case %s: bench model and reference model differ on %0d rows", name, mismatches));
+    end
+
+    // send the case as block 0 of a symbol
+    apply_reset(RESET_MIN_CYCLES);
+    push_item(KIND_MASK, 1'b0, words[0]);
+    push_item(KIND_CONTROL, 1'b0, words[1]);
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      push_item(KIND_ROW, row == 0, words[2 + row]);
+    end
+    egress_log.delete();
+    egress_logging = 1'b1;
+    drain({"case ", name});
+    egress_logging = 1'b0;
+    if (egress_log.size() != BLOCK_ROWS) begin
+      fail($sformatf("case %s: %0d rows emitted", name, egress_log.size()));
+      return;
+    end
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      if (egress_log[row] !== words[514 + row]) begin
+        fail($sformatf("case %s: row %0d differs from the file: %s", name, row, case_model.row_difference(egress_log[row],
+                       words[514 + row])));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_cases();
+    set_full_rate();
+    run_case("round_dense_small");
+    run_case("round_two_coefficients");
+    ready_mode = READY_RANDOM;
+    ready_high_mean = 40;
+    run_case("random_n4");
+  endtask
+
+  // a continuous stream from reset, and a long stall with the stream running
+  task automatic run_stream();
+    set_full_rate();
+    send_rows(PROFILE_MIXED, 1, 1'b1);
+    apply_reset(RESET_MIN_CYCLES);
+    send_rows(PROFILE_MIXED, BLOCK_ROWS - 1, 1'b0, 1);
+    for (int block = 1; block < 8; block++) begin
+      if (block == 4) begin
+        send_random_mask(5);
+      end
+      send_block(PROFILE_MIXED);
+    end
+    wait (block_first_cycles.size() == 2);
+    wait_cycles(100);
+    $display("  out_ready held low for 4000 cycles from cycle %0d", cycle);
+    set_hold(1'b1);
+    wait_cycles(4000);
+    set_hold(1'b0);
+    wait (block_first_cycles.size() == 5);
+    wait_cycles(300);
+    $display("  out_ready held low for 1500 cycles from cycle %0d", cycle);
+    set_hold(1'b1);
+    wait_cycles(1500);
+    set_hold(1'b0);
+    drain("stream");
+  endtask
+
+  // everything at once, from the seed
+  task automatic run_mixed();
+    int count;
+    ready_mode = READY_RANDOM;
+    ready_high_mean = 30;
+    gap_percent = 10;
+    long_gap_percent = 5;
+    garbage = 1'b1;
+    apply_reset(RESET_MIN_CYCLES);
+    for (int block = 0; block < 6; block++) begin
+      case (stimulus_random.below(4))
+        0: send_random_control();
+        1: begin
+          count = stimulus_random.below(8);
+          send_random_mask(count);
+        end
+        2: send_reserved();
+        default: ;
+      endcase
+      count = stimulus_random.below(6);
+      send_block(PROFILE_MIXED, block == 0 || count == 0);
+    end
+    drain("mixed");
+  endtask
+
+  initial begin
+    rst_n = 1'b1;
+    in_valid = 1'b0;
+    in_kind = '0;
+    in_first = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    filling = new();
+    case_model = new();
+    cycle = 0;
+    armed = 1'b0;
+    failures = 0;
+    reset_edges = 0;
+    release_edges = 0;
+    stall_cycles = 0;
+    previous_hold = 1'b0;
+    previous_first = 1'b0;
+    previous_data = '0;
+    serial_count = 0;
+    presented_serial = -1;
+    idle_serial = -1;
+    idle_left = 0;
+    gap_left = 0;
+    ready_left = 0;
+    ready_high_mean = 20;
+    sweep_stride = 7;
+    symbol_count = 0;
+    rows_accepted = 0;
+    rows_discarded = 0;
+    rows_dropped = 0;
+    packets_accepted = 0;
+    rows_checked = 0;
+    blocks_sealed = 0;
+    ready_falls = 0;
+    fall_offsets = '0;
+    ready_level = 1'b1;
+    egress_hold = 1'b0;
+    garbage = 1'b0;
+    egress_logging = 1'b0;
+    set_full_rate();
+    reset_model();
+
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus_random = new(64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3));
+    driver_random = new(64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) * 64'h0000_0100_0000_01B3));
+    max_cycles = 400000;
+    max_failures = 5;
+    trace_from = 0;
+    trace_to = 0;
+    void'($value$plusargs("max_failures=%d", max_failures));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    $display("scupper_tb: run %s, seed %0d, period %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES);
+
+    // Assert rst_n with a falling edge before the first clock edge, so that
+    // the synchronizer resets at once from any start state.
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "gaps": run_gaps();
+      "packets": run_packets();
+      "restart": run_restart();
+      "sync": run_sync();
+      "reset": run_reset();
+      "cases": run_cases();
+      "stream": run_stream();
+      "mixed": run_mixed();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
