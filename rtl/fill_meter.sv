@@ -136,7 +136,7 @@ module fill_meter
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     report |-> !(write_valid || (|stage_valid[4:0])))
     else $error("fill meter: power reported before the second row is summed");
 

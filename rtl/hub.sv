@@ -437,7 +437,7 @@ module hub
 
   // A fill power of a dropped block would arrive within FILL_LATENCY cycles of the drop marker.
   for (genvar delay = 1; delay <= FILL_LATENCY; delay++) begin : g_drop_check
-    assert property (@(posedge clk) disable iff (!rst_n) fill_valid_q |-> !$past(ri_drop, delay))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid_q |-> !$past(ri_drop, delay))
       else $error("fill power captured after the drop marker");
   end
 

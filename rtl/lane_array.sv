@@ -234,7 +234,7 @@ module lane_array
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (row_done && tag_row[ACCUMULATED]) |-> !waiting || send)
     else $error("lane array: tone powers overwritten before their slot");
 

@@ -138,7 +138,7 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_q |-> !active)
     else $error("pass engine: pass started while the previous pass still issues reads");
 
@@ -237,7 +237,7 @@ module pass_engine
       .read_data  (bank_data[b])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(fill_here && read_here))
       else $error("pass engine: bank %0d filled and read in one cycle", b);
   end
@@ -282,11 +282,11 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     broadcast_waiting |-> !scale_read)
     else $error("pass engine: broadcast word delayed twice by lane reads");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(broadcast_q && broadcast_waiting))
     else $error("pass engine: broadcast words too close together");
 
@@ -325,7 +325,7 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(scale_write && emit_tone_open && (broadcast_address[6:2] == emit_tone)))
     else $error("pass engine: broadcast write to tone %0d during its emit reads", emit_tone);
 

@@ -115,7 +115,7 @@ module row_intake
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> !(pending[line_q[0]] && !(next_row == line_q[0] && word == 2'd3)))
     else $error("row intake: row buffer %0d taken while still being written", line_q[0]);
 

@@ -79,7 +79,7 @@ module row_output
     .q       (ro_data)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (emit_valid && emit_tone_last) |-> !(send_first_row || send_second_row))
     else $error("row output: rows of a tone overwritten before their slot");
 

@@ -222,11 +222,11 @@ module scupper_part
     emit_last <= emit_now;
   end
 
-  assert property (@(posedge clk) disable iff (!lanes_rst_n)
+  assert property (@(posedge clk) disable iff (lanes_rst_n !== 1'b1)
     pn_valid |-> ((int'(measure_last) + 2 + 64 * TONE_CYCLES - PASS_LATENCY - int'(part_q)) % TONE_CYCLES == 0))
     else $error("partition %0d: pass powers outside the own slot", part_q);
 
-  assert property (@(posedge clk) disable iff (!output_rst_n)
+  assert property (@(posedge clk) disable iff (output_rst_n !== 1'b1)
     ro_valid |-> ((int'(emit_last) + 2 + 1024 - EMIT_LATENCY - 2 * int'(part_q)) % 16 < 2))
     else $error("partition %0d: emitted row outside the own slot", part_q);
 

@@ -1,0 +1,62 @@
+# Scupper-VPC build
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+include flow/part.mk
+include flow/top.mk
+
+.PHONY: all model cases xprop function function-top function-part mutants-top ci ci-part ci-top \
+  signoff signoff-part signoff-top clean
+
+all: part-legal part-abstract part-views top-legal
+
+# reference model and its cases
+model:
+	$(PYTHON) model/scupper_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# design sources, as the sign-off configuration lists them
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS = $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv
+
+# four-state run: no control output unknown after reset
+xprop:
+	@echo "xprop: four-state run from unknown inputs"
+	@$(call four_state_sim,xprop_tb,$(SIM_MODELS) $(RTL_FILES) tb/xprop_tb.sv,build/xprop)
+
+# testbench on the RTL, both levels
+function: function-top function-part
+
+function-top:
+	$(SIGNOFF) run signoff/scupper.toml --only lock,design,bench --out build/signoff_function_top
+
+function-part:
+	$(SIGNOFF) run signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
+
+mutants-top:
+	$(SIGNOFF) run signoff/scupper.toml --only mutants --out build/signoff_mutants_top
+
+# continuous integration subset
+ci-part: part-legal part-check part-equivalence part-early
+
+ci-top: top-synth top-early
+
+ci: model function mutants-top ci-part ci-top
+	@echo "ci: every check passed"
+
+# every level from a clean tree, then the sign-off command
+signoff-part: part-legal part-abstract part-views
+	$(SIGNOFF) run signoff/scupper_part.toml --out build/signoff/scupper_part
+
+signoff-top: signoff-part top-legal
+	$(SIGNOFF) run signoff/scupper.toml --out build/signoff/scupper
+
+signoff:
+	rm -rf $(PART_DIR) $(TOP_DIR)
+	$(MAKE) signoff-top
+
+clean: part-clean top-clean
