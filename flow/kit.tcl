@@ -41,6 +41,17 @@ foreach vt $kit_vts {
     $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
 }
 
+# typical corner, TT 0.70 V 25 C, for the timing views alone
+set kit_typical_libs {}
+foreach vt $kit_vts {
+  lappend kit_typical_libs \
+    $kit_lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $kit_lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib \
+    $kit_lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+}
+
 # memories of each level
 set kit_macros(scupper_part) {fakeram_256x128 fakeram7_128x64}
 set kit_macros(scupper) {fakeram_256x64 fakeram7_128x64 fakeram7_64x256}

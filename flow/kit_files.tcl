@@ -14,6 +14,12 @@ switch $kind {
   lefs {
     puts [concat [list $kit_tech_lef] $kit_cell_lefs [kit_macro_lefs $top]]
   }
+  layouts {
+    puts [lmap vt $kit_vts { string cat $kit_dir/gds/asap7sc7p5t_28_[dict get $kit_vt_tags $vt]_220121a.gds }]
+  }
+  stream_tech {
+    puts $kit_dir/KLayout/asap7.lyt
+  }
   default {
     puts stderr "kit_files: unknown list $kind"
     exit 1

@@ -4,6 +4,7 @@ include tools/tools.mk
 
 PART_DIR ?= build/part
 PART_LOGS = $(PART_DIR)/logs
+PART_REPORTS = $(PART_DIR)/reports
 PART_FUNC_SDC = constraints/scupper_part_func.sdc
 PART_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/sram_bank.sv \
   rtl/sram_scale.sv rtl/multiplier.sv rtl/signed_square.sv rtl/lane.sv rtl/lane_array.sv \
@@ -17,7 +18,7 @@ export PART_NETLIST = $(PART_DIR)/1_synth.v
 export THREADS
 
 .PHONY: part-synth part-floorplan part-grid part-scan part-place part-legal part-check \
-  part-abstract part-views part-equivalence part-early part-clean FORCE
+  part-cts part-grt part-route part-final part-abstract part-views part-equivalence part-early part-clean FORCE
 
 part-synth: $(PART_DIR)/1_synth.v
 part-floorplan: $(PART_DIR)/2_1_floorplan.odb
@@ -25,6 +26,10 @@ part-grid: $(PART_DIR)/2_2_grid.odb
 part-scan: $(PART_DIR)/2_3_scan.odb
 part-place: $(PART_DIR)/3_1_place.odb
 part-legal: $(PART_DIR)/3_2_legal.odb
+part-cts: $(PART_DIR)/4_1_cts.odb
+part-grt: $(PART_DIR)/5_1_grt.odb
+part-route: $(PART_DIR)/5_2_route.odb
+part-final: $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.png
 
 # content stamps
 $(PART_DIR)/stamps/%: FORCE
@@ -37,14 +42,25 @@ $(PART_DIR)/stamps/2_2_grid: STAMP_INPUTS = $(PART_SESSION) flow/part/grid.tcl $
 $(PART_DIR)/stamps/2_3_scan: STAMP_INPUTS = $(PART_SESSION) flow/part/scan_swap.tcl $(PART_DIR)/2_2_grid.odb
 $(PART_DIR)/stamps/3_1_place: STAMP_INPUTS = $(PART_SESSION) flow/part/place.tcl $(PART_DIR)/2_3_scan.odb
 $(PART_DIR)/stamps/3_2_legal: STAMP_INPUTS = $(PART_SESSION) flow/part/legalize.tcl $(PART_DIR)/3_1_place.odb
-$(PART_DIR)/stamps/abstract: STAMP_INPUTS = flow/kit.tcl flow/part/settings.tcl flow/part/abstract.tcl $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/cts.tcl $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/5_1_grt: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/global_route.tcl $(PART_DIR)/4_1_cts.odb
+$(PART_DIR)/stamps/5_2_route: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/route.tcl $(PART_DIR)/5_1_grt.odb
+$(PART_DIR)/stamps/6_final: STAMP_INPUTS = $(PART_SESSION) flow/part/final.tcl $(PART_DIR)/5_2_route.odb
+$(PART_DIR)/stamps/gds: STAMP_INPUTS = flow/kit.tcl flow/kit_files.tcl flow/stream_gds.py $(PART_DIR)/6_final.def
+$(PART_DIR)/stamps/picture: STAMP_INPUTS = flow/kit.tcl flow/part/picture.tcl $(PART_DIR)/6_final.def
+$(PART_DIR)/stamps/abstract: STAMP_INPUTS = flow/kit.tcl flow/part/settings.tcl flow/part/abstract.tcl $(PART_DIR)/6_final.odb
 
 $(PART_DIR)/stamps/2_1_floorplan: $(PART_DIR)/1_synth.v
 $(PART_DIR)/stamps/2_2_grid: $(PART_DIR)/2_1_floorplan.odb
 $(PART_DIR)/stamps/2_3_scan: $(PART_DIR)/2_2_grid.odb
 $(PART_DIR)/stamps/3_1_place: $(PART_DIR)/2_3_scan.odb
 $(PART_DIR)/stamps/3_2_legal: $(PART_DIR)/3_1_place.odb
-$(PART_DIR)/stamps/abstract: $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/4_1_cts: $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/5_1_grt: $(PART_DIR)/4_1_cts.odb
+$(PART_DIR)/stamps/5_2_route: $(PART_DIR)/5_1_grt.odb
+$(PART_DIR)/stamps/6_final: $(PART_DIR)/5_2_route.odb
+$(PART_DIR)/stamps/gds $(PART_DIR)/stamps/picture: $(PART_DIR)/6_final.odb
+$(PART_DIR)/stamps/abstract: $(PART_DIR)/6_final.odb
 
 # synthesis
 $(PART_DIR)/1_synth.v: $(PART_DIR)/stamps/1_synth
@@ -75,6 +91,49 @@ $(PART_DIR)/3_2_legal.odb: $(PART_DIR)/stamps/3_2_legal $(PART_DIR)/3_1_place.od
 	@$(call layout_stage,flow/part/legalize.tcl,$(PART_LOGS)/3_2_legal.log)
 	@cat $(PART_DIR)/reports/placed_wns.rpt $(PART_DIR)/reports/placed_tns.rpt
 
+# clock tree and repair at both corners
+$(PART_DIR)/4_1_cts.odb: $(PART_DIR)/stamps/4_1_cts $(PART_DIR)/3_2_legal.odb
+	@echo "part: clock tree and timing repair"
+	@$(call layout_stage,flow/part/cts.tcl,$(PART_LOGS)/4_1_cts.log)
+	@cat $(PART_REPORTS)/4_1_cts_figures.rpt
+
+# global route and repair, failing on overflow
+$(PART_DIR)/5_1_grt.odb: $(PART_DIR)/stamps/5_1_grt $(PART_DIR)/4_1_cts.odb
+	@echo "part: global route and repair"
+	@$(call layout_stage,flow/part/global_route.tcl,$(PART_LOGS)/5_1_grt.log)
+	@cat $(PART_REPORTS)/5_1_grt_figures.rpt
+
+# detailed route, fill and checks
+$(PART_DIR)/5_2_route.odb: $(PART_DIR)/stamps/5_2_route $(PART_DIR)/5_1_grt.odb
+	@echo "part: detailed route"
+	@$(call layout_stage,flow/part/route.tcl,$(PART_LOGS)/5_2_route.log)
+	@cat $(PART_REPORTS)/5_2_route_figures.rpt
+
+# final database, netlist and parasitics
+$(PART_DIR)/6_final.odb: $(PART_DIR)/stamps/6_final $(PART_DIR)/5_2_route.odb
+	@echo "part: final database"
+	@$(call layout_stage,flow/part/final.tcl,$(PART_LOGS)/6_final.log)
+
+# Stream the GDS with the kit's cell layouts as instances. The memories
+# have abstracts only, so their cells stay empty.
+PART_STREAM = -rd top=scupper_part -rd tech_file=$(shell tclsh flow/kit_files.tcl stream_tech scupper_part) \
+  -rd lef_files="$(shell tclsh flow/kit_files.tcl lefs scupper_part)" \
+  -rd cell_layouts="$(shell tclsh flow/kit_files.tcl layouts scupper_part)" -rd allow_empty="fakeram.*"
+$(PART_DIR)/6_final.gds: $(PART_DIR)/stamps/gds $(PART_DIR)/6_final.odb
+	@echo "part: GDS"
+	@klayout -zz -r flow/stream_gds.py -rd def_file=$(PART_DIR)/6_final.def -rd gds_file=$@ \
+	  $(PART_STREAM) > $(PART_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(PART_LOGS)/6_final_gds.log; exit 1; }
+	@tail -1 $(PART_LOGS)/6_final_gds.log
+
+# Draw the routed partition from its DEF, since the layout tool draws no pictures.
+$(PART_DIR)/6_final.png: $(PART_DIR)/stamps/picture $(PART_DIR)/6_final.odb
+	@echo "part: picture"
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
+	  -log $(PART_LOGS)/picture.log flow/part/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(PART_LOGS)/picture.log; exit 1; }
+	@test -s $@ || { echo "part: FAIL no picture written"; exit 1; }
+
 # floorplan and scan targets
 part-check: $(PART_DIR)/3_2_legal.odb
 	@echo "part: floorplan and scan check"
@@ -83,18 +142,19 @@ part-check: $(PART_DIR)/3_2_legal.odb
 
 # abstract for the top level
 part-abstract: $(PART_DIR)/scupper_part.lef
-$(PART_DIR)/scupper_part.lef: $(PART_DIR)/stamps/abstract $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/scupper_part.lef: $(PART_DIR)/stamps/abstract $(PART_DIR)/6_final.odb
 	@echo "part: abstract"
 	@$(call layout_stage,flow/part/abstract.tcl,$(PART_LOGS)/abstract.log)
 
 # timing views for the top level, one corner a session
-part-views: $(PART_DIR)/scupper_part_slow.lib $(PART_DIR)/scupper_part_fast.lib
-$(PART_DIR)/scupper_part_%.lib: $(PART_DIR)/stamps/view_% $(PART_DIR)/3_2_legal.odb
+part-views: $(PART_DIR)/scupper_part_slow.lib $(PART_DIR)/scupper_part_fast.lib \
+  $(PART_DIR)/scupper_part_typical.lib
+$(PART_DIR)/scupper_part_%.lib: $(PART_DIR)/stamps/view_% $(PART_DIR)/6_final.odb
 	@echo "part: $* timing view"
 	@PART_CORNER=$* $(call layout_stage,flow/part/timing_view.tcl,$(PART_LOGS)/view_$*.log)
 
-$(PART_DIR)/stamps/view_%: STAMP_INPUTS = $(PART_SESSION) flow/part/timing_view.tcl $(PART_DIR)/3_2_legal.odb
-$(PART_DIR)/stamps/view_slow $(PART_DIR)/stamps/view_fast: $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/view_%: STAMP_INPUTS = $(PART_SESSION) flow/part/timing_view.tcl $(PART_DIR)/6_final.odb
+$(PART_DIR)/stamps/view_slow $(PART_DIR)/stamps/view_fast $(PART_DIR)/stamps/view_typical: $(PART_DIR)/6_final.odb
 
 # equivalence of the placed netlist with the RTL
 PART_EQ = $(PART_DIR)/equivalence

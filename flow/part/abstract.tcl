@@ -3,7 +3,7 @@
 source flow/kit.tcl
 source flow/part/settings.tcl
 set part_dir $::env(PART_DIR)
-read_db $part_dir/3_2_legal.odb
+read_db $part_dir/6_final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

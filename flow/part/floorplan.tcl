@@ -50,8 +50,11 @@ if {$width <= $height} {
   stage_fail [format "outline %.3f x %.3f um has its long side off the spine edge" $width $height]
 }
 
-# outline and rows
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $kit_site
+# Start the rows one row above the spine edge. A ground rail on the die edge
+# gets no vias up to the straps among the dense pins, and the cells of the
+# first row then dropped 8% on ground.
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $kit_row_height $width $height" \
+  -site $kit_site
 
 # Make the kit's tracks, then rebuild M6 on two of every three tracks.
 # The third track is left free for the top level's runs over the partition.

@@ -54,3 +54,27 @@ set part_seed 1
 
 # checks
 set part_placed_utilization_max 0.72
+
+# clock tree
+set part_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set part_clock_root_buffer BUFx12f_ASAP7_75t_L
+set part_clock_wire_layer M5
+set part_clock_min_layer M4
+set part_clock_max_skew 25
+set part_memory_clock_lead 60
+set part_memory_clock_delay 25
+set part_memory_clock_distance_cost 0.2
+set part_memory_clock_tolerance 10
+set part_memory_clock_attempts 6
+set part_memory_clock_buffer BUFx4_ASAP7_75t_L
+
+# timing repair
+set part_setup_margin 10
+set part_hold_margin 5
+
+# routing
+set part_route_adjustment 0.25
+set part_fill_cells {}
+foreach flavor {L R SL} {
+  lappend part_fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

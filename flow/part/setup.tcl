@@ -22,16 +22,29 @@ foreach lef $kit_cell_lefs {
 foreach lef [kit_macro_lefs $part_top] {
   read_lef $lef
 }
-# One corner a session, slow unless PART_CORNER names fast.
+# One corner a session, slow unless PART_CORNER names another. A stage that
+# repairs setup and hold together sets part_corners to both corners first.
 set part_corner slow
 if {[info exists ::env(PART_CORNER)]} {
   set part_corner $::env(PART_CORNER)
 }
-foreach lib [set kit_${part_corner}_libs] {
-  read_liberty $lib
+if {![info exists part_corners]} {
+  set part_corners [list $part_corner]
 }
-foreach lib [kit_macro_libs $part_top] {
-  read_liberty $lib
+if {[llength $part_corners] > 1} {
+  define_corners {*}$part_corners
+  foreach corner $part_corners {
+    foreach lib [concat [set kit_${corner}_libs] [kit_macro_libs $part_top]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [set kit_${part_corner}_libs] {
+    read_liberty $lib
+  }
+  foreach lib [kit_macro_libs $part_top] {
+    read_liberty $lib
+  }
 }
 set_dont_use $kit_layout_dont_use
 
