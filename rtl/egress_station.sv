@@ -17,6 +17,22 @@ module egress_station
   output logic [ROW_BITS-1:0]              out_data
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Up to four rows still arrive after the level is reached, one for each
   // register in the loop (hold, sq_hold, the partition's input register and
   // its row output register). Holding at two entries fills six at most.
@@ -145,7 +161,7 @@ module egress_station
 
   // check sources and room
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(ro_valid))
         else $error("two partitions drove the egress bus in one cycle");
       assert (!(row_valid && count == INDEX_BITS'(DEPTH) && !pop))

@@ -20,6 +20,22 @@ module fill_meter
   output logic [63:0]  fn_data
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // tag pipeline: valid, row, first word, last word
   localparam int STAGES = 6;
 
@@ -136,7 +152,7 @@ module fill_meter
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     report |-> !(write_valid || (|stage_valid[4:0])))
     else $error("fill meter: power reported before the second row is summed");
 

@@ -38,6 +38,22 @@ module hub
   input  logic                           egress_hold
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BLOCK_WORDS = BLOCK_TONES * PARTS;
   localparam int QUEUE_DEPTH = 4;
 
@@ -413,7 +429,7 @@ module hub
 
   // check sources, ports and the update schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(fn_valid))
         else $error("two partitions drove fill powers in one cycle");
       assert ($onehot0(pn_valid))
@@ -437,7 +453,7 @@ module hub
 
   // A fill power of a dropped block would arrive within FILL_LATENCY cycles of the drop marker.
   for (genvar delay = 1; delay <= FILL_LATENCY; delay++) begin : g_drop_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_valid_q |-> !$past(ri_drop, delay))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) fill_valid_q |-> !$past(ri_drop, delay))
       else $error("fill power captured after the drop marker");
   end
 

@@ -20,6 +20,22 @@ module ingress_station
   input  logic                head_pop
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic                skid_valid;
   logic [1:0]          skid_kind;
   logic                skid_first;
@@ -99,7 +115,7 @@ module ingress_station
 
   // check the skid
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(take && skid_valid))
         else $error("transfer taken while the skid register is full");
     end

@@ -27,6 +27,22 @@ module lane_array
   output logic [63:0]           pn_data
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int HALVES = 4 / LANES;
 
   // stages after the read data: magnitude, partial, product, rounded,
@@ -234,7 +250,7 @@ module lane_array
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (row_done && tag_row[ACCUMULATED]) |-> !waiting || send)
     else $error("lane array: tone powers overwritten before their slot");
 

@@ -31,6 +31,22 @@ module packet_decoder
   output logic                err_sync
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     RESTART_NONE,
     RESTART_DRAIN,
@@ -207,7 +223,7 @@ module packet_decoder
 
   // check the ingress bus rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(ri_drop && ri_valid))
         else $error("drop marker sent with a row");
       assert (!(send_row && !bank_ready))

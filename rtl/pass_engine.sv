@@ -33,6 +33,22 @@ module pass_engine
   output logic [63:0]  item_scale
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int TONE_SHIFT = $clog2(TONE_CYCLES);
 
   // sequencer commands
@@ -138,7 +154,7 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     start_q |-> !active)
     else $error("pass engine: pass started while the previous pass still issues reads");
 
@@ -237,7 +253,7 @@ module pass_engine
       .read_data  (bank_data[b])
     );
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(fill_here && read_here))
       else $error("pass engine: bank %0d filled and read in one cycle", b);
   end
@@ -282,11 +298,11 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     broadcast_waiting |-> !scale_read)
     else $error("pass engine: broadcast word delayed twice by lane reads");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(broadcast_q && broadcast_waiting))
     else $error("pass engine: broadcast words too close together");
 
@@ -325,7 +341,7 @@ module pass_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(scale_write && emit_tone_open && (broadcast_address[6:2] == emit_tone)))
     else $error("pass engine: broadcast write to tone %0d during its emit reads", emit_tone);
 

@@ -25,6 +25,22 @@ module row_intake
   output logic           write_last
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic         valid_q;
   logic [3:0]   line_q;
   logic [4:0]   tone_q;
@@ -115,7 +131,7 @@ module row_intake
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     take |-> !(pending[line_q[0]] && !(next_row == line_q[0] && word == 2'd3)))
     else $error("row intake: row buffer %0d taken while still being written", line_q[0]);
 

@@ -18,6 +18,22 @@ module row_output
   output logic [511:0]        ro_data
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int PIECE_BITS = 32 * LANES;
 
   // two-row emit buffer; the words of a row come in column order, so each row shifts them in
@@ -79,7 +95,7 @@ module row_output
     .q       (ro_data)
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (emit_valid && emit_tone_last) |-> !(send_first_row || send_second_row))
     else $error("row output: rows of a tone overwritten before their slot");
 

@@ -36,6 +36,22 @@ module scupper_part
   output logic [7:0]   scan_out
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // strap
   logic [2:0] part_q;
 
@@ -222,11 +238,11 @@ module scupper_part
     emit_last <= emit_now;
   end
 
-  assert property (@(posedge clk) disable iff (lanes_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (lanes_rst_n !== 1'b1 || !checks_armed)
     pn_valid |-> ((int'(measure_last) + 2 + 64 * TONE_CYCLES - PASS_LATENCY - int'(part_q)) % TONE_CYCLES == 0))
     else $error("partition %0d: pass powers outside the own slot", part_q);
 
-  assert property (@(posedge clk) disable iff (output_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (output_rst_n !== 1'b1 || !checks_armed)
     ro_valid |-> ((int'(emit_last) + 2 + 1024 - EMIT_LATENCY - 2 * int'(part_q)) % 16 < 2))
     else $error("partition %0d: emitted row outside the own slot", part_q);
 

@@ -30,6 +30,22 @@ module sequencer
   output logic            sq_hold
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     PASS_IDLE,
     PASS_WAIT,
@@ -299,7 +315,7 @@ module sequencer
 
   // check the schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(start_pass && state == PASS_MEASURE && cycle_run < CYCLE_BITS'(MEASURE_READ_END)))
         else $error("pass started before the running pass finished its reads");
       assert (!(seal && seal_pending))

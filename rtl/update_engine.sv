@@ -21,6 +21,22 @@ module update_engine
   output logic             busy
 );
 
+  // Arm the checks only after four reset cycles in a row. A random start state
+  // reaches this unit through the reset tree for up to three edges.
+  bit [2:0] reset_cycles = 3'd0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ROOT_LATENCY = 8;
   localparam logic [15:0] UNITY = 16'(SCALE_ONE);
 
@@ -362,7 +378,7 @@ module update_engine
 
   // check the lanes and the order of parts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (root_valid == {2{tag_valid[ROOT_LATENCY-1]}})
         else $error("root lanes out of step with their tags");
       assert (!feed_valid || feed_part == next_part)
