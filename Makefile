@@ -10,7 +10,7 @@ include flow/top.mk
 .PHONY: all model cases xprop function function-top function-part mutants-top ci ci-part ci-top \
   signoff signoff-part signoff-top clean
 
-all: part-legal part-abstract part-views top-legal
+all: part-final part-abstract part-views top-legal
 
 # reference model and its cases
 model:
@@ -41,15 +41,15 @@ mutants-top:
 	$(SIGNOFF) run signoff/scupper.toml --only mutants --out build/signoff_mutants_top
 
 # continuous integration subset
-ci-part: part-legal part-check part-equivalence part-early
+ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
 
 ci-top: top-synth top-early
 
-ci: model function mutants-top ci-part ci-top
+ci: model xprop function mutants-top ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
-signoff-part: part-legal part-abstract part-views
+signoff-part: part-final part-abstract part-views
 	$(SIGNOFF) run signoff/scupper_part.toml --out build/signoff/scupper_part
 
 signoff-top: signoff-part top-legal
