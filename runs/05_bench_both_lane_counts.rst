@@ -36,12 +36,17 @@ The 4-lane column comes from a copy of the tree with ``LANES`` set to 4 in the
 package, with the sign-off command's design, bench checks only.
 
 The surviving mutant is ``u_part7.u_engine.hold`` stuck at 0 as the select of
-the held read address in ``pass_engine``. In a held cycle the address
-registers keep their value, so both arms of that select carry the same
-address except in the first held cycle, where the mutant reads the next word
-one cycle early. No run showed a difference at the ports. It is not proved
-equivalent, and a run that holds the egress while partition 7 is between two
-bank reads is the test to add.
+the held read address in ``pass_engine``. At 2 lanes it is equivalent. A bank
+read is issued only on even slots, and the odd slot that follows has the same
+tone, row and word, so in every held cycle with a read the frozen stage-A
+address equals the last read address. A property check of ``pass_engine``
+alone (SymbiYosys, unbounded, with the reset in cycle 0 and the sequencer's
+rule that no start arrives while reads are still issued) proved the two
+addresses equal in every held read. It was run in a scratch folder and is not
+kept in the repository. The same check fails at 4 lanes, and there the
+existing backpressure, mixed and stream runs kill the mutant. All twelve runs
+at 2 lanes hold partition 7 in 26,559 bank reads, none with differing
+addresses.
 
 The gate-level runs first failed at time 0, because RTL assertions fired on the
 random start state before the reset tree had reached them; they pass since the
