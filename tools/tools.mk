@@ -39,3 +39,8 @@ equivalence_check = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2) > eqcheck
 four_state_sim = mkdir -p $(3) && $(POPPY) sim --top $(1) --timescale 1ns/1ps --threads $(THREADS) $(2) \
   +period_ns=0.941 > $(3)/sim.log 2>&1; status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
   test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/sim.log
+
+# scan shift of a netlist: $(call scan_shift_sim,top,sources,log,plusargs)
+# The bench prints every shift cycle, and the scan check judges the log.
+scan_shift_sim = $(POPPY) sim --top scan_shift_tb --threads $(THREADS) -DSCAN_TOP=$(1) $(2) $(4) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
