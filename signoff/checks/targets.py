@@ -1,0 +1,118 @@
+"""Threshold mix, partition utilization and channel widths."""
+
+import argparse
+import sys
+
+PARTITIONS = 8
+SLVT_SHARE_MAX = 0.32
+UTILIZATION_START = 0.53
+CHANNEL_MAX_UM = 10.0
+
+
+def fail(message):
+    print(f"checks: FAIL targets: {message}")
+    sys.exit(1)
+
+
+def read_figures(path):
+    figures = {"macros": []}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "macro" and len(words) >= 7:
+            name = " ".join(words[1:-5]).strip("{}").replace("\\", "")
+            figures["macros"].append((name, words[-5], *map(float, words[-4:])))
+        elif words[0] == "die" and len(words) == 5:
+            figures["die"] = tuple(map(float, words[1:]))
+        elif words[0] in ("cells", "slvt") and len(words) == 2:
+            figures[words[0]] = int(words[1])
+        elif words[0] in ("cell_area", "macro_area") and len(words) == 2:
+            figures[words[0]] = float(words[1])
+        elif words[0] == "def":
+            figures["def"] = words[1]
+        else:
+            fail(f"unparsed line '{line}' in {path}")
+    for key in ("die", "cells", "slvt", "cell_area", "macro_area", "def"):
+        if key not in figures:
+            fail(f"{path} lacks {key}")
+    print(f"checks: read {path} ({figures['def']})")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--part-floorplan", required=True)
+    parser.add_argument("--part", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--width-step", type=float, required=True)
+    arguments = parser.parse_args()
+    floorplan = read_figures(arguments.part_floorplan)
+    part = read_figures(arguments.part)
+    top = read_figures(arguments.top)
+    failures = 0
+
+    def check(name, passed, detail):
+        nonlocal failures
+        print(f"checks: {'ok' if passed else 'FAIL'} {name}: {detail}")
+        failures += not passed
+
+    # threshold mix per level and over the whole design
+    spine_cells = top["cells"]
+    spine_slvt = top["slvt"]
+    blocks = [macro for macro in top["macros"] if macro[1] == "scupper_part"]
+    if len(blocks) != PARTITIONS:
+        fail(f"{len(blocks)} partitions in {top['def']}, expected {PARTITIONS}")
+    total_cells = spine_cells + PARTITIONS * part["cells"]
+    total_slvt = spine_slvt + PARTITIONS * part["slvt"]
+    for name, slvt, cells in (("slvt_partition", part["slvt"], part["cells"]),
+                              ("slvt_spine", spine_slvt, spine_cells),
+                              ("slvt_overall", total_slvt, total_cells)):
+        if cells == 0:
+            fail(f"{name}: no cells counted")
+        share = slvt / cells
+        check(name, share <= SLVT_SHARE_MAX,
+              f"{slvt} of {cells} cells, {100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%")
+
+    # The width is rounded up to its step, so the outline passes when it holds
+    # the cells at or below the starting utilization and one step less would not.
+    x0, y0, x1, y1 = floorplan["die"]
+    width, height = x1 - x0, y1 - y0
+    free = width * height - floorplan["macro_area"]
+    narrower_free = (width - arguments.width_step) * height - floorplan["macro_area"]
+    utilization = floorplan["cell_area"] / free
+    narrower = floorplan["cell_area"] / narrower_free
+    check("part_utilization", utilization <= UTILIZATION_START < narrower,
+          f"{100 * utilization:.2f}% of {width:.3f} x {height:.3f} um less {floorplan['macro_area']:.1f} um2 of macros, "
+          f"{100 * narrower:.2f}% one {arguments.width_step} um step narrower, start {100 * UTILIZATION_START:.0f}%")
+    x0, y0, x1, y1 = part["die"]
+    final_free = (x1 - x0) * (y1 - y0) - part["macro_area"]
+    print(f"checks: note the routed partition fills {100 * part['cell_area'] / final_free:.1f}% of the same area")
+
+    # channels between side-by-side partitions of each row
+    rows = {}
+    for name, master, left, bottom, right, top_edge in blocks:
+        rows.setdefault(bottom, []).append((left, right, name))
+    channels = 0
+    for bottom, members in sorted(rows.items()):
+        members.sort()
+        for (left, right, name), (next_left, _, next_name) in zip(members, members[1:]):
+            gap = next_left - right
+            channels += 1
+            check(f"channel {name} to {next_name}", 0 < gap <= CHANNEL_MAX_UM,
+                  f"{gap:.3f} um, at most {CHANNEL_MAX_UM:.0f} um")
+    if channels != PARTITIONS - len(rows):
+        fail(f"{channels} channels in {len(rows)} rows of partitions")
+
+    if failures:
+        fail(f"{failures} targets missed")
+    print("checks: PASS targets")
+
+
+if __name__ == "__main__":
+    main()
