@@ -52,9 +52,9 @@ or in the next one (routing and flat timing).
        has already partly overwritten. At 2 lanes every partition but partition 0 does.
      - high
      - Partition p delays its emit-pass work by 2p cycles, taken from ``part_id``.
-     - Exact row comparison in the ``workload`` and ``cases`` runs at 4 lanes. The same runs at
-       2 lanes.
-     - this (4 lanes), next (2 lanes)
+     - Exact row comparison in every run at 2 lanes, and the same twelve runs on a copy with
+       4 lanes (run record 5).
+     - this
    * - 4
      - A mask or control packet sent just after a block's rows changes that block or not,
        depending on input gaps and ``out_ready`` stalls.
@@ -83,9 +83,10 @@ or in the next one (routing and flat timing).
      - Hold stops the whole read side of every partition in one cycle, and never the broadcast
        writes, the power capture or the update engine. Update 1 of the next block waits at its
        pacing gate.
-     - ``backpressure`` run: ``out_ready`` falling in each of the first 300 cycles of an emit
-       pass, at N = 1 and N = 4, over several seeds. The same at 2 lanes.
-     - this (4 lanes), next (2 lanes)
+     - ``backpressure`` run: ``out_ready`` falling in each of the first 300 cycles after a
+       block's first egress row, at N = 1 to 4, over two seeds, at 2 lanes and on a copy with
+       4 lanes.
+     - this
    * - 7
      - ``in_first`` on the row of tone k, line 1 gives partition 0 three rows in three cycles,
        and its fill meter pairs an old power with a new one.
@@ -115,9 +116,9 @@ or in the next one (routing and flat timing).
      - medium
      - The fallback is a mid-spine station for the far pairs and a matching register at the
        source end for the near pairs, latency 2 everywhere.
-     - Bus plan: latency per partition (this milestone), worst slack per segment from flat
-       routed timing (next).
-     - this, next
+     - Bus plan (own check): latency 1 on every bus to every partition, and the worst slack per
+       segment from flat routed timing.
+     - this
    * - 11
      - A row without ``in_first`` at a symbol start, after reset or after tone 2047 line 15, had
        no defined outcome. Taken as the next row position, it shifts every later row of the

@@ -577,23 +577,39 @@ The top routes M1 to M7, and M8 and M9 carry power only.
 Figures from the RTL and later runs
 -----------------------------------
 
-The figures below are not fixed by this specification. Each is filled in from the RTL or from
-the run named, and until then the estimate stands. TC stands for TONE_CYCLES.
+The figures below are not fixed by this specification. Each comes from the RTL or from the run
+named in the last column (records under ``runs/``). TC stands for TONE_CYCLES, which is 16 at the
+chosen 2 lanes. Figures that rest on the SRAMs' typical-only views are estimates.
 
-=================================  ========================  =========  =====================
-figure                             source                    estimate   value
-=================================  ========================  =========  =====================
-reset tree depth D                 RTL                       at most 7  open
-egress FIFO threshold H, depth     RTL                       2, 6       open
-PASS_LATENCY, EMIT_LATENCY,        RTL package               TC + 15,   open
-EMIT_SCALE_READ_LAST                                         TC + 8,
-                                                             TC + 14
-partition cells                    first synthesis           24,000     open
-spine cells                        first synthesis           21,000     open
-partition width                    first synthesis           105.408    open
-``block_cycles``, 4 lanes          testbench workload        1,308      open
-partition port budgets             flat routed timing        550, 600   open
-bus latency and slack per segment  bus plan, flat timing     1 cycle    open
-logic power                        workload activity         none       open
-static IR drop per level           sign-off                  none       open
-=================================  ========================  =========  =====================
+=================================  =========  ====================  ==================================
+figure                             estimate   value                 source
+=================================  =========  ====================  ==================================
+reset tree depth D                 at most 7  2, plus 1 in the      RTL (``reset_tree``)
+                                              partition
+egress FIFO threshold H, depth     2, 6       2, 6                  RTL (``egress_station``)
+PASS_LATENCY, EMIT_LATENCY,        TC + 15,   31, 24, 30            RTL package, 2 lanes
+EMIT_SCALE_READ_LAST               TC + 8,
+                                   TC + 14
+``LANES``                          4          2                     first synthesis (run 1)
+partition cells, synthesized       24,000     26,651                sign-off at d87c0a4 (run 6)
+spine cells, synthesized           21,000     29,037                first synthesis (run 1)
+partition outline                  105.408    114.048 x 95.04 um    frozen with the RTL
+                                   x 95.04
+``block_cycles``, 2 lanes          2,110      2,104                 testbench workload (run 7)
+``block_cycles``, 4 lanes          1,308      1,328                 testbench workload (run 7)
+partition port budgets             550, 600   inputs 0 to 600 ps,   flat routed timing, own check
+                                              outputs 0 to 650 ps
+bus latency, every bus             1 cycle    1 cycle               bus plan, own check
+worst bus segment slack            none       setup +91.3 ps,       bus plan on flat routed timing
+                                              hold +37.7 ps
+partition power, workload          none       23.9 mW               sign-off at d87c0a4 (run 6)
+partition static IR drop           1.0%       0.49%                 sign-off at d87c0a4 (run 6)
+=================================  =========  ====================  ==================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 607b52a (``LANES`` = 2). The partition outline is frozen with it at
+114.048 x 95.04 um (10,839 um2), the width that 53% starting utilization of the area left by the
+macros gives for the synthesized cell area (52.7%, against 53.8% one width step narrower). Later
+RTL changes need a reason from a report, a review or a failing test.

@@ -42,8 +42,13 @@ foreach inst [$block getInsts] {
 # area left by the macros, rounded up to the width step.
 set free_area [expr {$cell_area / $part_utilization}]
 set steps [expr {int(ceil(($free_area + $macro_area) / $part_height / $part_width_step))}]
-set width [expr {$steps * $part_width_step}]
+set derived_width [expr {$steps * $part_width_step}]
+set width $part_frozen_width
 set height $part_height
+if {abs($derived_width - $width) > 0.001} {
+  puts [format "flow: note: the netlist's area gives a width of %.3f um, the frozen outline is %.3f um" \
+    $derived_width $width]
+}
 puts [format "flow: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, utilization %.3f" \
   $cell_area $macro_area $width $height [expr {$cell_area / ($width * $height - $macro_area)}]]
 if {$width <= $height} {

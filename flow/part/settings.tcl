@@ -5,6 +5,10 @@ set part_height 95.04
 set part_width_step 1.728
 set part_utilization 0.53
 
+# The outline is frozen with the RTL. The floorplan still derives the width
+# from the netlist and reports where the two part.
+set part_frozen_width 114.048
+
 # macros
 set part_bank_master fakeram_256x128
 set part_scale_master fakeram7_128x64
