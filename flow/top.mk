@@ -11,20 +11,29 @@ TOP_SPINE_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset
   rtl/hub.sv rtl/egress_station.sv rtl/scupper.sv
 TOP_BOX_RTL = rtl/scupper_part.sv
 TOP_SESSION = flow/kit.tcl flow/top/settings.tcl flow/top/setup.tcl $(TOP_FUNC_SDC) \
-  $(TOP_PART_LEF) $(TOP_PART_LIB)
+  $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_TOOL_SETTINGS)
+TOP_REPORTS = $(TOP_DIR)/reports
 
 # partition views from the partition build
 TOP_PART_LEF ?= build/part/scupper_part.lef
 TOP_PART_LIB ?= build/part/scupper_part_slow.lib
+TOP_PART_FAST_LIB ?= build/part/scupper_part_fast.lib
+TOP_PART_GDS ?= build/part/6_final.gds
+
+# settings in the layout tool's own commands
+TOP_TOOL_SETTINGS ?= tools/layout_top.tcl
 
 export TOP_DIR
 export TOP_SDC = $(TOP_FUNC_SDC)
 export TOP_NETLIST = $(TOP_DIR)/1_synth.v
 export TOP_PART_LEF
 export TOP_PART_LIB
+export TOP_PART_FAST_LIB
+export TOP_TOOL_SETTINGS
 export THREADS
 
-.PHONY: top-synth top-floorplan top-grid top-scan top-merge top-place top-legal top-check top-equivalence top-early top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-grid top-scan top-merge top-place top-legal top-check top-equivalence top-early top-picture \
+  top-cts top-grt top-route top-final top-clean FORCE
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_1_floorplan.odb
@@ -34,6 +43,10 @@ top-merge: $(TOP_DIR)/2_4_merge.odb
 top-place: $(TOP_DIR)/3_1_place.odb
 top-legal: $(TOP_DIR)/3_2_legal.odb
 top-picture: $(TOP_DIR)/3_2_legal.png
+top-cts: $(TOP_DIR)/4_1_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png
 
 # content stamps
 $(TOP_DIR)/stamps/%: FORCE
@@ -48,6 +61,12 @@ $(TOP_DIR)/stamps/2_4_merge: STAMP_INPUTS = $(TOP_SESSION) flow/top/merge.tcl $(
 $(TOP_DIR)/stamps/3_1_place: STAMP_INPUTS = $(TOP_SESSION) flow/top/place.tcl $(TOP_DIR)/2_4_merge.odb
 $(TOP_DIR)/stamps/3_2_legal: STAMP_INPUTS = $(TOP_SESSION) flow/top/legalize.tcl $(TOP_DIR)/3_1_place.odb
 $(TOP_DIR)/stamps/picture: STAMP_INPUTS = flow/kit.tcl flow/top/picture.tcl $(TOP_PART_LEF) $(TOP_DIR)/3_2_legal.def
+$(TOP_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/cts.tcl $(TOP_DIR)/3_2_legal.odb
+$(TOP_DIR)/stamps/5_1_grt: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/global_route.tcl $(TOP_DIR)/4_1_cts.odb
+$(TOP_DIR)/stamps/5_2_route: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/route.tcl $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/6_final: STAMP_INPUTS = $(TOP_SESSION) flow/top/final.tcl $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/stamps/gds: STAMP_INPUTS = flow/kit.tcl flow/kit_files.tcl flow/stream_gds.py flow/top/merge_gds.py $(TOP_PART_GDS) $(TOP_DIR)/6_final.def
+$(TOP_DIR)/stamps/final_picture: STAMP_INPUTS = flow/kit.tcl flow/top/final_picture.tcl $(TOP_PART_LEF) $(TOP_DIR)/6_final.def
 
 $(TOP_DIR)/stamps/2_1_floorplan: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB)
 $(TOP_DIR)/stamps/2_2_grid: $(TOP_DIR)/2_1_floorplan.odb
@@ -56,6 +75,12 @@ $(TOP_DIR)/stamps/2_4_merge: $(TOP_DIR)/2_3_scan.odb
 $(TOP_DIR)/stamps/3_1_place: $(TOP_DIR)/2_4_merge.odb
 $(TOP_DIR)/stamps/3_2_legal: $(TOP_DIR)/3_1_place.odb
 $(TOP_DIR)/stamps/picture: $(TOP_DIR)/3_2_legal.odb
+$(TOP_DIR)/stamps/4_1_cts: $(TOP_DIR)/3_2_legal.odb $(TOP_PART_FAST_LIB)
+$(TOP_DIR)/stamps/5_1_grt: $(TOP_DIR)/4_1_cts.odb
+$(TOP_DIR)/stamps/5_2_route: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/stamps/gds $(TOP_DIR)/stamps/final_picture: $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/stamps/gds: $(TOP_PART_GDS)
 
 # Synthesize the spine with the partitions kept as boxes. The partition's
 # source is read for its ports alone.
@@ -91,6 +116,56 @@ $(TOP_DIR)/3_2_legal.odb: $(TOP_DIR)/stamps/3_2_legal $(TOP_DIR)/3_1_place.odb
 	@echo "top: legalization"
 	@$(call layout_stage,flow/top/legalize.tcl,$(TOP_LOGS)/3_2_legal.log)
 	@cat $(TOP_DIR)/reports/placed_wns.rpt $(TOP_DIR)/reports/placed_tns.rpt
+
+# clock tree and repair at both corners
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/4_1_cts $(TOP_DIR)/3_2_legal.odb
+	@echo "top: clock tree and timing repair"
+	@$(call layout_stage,flow/top/cts.tcl,$(TOP_LOGS)/4_1_cts.log)
+	@cat $(TOP_REPORTS)/4_1_cts_figures.rpt
+
+# global route and repair, failing on overflow
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/5_1_grt $(TOP_DIR)/4_1_cts.odb
+	@echo "top: global route and repair"
+	@$(call layout_stage,flow/top/global_route.tcl,$(TOP_LOGS)/5_1_grt.log)
+	@cat $(TOP_REPORTS)/5_1_grt_figures.rpt
+
+# detailed route, fill and checks
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route $(TOP_DIR)/5_1_grt.odb
+	@echo "top: detailed route"
+	@$(call layout_stage,flow/top/route.tcl,$(TOP_LOGS)/5_2_route.log)
+	@cat $(TOP_REPORTS)/5_2_route_figures.rpt
+
+# final database, netlist and parasitics
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/6_final $(TOP_DIR)/5_2_route.odb
+	@echo "top: final database"
+	@$(call layout_stage,flow/top/final.tcl,$(TOP_LOGS)/6_final.log)
+
+# Stream the top with the kit's cell layouts, then place the routed
+# partition's layout into its empty cell. Memories have abstracts only. The
+# partition's abstract is named by its full path, because the stream reads
+# LEF paths from the DEF's folder and would place mirrored copies without it.
+TOP_STREAM = -rd top=scupper -rd tech_file=$(shell tclsh flow/kit_files.tcl stream_tech scupper) \
+  -rd lef_files="$(shell tclsh flow/kit_files.tcl lefs scupper) $(abspath $(TOP_PART_LEF))" \
+  -rd cell_layouts="$(shell tclsh flow/kit_files.tcl layouts scupper)" -rd allow_empty="fakeram.*|scupper_part"
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds $(TOP_DIR)/6_final.odb $(TOP_PART_GDS)
+	@echo "top: GDS"
+	@klayout -zz -r flow/stream_gds.py -rd def_file=$(TOP_DIR)/6_final.def -rd gds_file=$(TOP_DIR)/6_final_top.gds \
+	  $(TOP_STREAM) > $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_final_gds.log; exit 1; }
+	@tail -1 $(TOP_LOGS)/6_final_gds.log
+	@klayout -zz -r flow/top/merge_gds.py -rd top_gds=$(TOP_DIR)/6_final_top.gds -rd block_gds=$(TOP_PART_GDS) \
+	  -rd block=scupper_part -rd gds_file=$@ > $(TOP_LOGS)/6_final_merge.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/6_final_merge.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_LOGS)/6_final_merge.log
+
+# Draw the routed top from its DEF, wide and small.
+$(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png &: $(TOP_DIR)/stamps/final_picture $(TOP_DIR)/6_final.odb
+	@echo "top: final pictures"
+	@rm -f $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png
+	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
+	  -log $(TOP_LOGS)/final_picture.log flow/top/final_picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/final_picture.log; exit 1; }
+	@test -s $(TOP_DIR)/6_final.png && test -s $(TOP_DIR)/6_final_small.png \
+	  || { echo "top: FAIL no final picture written"; exit 1; }
 
 # floorplan and scan targets
 top-check: $(TOP_DIR)/3_2_legal.odb

@@ -296,7 +296,7 @@ proc through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       continue
     }
     foreach output [$inst getITerms] {

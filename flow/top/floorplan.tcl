@@ -128,9 +128,10 @@ set norm [single_instance $top_norm_master]
 set scale [single_instance $top_scale_master]
 set mask [single_instance $top_mask_master]
 set gap [dbu $top_memory_gap]
-set norm_y [grid_up $north_y $m4_pitch 0]
+set strip_gap [dbu $top_memory_strip_gap]
+set norm_y [grid_up [expr {$north_y + $strip_gap}] $m4_pitch 0]
 set scale_y [grid_up [expr {$norm_y + [[$norm getMaster] getHeight] + $gap}] $m4_pitch 0]
-set mask_y [expr {($strip_low - [[$mask getMaster] getHeight]) / $m4_pitch * $m4_pitch}]
+set mask_y [expr {($strip_low - $strip_gap - [[$mask getMaster] getHeight]) / $m4_pitch * $m4_pitch}]
 foreach {inst y} [list $norm $norm_y $scale $scale_y $mask $mask_y] {
   set x [expr {($die_width - [[$inst getMaster] getWidth]) / $site_width * $site_width}]
   place_macro -macro_name [$inst getName] -location "[um $x] [um $y]" -orientation R0 -exact

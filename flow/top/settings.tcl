@@ -24,6 +24,11 @@ set top_scale_master fakeram7_128x64
 set top_mask_master fakeram7_64x256
 set top_memory_gap 2.0
 
+# The memories stand this far off the strip. Flush against it, the gcells
+# on their edges lost half their tracks just where the egress bus turns
+# east to its pins, and the global route overflowed there.
+set top_memory_strip_gap 5.0
+
 # east column contents
 set top_egress_pattern {u_egress.*}
 
@@ -65,18 +70,22 @@ set top_m6_width 0.288
 set top_m6_spacing 0.096
 set top_m6_pitch 12.096
 set top_m6_offset 3.024
+
+# The upper straps are twice as dense as a first grid on a 24.192 um pitch,
+# which dropped 4.3% at the hub memories and 2 to 2.7% at the partitions'
+# pins against the 2% limit. M7 carries few signals and M8 and M9 none.
 set top_m7_width 0.544
 set top_m7_spacing 0.544
-set top_m7_pitch 12.096
+set top_m7_pitch 6.048
 set top_m7_offset 2.592
 set top_m8_width 1.6
 set top_m8_spacing 1.6
-set top_m8_pitch 24.192
-set top_m8_offset 6.048
+set top_m8_pitch 12.096
+set top_m8_offset 3.024
 set top_m9_width 1.6
 set top_m9_spacing 1.6
-set top_m9_pitch 24.192
-set top_m9_offset 6.048
+set top_m9_pitch 12.096
+set top_m9_offset 3.024
 set top_m67_cut_pitch 0.078
 set top_m89_cut_pitch 0.114
 
@@ -86,3 +95,45 @@ set top_chains 8
 # placement
 set top_density 0.55
 set top_seed 1
+
+# clock tree
+set top_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_root_buffer BUFx12f_ASAP7_75t_L
+set top_clock_wire_layer M5
+set top_clock_min_layer M4
+set top_clock_max_skew 30
+set top_clock_max_sink_slew 60
+set top_clock_cluster_size 16
+set top_clock_cluster_diameter 25
+set top_memory_count 3
+set top_memory_clock_lead 60
+
+# memories hung on the tree and partitions delayed by hand
+set top_hang_buffer BUFx4_ASAP7_75t_L
+set top_hang_delay 25
+set top_hang_distance_cost 1.0
+set top_hang_tolerance 8
+set top_hang_attempts 6
+set top_partition_delay_buffer BUFx2_ASAP7_75t_L
+set top_partition_delay_limit 6
+
+# timing repair
+set top_setup_margin 10
+set top_hold_margin 5
+
+# Extracted slews came out up to 7% over the global route's estimate on
+# nets that run the length of the spine, so repair keeps that much in hand.
+set top_slew_margin 10
+
+# routing
+# The top's layers are a fifth used, but the 523 egress nets funnel into
+# the east pins between the memories. A 10% reserve left about 25 gcell
+# edges there one track over, none short of real tracks, so 5% is kept,
+# and a few edges over that reserve are accepted.
+set top_route_adjustment 0.05
+set top_route_iterations 100
+set top_route_overflow_limit 20
+set top_fill_cells {}
+foreach flavor {L R SL} {
+  lappend top_fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

@@ -22,29 +22,56 @@ foreach lef $kit_cell_lefs {
 foreach lef [kit_macro_lefs $top_top] {
   read_lef $lef
 }
-foreach lib $kit_slow_libs {
-  read_liberty $lib
+
+# Place and legalize at the slow corner alone. A stage that repairs setup
+# and hold together sets top_corners to both corners first.
+if {![info exists top_corners]} {
+  set top_corners slow
 }
-foreach lib [kit_macro_libs $top_top] {
-  read_liberty $lib
+set top_part_libs [dict create slow $::env(TOP_PART_LIB)]
+if {[info exists ::env(TOP_PART_FAST_LIB)]} {
+  dict set top_part_libs fast $::env(TOP_PART_FAST_LIB)
+}
+foreach corner $top_corners {
+  if {![dict exists $top_part_libs $corner]} {
+    puts "flow: FAIL no partition timing view named for the $corner corner"
+    exit 1
+  }
 }
 
-# partition abstract and timing view
-foreach view [list $::env(TOP_PART_LEF) $::env(TOP_PART_LIB)] {
+# partition abstract and timing views
+foreach view [concat [list $::env(TOP_PART_LEF)] [dict values $top_part_libs]] {
   if {![file exists $view]} {
     puts "flow: FAIL missing partition view $view"
     exit 1
   }
 }
 read_lef $::env(TOP_PART_LEF)
-read_liberty $::env(TOP_PART_LIB)
+
+# cell, memory and partition timing, one set a corner
+if {[llength $top_corners] > 1} {
+  define_corners {*}$top_corners
+  foreach corner $top_corners {
+    foreach lib [concat [set kit_${corner}_libs] [kit_macro_libs $top_top] [list [dict get $top_part_libs $corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $kit_slow_libs [kit_macro_libs $top_top] [list $::env(TOP_PART_LIB)]] {
+    read_liberty $lib
+  }
+}
 set_dont_use $kit_layout_dont_use
 
-# Read a stage's database with its constraints and wire values.
+# Read a stage's database with its constraints and wire values, then the
+# layout tool's own settings where the build names a file of them.
 proc load_stage {name} {
   read_db $::top_dir/$name.odb
   read_sdc $::env(TOP_SDC)
   source $::kit_dir/setRC.tcl
+  if {[info exists ::env(TOP_TOOL_SETTINGS)] && $::env(TOP_TOOL_SETTINGS) ne ""} {
+    source $::env(TOP_TOOL_SETTINGS)
+  }
   puts "flow: loaded $name"
 }
 
