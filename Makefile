@@ -6,11 +6,12 @@ PYTHON ?= python3
 
 include flow/part.mk
 include flow/top.mk
+include signoff/checks.mk
 
 .PHONY: all model cases xprop function function-top function-part mutants-top ci ci-part ci-top \
   signoff signoff-part signoff-top clean
 
-all: part-final part-abstract part-views top-legal
+all: part-final part-abstract part-views top-final
 
 # reference model and its cases
 model:
@@ -37,8 +38,9 @@ function-top:
 function-part:
 	$(SIGNOFF) run signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
 
+# coverage and mutants, from RTL freeze on
 mutants-top:
-	$(SIGNOFF) run signoff/scupper.toml --only mutants --out build/signoff_mutants_top
+	$(SIGNOFF) run signoff/scupper.toml --only coverage,mutants --out build/signoff_mutants_top
 
 # continuous integration subset
 ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
@@ -52,11 +54,14 @@ ci: model xprop function mutants-top ci-part ci-top
 signoff-part: part-final part-abstract part-views
 	$(SIGNOFF) run signoff/scupper_part.toml --out build/signoff/scupper_part
 
-signoff-top: signoff-part top-legal
+# The top's levels check reads the partition's run, so the partition runs first.
+signoff-top: signoff-part top-final
 	$(SIGNOFF) run signoff/scupper.toml --out build/signoff/scupper
 
+# Every level from a clean tree. Each part runs even when an earlier one fails,
+# and make exits non-zero if any did.
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR)
-	$(MAKE) signoff-top
+	$(MAKE) -k signoff-top checks
 
 clean: part-clean top-clean
