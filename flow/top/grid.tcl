@@ -41,11 +41,15 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $top_part_m
   -orient {R0 MX} -halo "$top_macro_halo_x $top_macro_halo_y $top_macro_halo_x $top_macro_halo_y"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $top_m67_cut_pitch
 
-# Join the memories' M4 pins to the M5 straps above them.
+# Cross the memories' M4 pins with dense M5 straps of their own, joined
+# to the core grid's M6 above.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells [list $top_norm_master $top_scale_master $top_mask_master] -orient {R0} \
   -halo "$top_macro_halo_x $top_macro_halo_y $top_macro_halo_x $top_macro_halo_y"
+add_pdn_stripe -grid memories -layer M5 -width $top_memory_m5_width -spacing $top_memory_m5_spacing \
+  -pitch $top_memory_m5_pitch -offset $top_memory_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

@@ -87,6 +87,14 @@ set top_m9_spacing 1.6
 set top_m9_pitch 12.096
 set top_m9_offset 3.024
 set top_m67_cut_pitch 0.078
+
+# Dense M5 straps over the hub memories. The core grid's M5 crossed each
+# memory's M4 pins only once or twice a net, and the scale memory dropped
+# 2.4% behind them.
+set top_memory_m5_width 0.312
+set top_memory_m5_spacing 0.312
+set top_memory_m5_pitch 2.592
+set top_memory_m5_offset 0.648
 set top_m89_cut_pitch 0.114
 
 # scan
@@ -121,9 +129,10 @@ set top_partition_delay_limit 6
 set top_setup_margin 10
 set top_hold_margin 5
 
-# Extracted slews came out up to 7% over the global route's estimate on
-# nets that run the length of the spine, so repair keeps that much in hand.
-set top_slew_margin 10
+# Extracted slews came out up to 14% over the global route's estimate on
+# nets that run the length of the spine, so repair keeps 20% in hand.
+set top_slew_margin 20
+set top_route_slew_margin 5
 
 # routing
 # The top's layers are a fifth used, but the 523 egress nets funnel into
