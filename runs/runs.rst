@@ -89,3 +89,23 @@ area without macros. The record beside each row gives the paths, the cause and t
      - n/a
      - n/a
      - ``05_bench_both_lane_counts.rst``
+   * - 8
+     - top, first sign-off
+     - sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - n/a
+     - ``06_top_routed.rst``
+   * - 9
+     - top, dense memory straps, 20% slew margin (8b97829)
+     - sign-off
+     - +31.4 (flow)
+     - 0
+     - -0.4 (one input)
+     - 0
+     - 0
+     - 96,935 (design area with macros)
+     - ``06_top_routed.rst``
