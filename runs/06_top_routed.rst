@@ -63,3 +63,15 @@ The slew misses are on buffers of nets that run the spine's length, and the
 hold miss is on an input whose minimum budget is 0 against the mean clock
 arrival. Both are listed in ``signoff/pending`` with the equivalence items
 above.
+
+Third run
+---------
+
+The slew misses sat on the scan-enable tree, which the repair skipped while
+case analysis held it. The global-route stage now repairs that tree with the
+case analysis lifted, and the route stage adds a repair and reroute round.
+A run of the timing and layout checks on that layout passed slack (setup
++40.3 ps at SS, hold +8.8 ps at FF), electrical (worst slew 0.232 ns),
+clocks, routing and macros. Equivalence, LVS, DRC, IR and the rest have not
+been run on it; they passed or failed as above on the previous layout, and
+only repair cells and wiring changed.

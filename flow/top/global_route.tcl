@@ -42,6 +42,15 @@ global_route -start_incremental
 repair_design -slew_margin $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
+
+# Repair slew again on the buffers that the timing repairs put in, and on
+# the scan enable's tree. The repair passes over a net held by case
+# analysis, but sign-off holds that tree's slews to the limits in both
+# modes, so the case analysis is lifted for this step.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $top_slew_margin
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,35 @@ if {![file exists $drc_report]} {
 set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 puts "flow: router violations $violations"
 
+# Repair slew and hold once more on the extracted wires, which came out
+# slower than the global route's estimate on a few long nets, and route
+# the changed nets again. The scan enable's case analysis is lifted for
+# the slew repair, as at the global route.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $top_dir/5_2_route_repair.spef
+read_spef $top_dir/5_2_route_repair.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $top_route_slew_margin
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $top_hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+file delete $drc_report
+detailed_route -bottom_routing_layer $top_min_layer -top_routing_layer $top_max_layer \
+  -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  stage_fail "the router wrote no violation report after the repair"
+}
+set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+puts "flow: router violations after the repair $violations"
+
 # The kit's technology has no antenna rules, so the count must be zero.
 set antennas [check_antennas -report_file $top_reports/5_2_route_antennas.rpt]
 puts "flow: antenna violations $antennas"
