@@ -28,3 +28,10 @@ uncertainty_ns = [0.010, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_128x64 = 1.0
+
+# Outline fixed at RTL freeze: 114.048 x 95.04 um, 53% starting utilization
+# of the area that the macros leave.
+[[goal]]
+figure = "die_area_um2"
+min = 10839.0
+max = 10839.3
