@@ -499,8 +499,10 @@ Scan
 ----
 
 Every flop except the two synchronizer flops is a scan flop, and the design is full scan in the
-``shift`` mode. Each level has 8 chains. Top chain c runs from ``scan_in[c]`` through spine
-segment c and then through chain c of ``u_part0`` to ``u_part7`` in order, to ``scan_out[c]``.
+``shift`` mode. Each level has 8 chains. Top chain c runs from ``scan_in[c]`` through chain c
+of ``u_part0`` to ``u_part7`` in order, as the RTL connects them, and then through spine segment
+c to ``scan_out[c]``. The segment starts beside ``u_part7`` at the east end of the spine and ends
+at the ``scan_out`` pins on the east edge.
 The clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``. The RTL ties ``scan_out`` to 0, and the flow replaces the flops and
 stitches the chains. Nothing but the clock gates reads ``scan_en``.

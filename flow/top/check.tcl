@@ -328,8 +328,8 @@ check scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops with S
 check scan_exceptions [expr {[llength $other_registers] == 2 && [llength [lsearch -all -inline $other_registers u_reset.u_sync.*]] == 2}] \
   "registers without scan: $other_registers"
 
-# Each chain threads its spine segment from scan_in, then the partitions in
-# order, and ends on scan_out.
+# Each chain enters u_part0 from scan_in, passes the partitions in order,
+# and threads its spine segment from u_part7 to scan_out.
 set lengths {}
 for {set chain 0} {$chain < $top_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -338,28 +338,38 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     check chain_$chain 0 "scan ports or partitions missing"
     continue
   }
-  set net [$port getNet]
-  set length 0
   set fault ""
+  set first_in [[dict get $parts 0] findITerm "scan_in\[$chain\]"]
+  if {[$first_in getNet] ni [through_buffers [$port getNet]]} {
+    set fault "scan_in\[$chain\] does not feed u_part0"
+  }
+  for {set index 0} {$index < 7 && $fault eq ""} {incr index} {
+    set out_net [[[dict get $parts $index] findITerm "scan_out\[$chain\]"] getNet]
+    set in_iterm [[dict get $parts [expr {$index + 1}]] findITerm "scan_in\[$chain\]"]
+    if {$out_net eq "NULL" || [$in_iterm getNet] ni [through_buffers $out_net]} {
+      set fault "broken between u_part$index and u_part[expr {$index + 1}]"
+    }
+  }
+  set net [[[dict get $parts 7] findITerm "scan_out\[$chain\]"] getNet]
+  if {$fault eq "" && $net eq "NULL"} {
+    set fault "u_part7 has an open scan_out\[$chain\]"
+  }
+  set length 0
   while {$fault eq ""} {
     set reached [through_buffers $net]
+    if {[$end getNet] in $reached} {
+      break
+    }
     set next {}
-    set part_in ""
     foreach branch $reached {
       foreach iterm [$branch getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend next [$iterm getInst]
-        } elseif {[$iterm getInst] eq [dict get $parts 0] && $pin eq "scan_in\[$chain\]"} {
-          set part_in $iterm
         }
       }
     }
-    if {[llength $next] + ($part_in ne "") != 1} {
+    if {[llength $next] != 1} {
       set fault "net [$net getName] feeds [llength $next] scan inputs"
-      break
-    }
-    if {$part_in ne ""} {
       break
     }
     set inst [lindex $next 0]
@@ -374,20 +384,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
       set fault "[$inst getName] has an open QN"
     }
   }
-  for {set index 0} {$index < 7 && $fault eq ""} {incr index} {
-    set out_net [[[dict get $parts $index] findITerm "scan_out\[$chain\]"] getNet]
-    set in_iterm [[dict get $parts [expr {$index + 1}]] findITerm "scan_in\[$chain\]"]
-    if {$out_net eq "NULL" || [$in_iterm getNet] ni [through_buffers $out_net]} {
-      set fault "broken between u_part$index and u_part[expr {$index + 1}]"
-    }
-  }
-  if {$fault eq ""} {
-    set last_net [[[dict get $parts 7] findITerm "scan_out\[$chain\]"] getNet]
-    if {$last_net eq "NULL" || [$end getNet] ni [through_buffers $last_net]} {
-      set fault "u_part7 does not drive scan_out\[$chain\]"
-    }
-  }
-  check chain_$chain [expr {$fault eq "" && $length > 0}] "$length spine flops, then u_part0 to u_part7 $fault"
+  check chain_$chain [expr {$fault eq "" && $length > 0}] "u_part0 to u_part7, then $length spine flops $fault"
   lappend lengths $length
 }
 set missing [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]

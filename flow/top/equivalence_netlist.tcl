@@ -13,23 +13,6 @@ read_lef $::env(TOP_PART_LEF)
 read_db $top_dir/3_2_legal.odb
 set block [ord::get_db_block]
 
-# Feed the first partition's scan inputs from the ports again, as the RTL
-# does. The spine segments of the chains then end open, which scan_en held
-# low leaves unseen.
-set first_part [$block findInst u_part0]
-if {$first_part eq "NULL"} {
-  puts "flow: FAIL no u_part0"
-  exit 1
-}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
-    continue
-  }
-  set iterm [$first_part findITerm "scan_in\[$chain\]"]
-  $iterm disconnect
-  $iterm connect [$bterm getNet]
-}
-
 # Take the scan outputs off, since the RTL ties them low.
 set removed 0
 foreach bterm [$block getBTerms] {

@@ -108,9 +108,10 @@ if {$count < $top_chains} {
 }
 
 # Cut the spine flops into one band per chain, south to north. Each chain
-# runs east along the south half of its band and back west along the north
-# half, so that it starts at the west edge where scan_in is, and ends near
-# the first partition, which carries it on.
+# enters the partitions first, as the netlist connects scan_in, and leaves
+# u_part7 at the east end of the spine. Its band then runs west along the
+# south half and back east along the north half, to scan_out on the east
+# edge.
 set first_part [partition 0]
 set last_part [partition 7]
 set chain_report [open $top_reports/chains.rpt w]
@@ -120,16 +121,26 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
   set band [lrange $flops $first $last]
   set middle [expr {[llength $band] / 2}]
   set order [concat \
-    [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $band $middle end]]]
+    [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
+    [lsort -integer -increasing -index 1 [lrange $band $middle end]]]
 
-  # stitch scan_in through the band to the first partition's scan input
+  # check that scan_in still feeds the first partition, as in the netlist
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     stage_fail "chain $chain has no scan ports"
   }
-  set previous [net_of $scan_in "scan_in\[$chain\]"]
+  set part_in [$first_part findITerm "scan_in\[$chain\]"]
+  if {$part_in eq "NULL" || [$part_in getNet] eq "NULL" || [$part_in getNet] ne [$scan_in getNet]} {
+    stage_fail "scan_in\[$chain\] does not feed [$first_part getName]"
+  }
+
+  # stitch the last partition's scan output through the band
+  set part_out [$last_part findITerm "scan_out\[$chain\]"]
+  if {$part_out eq "NULL"} {
+    stage_fail "[$last_part getName] has no scan_out\[$chain\]"
+  }
+  set previous [net_of $part_out "part_scan_out\[$chain\]"]
   foreach entry $order {
     set inst [lindex $entry 0]
     set scan_pin [$inst findITerm SI]
@@ -139,27 +150,17 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     $scan_pin connect $previous
     set previous [net_of [$inst findITerm QN] "[$inst getName]__qn"]
   }
-  set part_in [$first_part findITerm "scan_in\[$chain\]"]
-  if {$part_in eq "NULL"} {
-    stage_fail "[$first_part getName] has no scan_in\[$chain\]"
-  }
-  $part_in disconnect
-  $part_in connect $previous
 
-  # The partitions pass the chain on among themselves, and the last one
-  # drives scan_out in place of the constant that the netlist has there.
-  set part_out [$last_part findITerm "scan_out\[$chain\]"]
-  if {$part_out eq "NULL"} {
-    stage_fail "[$last_part getName] has no scan_out\[$chain\]"
-  }
+  # The band's last flop drives scan_out in place of the constant that the
+  # netlist has there.
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect [net_of $part_out "part_scan_out\[$chain\]"]
+  $scan_out connect $previous
   if {$old ne "NULL"} {
     remove_unloaded $old
   }
-  puts $chain_report "chain $chain spine flops [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName] then u_part0 to u_part7"
-  puts "flow: chain $chain stitched through [llength $order] spine flops and the partitions"
+  puts $chain_report "chain $chain u_part0 to u_part7 then spine flops [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
+  puts "flow: chain $chain stitched through the partitions and [llength $order] spine flops"
 }
 close $chain_report
 
