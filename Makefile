@@ -6,10 +6,11 @@ PYTHON ?= python3
 
 include flow/part.mk
 include flow/top.mk
+include flow/handoff.mk
 include signoff/checks.mk
 
 .PHONY: all model cases xprop function function-top function-part mutants-top ci ci-part ci-top \
-  signoff signoff-part signoff-top clean
+  signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
 
