@@ -34,10 +34,10 @@ equivalence_job = sed "s|LIBERTY|$(foreach lib,$(1),'$(lib)',)|; s|,\]|]|; s|'sc
 equivalence_check = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2) > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; exit $$status
 
-# four-state simulation of a bench: $(call four_state_sim,top,sources,folder)
+# four-state simulation of a bench: $(call four_state_sim,top,sources,folder,plusargs)
 # The run passes only on exit 0 with BENCH PASS as its verdict.
 four_state_sim = mkdir -p $(3) && $(POPPY) sim --top $(1) --timescale 1ns/1ps --threads $(THREADS) $(2) \
-  +period_ns=0.941 > $(3)/sim.log 2>&1; status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
+  +period_ns=0.941 $(4) > $(3)/sim.log 2>&1; status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
   test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/sim.log
 
 # scan shift of a netlist: $(call scan_shift_sim,top,sources,log,plusargs)
