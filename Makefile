@@ -2,6 +2,7 @@
 
 THREADS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 include flow/part.mk
@@ -9,7 +10,7 @@ include flow/top.mk
 include flow/handoff.mk
 include signoff/checks.mk
 
-.PHONY: all model cases xprop function function-top function-part mutants-top ci ci-part ci-top \
+.PHONY: all model cases xprop egress function function-top function-part mutants-top ci ci-part ci-top \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -30,6 +31,19 @@ xprop:
 	@echo "xprop: four-state run from unknown inputs"
 	@$(call four_state_sim,xprop_tb,$(SIM_MODELS) $(RTL_FILES) tb/xprop_tb.sv,build/xprop)
 
+# every bench run with the egress FIFO checker bound into the station
+EGRESS_PLUSARGS = $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' ',')
+EGRESS_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/scupper_tb_pkg.sv tb/scupper_tb.sv tb/egress_checks.sv
+egress:
+	@echo "egress: $(words $(EGRESS_PLUSARGS)) bench runs with the FIFO checker"
+	@failed=0; for run in $(EGRESS_PLUSARGS); do \
+	  plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9\n' '_' | sed 's/^_*//'); \
+	  echo "egress: $$plusargs"; \
+	  { $(call four_state_sim,scupper_tb,$(EGRESS_SOURCES),build/egress/$$name,$$plusargs); } \
+	  && grep -h "^egress checks: [1-9]" build/egress/$$name/sim.log \
+	  || { echo "egress: FAIL $$plusargs"; failed=$$((failed + 1)); }; done; \
+	test $$failed -eq 0 && echo "egress: PASS every run" || { echo "egress: FAIL $$failed runs"; exit 1; }
+
 # testbench on the RTL, both levels
 function: function-top function-part
 
@@ -48,16 +62,16 @@ ci-part: part-legal part-check part-equivalence part-early part-final part-abstr
 
 ci-top: top-synth top-early
 
-ci: model xprop function mutants-top ci-part ci-top
+ci: model xprop egress function mutants-top ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views
-	$(SIGNOFF) run signoff/scupper_part.toml --out build/signoff/scupper_part
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_part
 
 # The top's levels check reads the partition's run, so the partition runs first.
 signoff-top: signoff-part top-final
-	$(SIGNOFF) run signoff/scupper.toml --out build/signoff/scupper
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
 
 # Every level from a clean tree. Each part runs even when an earlier one fails,
 # and make exits non-zero if any did.

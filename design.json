@@ -56,12 +56,12 @@
    "+test=workload",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
+   "+test=headroom",
    "+test=gaps +seed=3",
    "+test=packets",
    "+test=restart +seed=4",
    "+test=sync",
-   "+test=reset +seed=5",
-   "+test=reset +seed=6",
+   "+test=reset +seed=5 +rounds=14",
    "+test=cases",
    "+test=stream",
    "+test=mixed +seed=7"

@@ -16,10 +16,19 @@ module scupper_tb;
   localparam int ERROR_TRANSFERS = 6;
   localparam int ERROR_SETTLE = 32;
 
+  // After more cycles of out_ready low than the hold round trip, no row is on
+  // its way, and the output register and the six FIFO entries hold at most
+  // seven rows. They leave back to back, and a gap follows, because the source
+  // resumes only after hold falls at one entry. With the emit pass streaming,
+  // all seven are there.
+  localparam int DROP_CYCLES = 10;
+  localparam int HEADROOM_ROWS = 7;
+
   // out_ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SWEEP = 2;
+  localparam int READY_HEADROOM = 3;
 
   typedef struct {
     logic [1:0] kind;
@@ -28,6 +37,12 @@ module scupper_tb;
     int idle;
     int serial;
   } item_t;
+
+  typedef struct {
+    int block;
+    int tone;
+    int line;
+  } drop_t;
 
   typedef struct {
     row_t data;
@@ -106,6 +121,11 @@ module scupper_tb;
   int ready_high_mean;
   int sweep_stride;
   longint unsigned sweep_offset;
+  drop_t drops[$];
+  drop_t drop_now;
+  logic drop_open;
+  int drop_left;
+  longint unsigned drop_cycle;
 
   // stream model
   block_model filling;
@@ -130,6 +150,8 @@ module scupper_tb;
   logic previous_hold;
   logic previous_first;
   row_t previous_data;
+  int ready_low_cycles;
+  int burst_rows;
 
   // statistics
   int failures;
@@ -138,6 +160,7 @@ module scupper_tb;
   int rows_dropped;
   int packets_accepted;
   int rows_checked;
+  int bursts_checked;
   int blocks_sealed;
   int ready_falls;
   logic [299:0] fall_offsets;
@@ -157,6 +180,7 @@ module scupper_tb;
 
   function automatic void finish_run();
     $display("scupper_tb: %0d rows in, %0d rows checked, %0d cycles", rows_accepted, rows_checked, cycle);
+    $display("scupper_tb: rows out back to back checked after %0d long out_ready drops", bursts_checked);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -323,11 +347,13 @@ module scupper_tb;
   always @(posedge clk) begin
     logic rst_sample;
     logic moved;
+    logic emitted;
     logic present;
 
     cycle++;
     rst_sample = rst_n;
     moved = 1'b0;
+    emitted = 1'b0;
 
     // reset behaviour
     if (rst_sample !== 1'b1) begin
@@ -348,6 +374,8 @@ module scupper_tb;
       reset_model();
       stall_cycles = 0;
       previous_hold = 1'b0;
+      ready_low_cycles = 0;
+      burst_rows = -1;
     end else if (armed) begin
       reset_edges = 0;
       if (release_edges < FILL_CYCLES) begin
@@ -398,6 +426,34 @@ module scupper_tb;
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
         check_egress();
         moved = 1'b1;
+        emitted = 1'b1;
+      end
+
+      // rows out back to back after a long out_ready drop
+      if (out_ready === 1'b1 && ready_low_cycles >= DROP_CYCLES) begin
+        burst_rows = 0;
+      end
+      ready_low_cycles = (out_ready === 1'b1) ? 0 : ready_low_cycles + 1;
+      if (burst_rows >= 0 && emitted) begin
+        burst_rows++;
+        if (burst_rows > HEADROOM_ROWS) begin
+          fail($sformatf("more than %0d rows left back to back after out_ready rose, more than the egress can hold",
+                         HEADROOM_ROWS));
+          burst_rows = -1;
+          drop_open = 1'b0;
+        end
+      end else if (burst_rows >= 0) begin
+        bursts_checked++;
+        if (drop_open) begin
+          $display("  block %0d tone %0d line %0d: out_ready low from cycle %0d, then %0d rows back to back",
+                   drop_now.block, drop_now.tone, drop_now.line, drop_cycle, burst_rows);
+          if (burst_rows < HEADROOM_ROWS) begin
+            fail($sformatf("only %0d rows left back to back after the drop at block %0d tone %0d line %0d", burst_rows,
+                           drop_now.block, drop_now.tone, drop_now.line));
+          end
+          drop_open = 1'b0;
+        end
+        burst_rows = -1;
       end
 
       // ingress transfer
@@ -464,6 +520,21 @@ module scupper_tb;
     sweep_offset = (block_first_cycles.size() > 0) ? cycle - block_first_cycles[$] : 300;
     if (ready_mode == READY_ALWAYS) begin
       ready_level = 1'b1;
+    end else if (ready_mode == READY_HEADROOM) begin
+
+      // drop out_ready when the planned row is next out
+      if (drop_left == 0 && drops.size() > 0 && expected.size() > 0 && expected[0].block == drops[0].block &&
+          expected[0].tone == drops[0].tone && expected[0].line == drops[0].line) begin
+        drop_now = drops.pop_front();
+        drop_cycle = cycle + 1;
+        drop_open = 1'b1;
+        drop_left = DROP_CYCLES;
+        ready_falls++;
+      end
+      ready_level = (drop_left == 0);
+      if (drop_left > 0) begin
+        drop_left--;
+      end
     end else if (ready_mode == READY_SWEEP && sweep_offset < 300) begin
       ready_level = ((sweep_offset + block_first_cycles.size()) % sweep_stride) != 0;
       ready_left = 0;
@@ -672,6 +743,52 @@ module scupper_tb;
              $countones(fall_offsets));
   endtask
 
+  // out_ready low at each line slot of a tone in the emit pass, until the egress FIFO is full
+  task automatic run_headroom();
+    int counts[$];
+    int count;
+    drop_t drop;
+    longint unsigned amplitude[LINES];
+    set_full_rate();
+    ready_mode = READY_HEADROOM;
+    counts = '{1, 4};
+    if ($value$plusargs("iterations=%d", count)) begin
+      counts = '{count};
+    end
+    foreach (counts[index]) begin
+      apply_reset(RESET_MIN_CYCLES);
+
+      // slot offsets 0 to 7 in block 1, 8 to 15 in block 2, four tones apart
+      drops.delete();
+      drop_open = 1'b0;
+      drop_left = 0;
+      for (int line = 0; line < LINES; line++) begin
+        drop.block = 1 + line / 8;
+        drop.tone = 2 + 4 * (line % 8);
+        drop.line = line;
+        drops.push_back(drop);
+      end
+
+      // masks that scale most rows without zeroing a tone, so that a lost row shows
+      send_control(counts[index]);
+      for (int block = 0; block < 4; block++) begin
+        for (int line = 0; line < LINES; line++) begin
+          amplitude[line] = 20000 + stimulus_random.below(30000);
+        end
+        send_mask(block, amplitude);
+      end
+      for (int block = 0; block < 4; block++) begin
+        send_block(PROFILE_MIXED, block == 0);
+      end
+      $display("  4 blocks queued at full rate, N = %0d, out_ready low at each of the 16 line slots", counts[index]);
+      drain($sformatf("headroom N = %0d", counts[index]));
+      if (drops.size() > 0) begin
+        fail($sformatf("N = %0d: %0d of the 16 drops never came, the first at block %0d tone %0d line %0d",
+                       counts[index], drops.size(), drops[0].block, drops[0].tone, drops[0].line));
+      end
+    end
+  endtask
+
   task automatic run_gaps();
     int count;
     int idle;
@@ -857,11 +974,14 @@ module scupper_tb;
   // resets in mid-traffic, at the minimum length and from random states
   task automatic run_reset();
     int length;
+    int rounds;
+    rounds = 7;
+    void'($value$plusargs("rounds=%d", rounds));
     set_full_rate();
     ready_mode = READY_RANDOM;
     ready_high_mean = 60;
     apply_reset(RESET_MIN_CYCLES);
-    for (int round = 0; round < 7; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       send_random_control();
       send_random_mask(0);
       send_block(PROFILE_MIXED, 1'b1);
@@ -1035,6 +1155,10 @@ module scupper_tb;
     idle_left = 0;
     gap_left = 0;
     ready_left = 0;
+    drop_open = 1'b0;
+    drop_left = 0;
+    ready_low_cycles = 0;
+    burst_rows = -1;
     ready_high_mean = 20;
     sweep_stride = 7;
     symbol_count = 0;
@@ -1043,6 +1167,7 @@ module scupper_tb;
     rows_dropped = 0;
     packets_accepted = 0;
     rows_checked = 0;
+    bursts_checked = 0;
     blocks_sealed = 0;
     ready_falls = 0;
     fall_offsets = '0;
@@ -1076,6 +1201,7 @@ module scupper_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
+      "headroom": run_headroom();
       "gaps": run_gaps();
       "packets": run_packets();
       "restart": run_restart();
