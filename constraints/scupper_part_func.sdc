@@ -34,10 +34,12 @@ set outside [at_mean_arrival clk]
 
 # Every port is registered at both ends, so the partition keeps only its
 # pin-to-register paths and the spine's long wires get the rest of the
-# cycle. Outputs get 50 ps more for the OR merge on the return side.
+# cycle. Outputs get 50 ps more for the OR merge on the return side. The
+# broadcasts to the far pairs reach the pins up to 637 ps after the mean
+# clock arrival in flat routed timing, so they get 650 ps as well.
 
 # ingress rows, scale broadcast and sequencer commands
-set_input_delay {*}$outside -max 600 [get_ports {ri_* sb_* sq_*}]
+set_input_delay {*}$outside -max 650 [get_ports {ri_* sb_* sq_*}]
 set_input_delay {*}$outside -min 0 [get_ports {ri_* sb_* sq_*}]
 
 # reset tree, strap and scan

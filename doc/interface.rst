@@ -275,7 +275,9 @@ EMIT_READ_END          16 x 31 + EMIT_SCALE_READ_LAST + 1     next ``sq_start`` 
 
 Ingress. A partition takes a row when ``ri_valid`` is high and ``ri_line[3:1]`` equals
 ``part_id``. Rows can come in every cycle, and a partition gets at most two rows (lines 2p and
-2p + 1 of one tone, in that order) in any 16 consecutive cycles. Word w of the row
+2p + 1 of one tone, in that order) in any 16 consecutive cycles. Its next row comes at least 15
+cycles after the row of line 2p + 1, because the fill meter still sums that row's power until
+then. The decoder's line order gives this spacing. Word w of the row
 (``data[128w+127:128w]``) is written to bank ``ri_bank`` at address {``ri_tone``, ``ri_line[0]``,
 w}.
 
