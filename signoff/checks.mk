@@ -39,9 +39,9 @@ export PART_DIR
 export TOP_DIR
 
 .PHONY: checks checks-scan checks-scan-part checks-scan-top checks-flat-timing $(CHECKS_FLAT_RUNS) \
-  checks-bus-plan checks-targets checks-clean
+  checks-bus-plan checks-port-clocks checks-targets checks-clean
 
-checks: checks-scan checks-flat-timing checks-bus-plan checks-targets
+checks: checks-scan checks-flat-timing checks-bus-plan checks-port-clocks checks-targets
 	@echo "checks: PASS every project check on the $(CHECKS_SOURCE)"
 
 checks-scan: checks-scan-part checks-scan-top
@@ -108,14 +108,69 @@ $(CHECKS_FLAT_RUNS): checks-flat-%: $(CHECKS_DIR)/flat-%.segments
 	@grep -h "^checks: \(PASS\|FAIL\)" $(CHECKS_DIR)/flat-$*.log
 	@exit $$(cat $(CHECKS_DIR)/flat-$*.status)
 
-# bus plan from the netlists and the functional flat timing
-checks-bus-plan: $(CHECKS_DIR)/flat-func-slow.segments $(CHECKS_DIR)/flat-func-fast.segments
-	@echo "checks: bus plan on the $(CHECKS_SOURCE)"
-	@$(PYTHON) $(CHECKS_SCRIPTS)/bus_plan.py --netlist $(CHECKS_TOP_NETLIST) $(CHECKS_PART_NETLIST) \
-	  --lef $(CHECKS_TOP_LEFS) --setup $(CHECKS_DIR)/flat-func-slow.segments --hold $(CHECKS_DIR)/flat-func-fast.segments \
-	  --source "$(CHECKS_SOURCE)" --output $(CHECKS_DIR)/bus_plan.txt $(CHECKS_BUS_LAYERS)
+# Bus plan from the netlists, the layouts and the flat timing of both modes.
+# The shift mode's timing gives the scan enable's window slack.
+CHECKS_BUS_RUN ?= the routed layouts of commit $(shell git rev-parse --short HEAD)
+CHECKS_BUS_TABLE = doc/bus_plan_table.rst
+CHECKS_BUS_SEGMENTS = $(foreach run,func-slow func-fast shift-slow shift-fast,$(CHECKS_DIR)/flat-$(run).segments)
+CHECKS_BUS_PLAN = $(PYTHON) $(CHECKS_SCRIPTS)/bus_plan.py --netlist $(CHECKS_TOP_NETLIST) $(CHECKS_PART_NETLIST) \
+  --lef $(CHECKS_TOP_LEFS) --part-lef $(PART_DIR)/scupper_part.lef --part-def $(PART_DIR)/6_final.def \
+  --setup $(CHECKS_DIR)/flat-func-slow.segments --hold $(CHECKS_DIR)/flat-func-fast.segments \
+  --shift-setup $(CHECKS_DIR)/flat-shift-slow.segments --shift-hold $(CHECKS_DIR)/flat-shift-fast.segments \
+  --budgets constraints/scupper_part_func.sdc \
+  --source "$(CHECKS_SOURCE)" --run "$(CHECKS_BUS_RUN)" --output $(CHECKS_DIR)/bus_plan.rst $(CHECKS_BUS_LAYERS)
 
-# threshold mix, partition utilization and channels
+checks-bus-plan: $(CHECKS_BUS_SEGMENTS)
+	@echo "checks: bus plan on the $(CHECKS_SOURCE)"
+	@$(CHECKS_BUS_PLAN)
+
+# Copy the measured tables into the bus plan document, with the verdict and
+# findings of a failing plan, and keep the check's exit status.
+.PHONY: bus-plan-doc
+bus-plan-doc: $(CHECKS_BUS_SEGMENTS)
+	@echo "checks: bus plan document from $(CHECKS_BUS_RUN)"
+	@$(CHECKS_BUS_PLAN); status=$$?; \
+	  if [ -s $(CHECKS_DIR)/bus_plan.rst ]; then \
+	    cp $(CHECKS_DIR)/bus_plan.rst $(CHECKS_BUS_TABLE) && echo "checks: wrote $(CHECKS_BUS_TABLE)"; fi; \
+	  exit $$status
+
+# Measure the clock arrival at the port registers of each level and corner
+# in its own session. The top compares its partition bus pins with the
+# partition's own times, so it runs after the partition at each corner.
+CHECKS_PORT_CLOCK_RUNS = part-slow part-fast top-slow top-fast
+CHECKS_PORT_CLOCK_PART_INPUTS = $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) $(CHECKS_SCRIPTS)/port_clocks.tcl
+
+$(CHECKS_DIR)/port-clocks-part-%.txt: $(CHECKS_PORT_CLOCK_PART_INPUTS)
+	$(call port_clocks,part,$*)
+
+$(CHECKS_DIR)/port-clocks-top-%.txt: $(CHECKS_DIR)/port-clocks-part-%.txt $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) \
+  $(CHECKS_PORT_CLOCK_PART_INPUTS)
+	$(call port_clocks,top,$*)
+
+# one session: $(call port_clocks,level,corner)
+define port_clocks
+@mkdir -p $(CHECKS_DIR)
+@rm -f $@
+@echo "checks: port clocks $(1)-$(2)"
+@CHECKS_LEVEL=$(1) CHECKS_CORNER=$(2) CHECKS_TOP_STAGE=$(CHECKS_TOP_STAGE_NAME) \
+  CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) \
+  CHECKS_PART_NETLIST=$(CHECKS_PART_NETLIST) CHECKS_PART_SPEF=$(CHECKS_PART_SPEF) \
+  sta -no_splash -threads $(THREADS) -exit $(CHECKS_SCRIPTS)/port_clocks.tcl > $(CHECKS_DIR)/port-clocks-$(1)-$(2).log 2>&1 \
+  || { grep -h "^checks: FAIL" $(CHECKS_DIR)/port-clocks-$(1)-$(2).log || tail -5 $(CHECKS_DIR)/port-clocks-$(1)-$(2).log; \
+  rm -f $@; exit 1; }
+@grep -h "^checks: \(PASS \)\?port-clocks-$(1)-$(2)[ :]" $(CHECKS_DIR)/port-clocks-$(1)-$(2).log
+@test -s $@ || { echo "checks: FAIL port clocks $(1)-$(2) wrote no table"; exit 1; }
+endef
+
+checks-port-clocks: $(foreach run,$(CHECKS_PORT_CLOCK_RUNS),$(CHECKS_DIR)/port-clocks-$(run).txt)
+	@for run in $(CHECKS_PORT_CLOCK_RUNS); do \
+	  grep -q "^checks: PASS" $(CHECKS_DIR)/port-clocks-$$run.log \
+	  || { echo "checks: FAIL port clocks $$run has no verdict"; exit 1; }; done
+	@echo "checks: PASS port clocks at both levels and corners"
+
+# threshold mix, partition utilization, channels and the summed IR drop
+CHECKS_PART_REPORT ?= build/signoff/scupper_part/report.json
+CHECKS_TOP_REPORT ?= build/signoff/scupper/report.json
 CHECKS_TOP_DEF = $(if $(wildcard $(TOP_DIR)/6_final.def),$(TOP_DIR)/6_final.def,$(TOP_DIR)/3_2_legal.def)
 checks-targets:
 	@mkdir -p $(CHECKS_DIR)
@@ -128,6 +183,7 @@ checks-targets:
 	    || { tail -5 $(CHECKS_DIR)/$${level%%:*}_figures.log; exit 1; }; done
 	@$(PYTHON) $(CHECKS_SCRIPTS)/targets.py --part-floorplan $(CHECKS_DIR)/part_floorplan.figures \
 	  --part $(CHECKS_DIR)/part.figures --top $(CHECKS_DIR)/top.figures \
+	  --part-report $(CHECKS_PART_REPORT) --top-report $(CHECKS_TOP_REPORT) \
 	  --width-step $$(echo 'source flow/part/settings.tcl; puts $$part_width_step' | tclsh)
 
 checks-clean:

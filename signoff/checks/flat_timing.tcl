@@ -5,8 +5,12 @@ set mode $::env(CHECKS_MODE)
 set corner $::env(CHECKS_CORNER)
 set out_dir $::env(CHECKS_DIR)
 set name flat-$mode-$corner
-set buses {ri sb sq ro pn fn}
 set partitions 8
+
+# The SDCs hold scan_en constant, and integration changes it only 1.0 to 4.0 ns after a shift edge.
+set scan_en_earliest 1000
+set scan_en_latest 4000
+
 puts "checks: $name from $::env(CHECKS_TOP_NETLIST) and $::env(CHECKS_PART_NETLIST)"
 
 # Stop on anything that cannot be read or run.
@@ -53,6 +57,23 @@ if {$stage eq "3_2_legal"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/scupper_$mode.sdc
+
+# Move the shift mode's case analysis from the scan_en port to the scan
+# flops' enables. Held at the port, it also holds the clock gates' test
+# enables at 1, and the timer then passes no rising edge through the gates,
+# so the flops behind them would go untimed.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "name == SE"]
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "name == SE"]
+if {[llength $scan_enables] == 0 || [llength $gate_enables] == 0} {
+  give_up "found [llength $scan_enables] scan flop enables and [llength $gate_enables] clock gate enables"
+}
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "checks: scan_en held at [llength $scan_enables] scan flops, free at [llength $gate_enables] clock gates"
+}
 
 # The partition's banks have a typical view only. The top's constraints do
 # not name them, so they get the partition's 10% derate here.
@@ -102,28 +123,222 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $report_file
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 
-# Return the worst slack of paths through a set of pins, or none.
-proc slack_through {pins side} {
-  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
-  if {[llength $ends] == 0} {
+# Return a slack or arrival in ps, or none where nothing is timed.
+proc timing_value {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
     return none
   }
-  return [format %.1f [get_property [lindex $ends 0] slack]]
+  return [format %.1f $value]
 }
 
-# Write the worst slack per bus and partition instance under a temporary
+# Return the latest and earliest arrival at a pin over both transitions.
+proc pin_arrivals {pin} {
+  set late {}
+  set early {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend late $value
+    }
+    set value [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend early $value
+    }
+  }
+  set late [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : "none"}]
+  set early [expr {[llength $early] ? [tcl::mathfunc::min {*}$early] : "none"}]
+  return [list [timing_value $late] [timing_value $early]]
+}
+
+# Write one line for each cell pin that a partition pin of the bus meets
+# inside the partition: the first loads of an input, the driver of an output.
+proc write_boundary {channel bus instance pattern} {
+  set pins [get_pins -quiet $instance/$pattern]
+  if {[llength $pins] == 0} {
+    give_up "no pins $instance/$pattern"
+  }
+  set count 0
+  foreach pin $pins {
+    set bit [string range [get_full_name $pin] [string length $instance/] end]
+    set direction [get_property $pin direction]
+    set leaves {}
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq $direction} {
+        lappend leaves $leaf
+      }
+    }
+    if {[llength $leaves] == 0} {
+      puts $channel "boundary $bus $instance $bit - $direction none none none none"
+      continue
+    }
+    foreach leaf $leaves {
+      puts $channel "boundary $bus $instance $bit [get_full_name $leaf] $direction\
+        [timing_value [get_property $leaf slack_max]] [timing_value [get_property $leaf slack_min]] [pin_arrivals $leaf]"
+      incr count
+    }
+  }
+  return $count
+}
+
+# Write the timing that the bus plan splits into segments under a temporary
 # name, so that a session that stops early leaves no segments behind.
 set segments [open $out_dir/$name.segments.partial w]
-foreach bus $buses {
-  for {set index 0} {$index < $partitions} {incr index} {
-    set pins [get_pins -quiet u_part$index/${bus}_*]
-    if {[llength $pins] == 0} {
-      give_up "no pins u_part$index/${bus}_*"
+puts $segments "timing $mode $corner"
+set records 0
+
+# count the registers that the clock reaches
+set registers 0
+set clocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  if {[timing_value [get_property $pin arrival_max_rise]] ne "none"} {
+    incr clocked
+  }
+}
+puts "checks: $name: $clocked of $registers registers clocked"
+puts $segments "clocked $clocked $registers"
+incr records
+
+# mean clock arrival at the registers of each partition instance, midway
+# between early and late, which the partition's port budgets count from
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set full [get_full_name $pin]
+  if {![string match */CLK $full]} {
+    continue
+  }
+  set owner [lindex [split $full /] 0]
+  if {![regexp {^u_part\d+$} $owner]} {
+    set owner spine
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20} {
+    continue
+  }
+  dict lappend arrivals $owner [expr {($late + $early) / 2.0}]
+}
+set means {}
+dict for {owner values} $arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $owner $mean
+  puts $segments "reference $owner [format %.1f $mean] [llength $values]"
+  incr records
+}
+
+# partition pins of every bus and the reset
+set patterns {ri ri_* sb sb_* sq sq_* ro ro_* pn pn_* fn fn_* rst_n rst_n}
+for {set index 0} {$index < $partitions} {incr index} {
+  foreach {bus pattern} $patterns {
+    incr records [write_boundary $segments $bus u_part$index $pattern]
+  }
+}
+
+# top ports
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {$port_name eq "clk"} {
+    continue
+  }
+  puts $segments "port $port_name [get_property $port direction]\
+    [timing_value [get_property $port slack_max]] [timing_value [get_property $port slack_min]]"
+  incr records
+}
+
+# data and asynchronous inputs of the spine's registers
+foreach pin [all_registers -data_pins] {
+  set full [get_full_name $pin]
+  if {[string match u_part* $full] || ![regexp {/(D|RESETN|SETN)$} $full]} {
+    continue
+  }
+  puts $segments "register $full [timing_value [get_property $pin slack_max]] [timing_value [get_property $pin slack_min]]"
+  incr records
+}
+
+# Time scan_en from its pin to every scan flop and clock gate enable, with
+# the case analysis lifted, once every result above is taken.
+if {$mode eq "shift"} {
+  unset_case_analysis $scan_enables
+  if {![info exists outside]} {
+    give_up "the shift constraints set no clock reference for the ports"
+  }
+  set port [get_ports scan_en]
+  set_input_delay {*}$outside -max $scan_en_latest $port
+  set_input_delay {*}$outside -min $scan_en_earliest $port
+
+  # The constraints chose their reference register while the gated flops
+  # were unclocked, so give its offset from the spine's mean arrival.
+  set offset none
+  set at [lsearch -exact $outside -reference_pin]
+  if {$at >= 0 && [dict exists $means spine]} {
+    set reference [lindex $outside $at+1]
+    set late [timing_value [get_property $reference arrival_max_rise]]
+    set early [timing_value [get_property $reference arrival_min_rise]]
+    if {$late ne "none" && $early ne "none"} {
+      set offset [format %.1f [expr {($late + $early) / 2.0 - [dict get $means spine]}]]
     }
-    puts $segments "$bus u_part$index [llength $pins] [slack_through $pins max] [slack_through $pins min]"
+  }
+
+  # worst path each way, and the time at the pin that it starts from
+  set worst_ends {}
+  set starts {}
+  foreach side {max min} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+    if {[llength $paths] == 0} {
+      give_up "no $side path from scan_en"
+    }
+    set path [lindex $paths 0]
+    lappend worst_ends [get_full_name [get_property $path endpoint]]
+    lappend starts [timing_value [get_property [lindex [get_property $path points] 0] arrival]]
+  }
+  puts $segments "enable scan_en $scan_en_earliest $scan_en_latest [timing_value [get_property $port slack_max]]\
+    [timing_value [get_property $port slack_min]] [join $worst_ends] [join $starts] $offset"
+  incr records
+
+  # worst slack and arrival range of the enables of the spine and each partition
+  set owners {}
+  foreach pin [concat $scan_enables $gate_enables] {
+    set full [get_full_name $pin]
+    set owner [lindex [split $full /] 0]
+    if {![regexp {^u_part\d+$} $owner]} {
+      set owner spine
+    }
+    if {![dict exists $owners $owner]} {
+      dict set owners $owner {count 0 timed 0 setup {none -} hold {none -} late {} early {}}
+    }
+    dict with owners $owner {
+      incr count
+      set slack_max [timing_value [get_property $pin slack_max]]
+      set slack_min [timing_value [get_property $pin slack_min]]
+      lassign [pin_arrivals $pin] arrival_max arrival_min
+      if {"none" ni [list $slack_max $slack_min $arrival_max $arrival_min]} {
+        incr timed
+        if {[lindex $setup 0] eq "none" || $slack_max < [lindex $setup 0]} {
+          set setup [list $slack_max $full]
+        }
+        if {[lindex $hold 0] eq "none" || $slack_min < [lindex $hold 0]} {
+          set hold [list $slack_min $full]
+        }
+        lappend late $arrival_max
+        lappend early $arrival_min
+      }
+    }
+  }
+  foreach owner [lsort [dict keys $owners]] {
+    dict with owners $owner {
+      set late [expr {$timed ? [lsort -real $late] : {none}}]
+      set early [expr {$timed ? [lsort -real $early] : {none}}]
+      puts $segments "enables $owner $count $timed [lindex $setup 0] [lindex $setup 1] [lindex $hold 0]\
+        [lindex $hold 1] [lindex $late 0] [lindex $late end] [lindex $early 0] [lindex $early end]"
+    }
+    incr records
+  }
+  for {set index 0} {$index < $partitions} {incr index} {
+    incr records [write_boundary $segments scan_en u_part$index scan_en]
   }
 }
 close $segments
+puts "checks: wrote $records timing records for the bus plan"
 
 # Stop if a layout was rewritten while this session read it.
 dict for {path time} $inputs {
@@ -132,14 +347,14 @@ dict for {path time} $inputs {
   }
 }
 file rename -force $out_dir/$name.segments.partial $out_dir/$name.segments
-puts "checks: wrote the slack of [expr {[llength $buses] * $partitions}] segments"
 
 # verdict
-set result [format "setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps" $setup_wns $setup_tns $hold_wns $hold_tns]
+set result [format "setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps, %d of %d registers clocked" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $clocked $registers]
 set summary [open $out_dir/$name.summary w]
-puts $summary "$name $setup_wns $setup_tns $hold_wns $hold_tns"
+puts $summary "$name $setup_wns $setup_tns $hold_wns $hold_tns $clocked $registers"
 close $summary
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $clocked != $registers} {
   puts "checks: FAIL $name: $result"
   exit 1
 }

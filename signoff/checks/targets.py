@@ -1,12 +1,17 @@
-"""Threshold mix, partition utilization and channel widths."""
+"""Threshold mix, partition utilization, channel widths and the summed IR drop."""
 
 import argparse
+import hashlib
+import json
+import re
 import sys
 
 PARTITIONS = 8
 SLVT_SHARE_MAX = 0.32
 UTILIZATION_START = 0.53
 CHANNEL_MAX_UM = 10.0
+IR_DROP_TOTAL_PCT = 3.0
+RAILS = ("VDD", "VSS")
 
 
 def fail(message):
@@ -45,12 +50,58 @@ def read_figures(path):
     return figures
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()
+
+
+def read_drops(path, layout):
+    """Return the worst static drop per rail in percent, or why there is none."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        return f"cannot read {path}: {error}"
+    ir = report.get("checks", {}).get("ir")
+    if ir is None:
+        return f"{path} has no ir check"
+    if ir.get("status") not in ("pass", "fail"):
+        return f"the ir check in {path} did not run ({ir.get('status')})"
+
+    # The report lists the digest of every input, so it must name this layout's.
+    try:
+        current = digest(layout)
+    except OSError as error:
+        return f"cannot read {layout}: {error}"
+    if current not in report.get("inputs", {}).values():
+        return f"{path} was made from another layout than {layout}"
+
+    # Each rail is an item 'drop/RAIL' whose text starts with the percentage.
+    drops = {}
+    for item in ir.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        number = re.match(r"([0-9.]+) %", item.get("text", ""))
+        if match and number:
+            drops[match.group(1)] = float(number.group(1))
+    for rail in RAILS:
+        if rail not in drops:
+            return f"{path} has no drop/{rail} item"
+    print(f"checks: read {path} ({report.get('name')}, ir {ir.get('status')}, "
+          + ", ".join(f"{rail} {drops[rail]:.4f}%" for rail in RAILS) + ")")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part-floorplan", required=True)
     parser.add_argument("--part", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--width-step", type=float, required=True)
+    parser.add_argument("--part-report", required=True)
+    parser.add_argument("--top-report", required=True)
     arguments = parser.parse_args()
     floorplan = read_figures(arguments.part_floorplan)
     part = read_figures(arguments.part)
@@ -108,6 +159,20 @@ def main():
                   f"{gap:.3f} um, at most {CHANNEL_MAX_UM:.0f} um")
     if channels != PARTITIONS - len(rows):
         fail(f"{channels} channels in {len(rows)} rows of partitions")
+
+    # The levels' drops add, so their worst drops per rail must fit the 3%
+    # together. Each level's own share is a limit of its sign-off run.
+    levels = {"partition": read_drops(arguments.part_report, part["def"]),
+              "top": read_drops(arguments.top_report, top["def"])}
+    unread = [f"{level}: {drops}" for level, drops in levels.items() if isinstance(drops, str)]
+    if unread:
+        check("ir_total", False, "; ".join(unread))
+    else:
+        for rail in RAILS:
+            total = levels["partition"][rail] + levels["top"][rail]
+            check(f"ir_total {rail}", total <= IR_DROP_TOTAL_PCT,
+                  f"partition {levels['partition'][rail]:.4f}% + top {levels['top'][rail]:.4f}% = {total:.4f}%, "
+                  f"at most {IR_DROP_TOTAL_PCT:.0f}%")
 
     if failures:
         fail(f"{failures} targets missed")

@@ -1,0 +1,459 @@
+# Clock arrival at the port registers
+
+source flow/kit.tcl
+set level $::env(CHECKS_LEVEL)
+set corner $::env(CHECKS_CORNER)
+set out_dir $::env(CHECKS_DIR)
+set name port-clocks-$level-$corner
+set partitions 8
+set buses {ri sb sq rst ro pn fn}
+puts "checks: $name on the routed $level with extracted parasitics"
+
+# Stop on anything that cannot be read or run.
+proc give_up {message} {
+  puts "checks: FAIL $::name: $message"
+  exit 1
+}
+if {$level ni {part top} || $corner ni {slow fast}} {
+  give_up "unknown level $level or corner $corner"
+}
+set corner_name [dict get {slow SS fast FF} $corner]
+
+# inputs of the level
+set inputs {}
+if {$level eq "top"} {
+  set design scupper
+  set variables {CHECKS_TOP_NETLIST CHECKS_TOP_SPEF CHECKS_PART_NETLIST CHECKS_PART_SPEF}
+  if {$::env(CHECKS_TOP_STAGE) ne "6_final"} {
+    give_up "the top is not routed ($::env(CHECKS_TOP_STAGE))"
+  }
+} else {
+  set design scupper_part
+  set variables {CHECKS_PART_NETLIST CHECKS_PART_SPEF}
+}
+foreach variable $variables {
+  set path $::env($variable)
+  if {![file readable $path] || [file size $path] == 0} {
+    give_up "cannot read $path"
+  }
+  dict set inputs $path [file mtime $path]
+}
+
+# The top compares its bus pins with the partition's own times at the same
+# corner, which the partition's session wrote.
+set budget_file $out_dir/port-clocks-part-$corner.pins
+if {$level eq "top" && (![file readable $budget_file] || [file size $budget_file] == 0)} {
+  give_up "cannot read $budget_file"
+}
+
+# libraries of the corner, memories of both levels
+set libraries [concat [set kit_${corner}_libs] [kit_macro_libs scupper] [kit_macro_libs scupper_part]]
+foreach library [lsort -unique $libraries] {
+  read_liberty $library
+}
+
+# netlists, linked flat at the top
+read_verilog $::env(CHECKS_PART_NETLIST)
+if {$level eq "top"} {
+  read_verilog $::env(CHECKS_TOP_NETLIST)
+}
+if {[catch {link_design $design} message]} {
+  give_up "link failed: $message"
+}
+
+# parasitics of the level, and of every partition instance at the top
+set spefs [list {} [expr {$level eq "top" ? $::env(CHECKS_TOP_SPEF) : $::env(CHECKS_PART_SPEF)}]]
+if {$level eq "top"} {
+  for {set index 0} {$index < $partitions} {incr index} {
+    lappend spefs u_part$index $::env(CHECKS_PART_SPEF)
+  }
+}
+foreach {path spef} $spefs {
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  if {[catch {read_spef {*}$options $spef} message]} {
+    give_up "cannot read $spef $options: $message"
+  }
+}
+
+# functional constraints with the clock tree propagated
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+# The partition's banks have a typical view only, and the top's constraints
+# do not name them, so they get the partition's 10% derate here.
+if {$level eq "top"} {
+  set banks [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early -cell_delay 0.90 $banks
+  set_timing_derate -late -cell_delay 1.10 $banks
+}
+
+# Fail on a driver without parasitics, except outputs that drive nothing.
+set annotation_file $out_dir/${name}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set annotation [open $annotation_file]
+set missing {}
+foreach line [split [read $annotation] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match Found* $line]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $line
+  }
+}
+close $annotation
+if {[llength $missing] > 0} {
+  give_up "[llength $missing] drivers without parasitics, first [lrange $missing 0 3]"
+}
+puts "checks: $name linked $design with parasitics on every driver"
+worst_slack -max
+worst_slack -min
+
+# Return the arrival at a pin in ps, midway between early and late.
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    give_up "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Return the worst of a timing property over rise and fall at a pin.
+proc worst {pin property side} {
+  set values [list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]]
+  foreach value $values {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      give_up "no $property at [get_full_name $pin]"
+    }
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+# Take the clock pin's own arrival at the loads of its net, because the
+# constraints' driving cell on clk adds a delay ahead of the pin.
+set root_times {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet clk]] {
+  if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+    lappend root_times [arrival $pin]
+  }
+}
+if {[llength $root_times] == 0} {
+  give_up "no loads on the net of clk"
+}
+set root [expr {[tcl::mathop::+ {*}$root_times] / [llength $root_times]}]
+
+# Collect the insertion delay of every register from the clk pin, memories apart.
+set memories [concat $kit_macros(scupper) $kit_macros(scupper_part)]
+set clocks {}
+set memory_clocks {}
+set clocked {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+  dict set clocked [get_full_name $pin] 1
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    give_up "no clock reaches [get_full_name $pin]"
+  }
+  set cell [get_cells -of_objects $pin]
+  set time [expr {[arrival $pin] - $root}]
+  if {[get_property $cell ref_name] in $memories} {
+    dict set memory_clocks [get_full_name $cell] $time
+  } else {
+    dict set clocks [get_full_name $cell] $time
+  }
+}
+if {[dict size $clocks] == 0} {
+  give_up "no registers in $design"
+}
+puts "checks: $name clock at [dict size $clocks] registers and [dict size $memory_clocks] memories"
+
+# Return the mean insertion delay of some registers.
+proc mean_of {times} {
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The budgets count from the mean of the level's own registers: the whole
+# partition alone, and the spine at the top.
+set all_cells [dict keys $clocks]
+set partition_cells [lsearch -all -inline $all_cells u_part*]
+set own_cells [lsearch -all -inline -not $all_cells u_part*]
+set reference [mean_of [lmap cell $own_cells { dict get $clocks $cell }]]
+
+# Return a table row of count, least, largest, mean, spread, offset of the
+# mean from the reference and the largest distance from the reference.
+proc row {label ports times} {
+  set least [tcl::mathfunc::min {*}$times]
+  set largest [tcl::mathfunc::max {*}$times]
+  set mean [mean_of $times]
+  set distance [expr {max($largest - $::reference, $::reference - $least)}]
+  return [format "%-24s %6s %9d %7.1f %7.1f %7.1f %7.1f %+7.1f %7.1f" $label $ports [llength $times] \
+    $least $largest $mean [expr {$largest - $least}] [expr {$mean - $::reference}] $distance]
+}
+set rows {}
+lappend rows [row [expr {$level eq "top" ? "spine registers" : "registers"}] - \
+  [lmap cell $own_cells { dict get $clocks $cell }]]
+if {[dict size $memory_clocks] > 0} {
+  lappend rows [row memories - [dict values $memory_clocks]]
+}
+
+# Give each partition's own mean at the top, which its budgets count from.
+set partition_means {}
+if {$level eq "top"} {
+  for {set index 0} {$index < $partitions} {incr index} {
+    set cells [lsearch -all -inline $partition_cells u_part$index/*]
+    if {[llength $cells] == 0} {
+      give_up "no registers in u_part$index"
+    }
+    set times [lmap cell $cells { dict get $clocks $cell }]
+    dict set partition_means u_part$index [mean_of $times]
+    lappend rows [row "u_part$index registers" - $times]
+  }
+}
+
+# Return the time at a leaf pin that a port budget bounds: the latest
+# arrival at an input and the earliest required time at an output at SS,
+# the earliest arrival and the latest hold requirement at FF.
+proc boundary {leaf direction} {
+  if {$direction eq "input"} {
+    return [expr {$::corner eq "slow" ? [worst $leaf arrival_max max] : [worst $leaf arrival_min min]}]
+  }
+  foreach edge {rise fall} {
+    if {$::corner eq "slow"} {
+      lappend times [expr {[get_property $leaf arrival_max_$edge] + [get_property $leaf slack_max_$edge]}]
+    } else {
+      lappend times [expr {[get_property $leaf arrival_min_$edge] - [get_property $leaf slack_min_$edge]}]
+    }
+  }
+  foreach time $times {
+    if {abs($time) > 1e6} {
+      give_up "no required time at [get_full_name $leaf]"
+    }
+  }
+  return [tcl::mathfunc::[expr {$::corner eq "slow" ? "min" : "max"}] {*}$times]
+}
+
+# Return a name without its instance prefix.
+proc local {prefix name} {
+  return [expr {$prefix eq "" ? $name : [string range $name [string length $prefix/] end]}]
+}
+
+# Return {port leaf direction pin} of the leaf pins just inside the partition
+# that carry each port of a bus, with the instance prefix removed.
+proc bus_leaves {prefix bus} {
+  set found {}
+  set pattern [expr {$prefix eq "" ? "${bus}_*" : "$prefix/${bus}_*"}]
+  set ports [expr {$prefix eq "" ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+  if {[llength $ports] == 0} {
+    give_up "no ports $pattern"
+  }
+  foreach port $ports {
+    set port_name [get_full_name $port]
+    set direction [get_property $port direction]
+    set count 0
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $port_name]] {
+      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
+        continue
+      }
+      lappend found [list [local $prefix $port_name] [local $prefix [get_full_name $leaf]] $direction $leaf]
+      incr count
+    }
+    if {$count == 0} {
+      give_up "no leaf pin on $port_name"
+    }
+  }
+  return $found
+}
+
+# Input times are worst when late at SS and early at FF, outputs the other way.
+proc late {direction} {
+  return [expr {($direction eq "input") == ($::corner eq "slow")}]
+}
+
+# Alone, write the partition's own time at every bus leaf pin from its mean.
+# At the top, compare each instance's flat time with it. The margin is what
+# the spine leaves unused of the budget, and is negative where it takes more.
+set boundary_rows {}
+if {$level eq "part"} {
+  set pins_file [open $out_dir/port-clocks-part-$corner.pins.partial w]
+  foreach bus $buses {
+    foreach entry [bus_leaves "" $bus] {
+      lassign $entry port relative direction leaf
+      puts $pins_file [format "%s %s %s %.3f" $port $relative $direction [expr {[boundary $leaf $direction] - $root - $reference}]]
+    }
+  }
+  close $pins_file
+  file rename -force $out_dir/port-clocks-part-$corner.pins.partial $budget_file
+
+  # Give the worst slack of the partition's own paths behind each bus, which
+  # is what is left when the spine takes its whole budget.
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  foreach bus $buses {
+    set ports [get_ports ${bus}_*]
+    set direction [get_property [lindex $ports 0] direction]
+    set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $ports -path_delay $side \
+      -group_path_count 1]
+    if {[llength $paths] == 0} {
+      give_up "no timed path through ${bus}_*"
+    }
+    lappend boundary_rows [format "%-4s %-6s %5d %-5s %7.1f" $bus $direction [llength $ports] \
+      [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
+  }
+} else {
+  set budgets {}
+  set handle [open $budget_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+      give_up "unparsed line '$line' in $budget_file"
+    }
+    dict set budgets [lindex $line 0],[lindex $line 1] [lindex $line 3]
+  }
+  close $handle
+  foreach bus $buses {
+    for {set index 0} {$index < $partitions} {incr index} {
+      set instance u_part$index
+      set partition_mean [dict get $partition_means $instance]
+      set worst ""
+      set count 0
+      foreach entry [bus_leaves $instance $bus] {
+        lassign $entry port relative direction leaf
+        if {![dict exists $budgets $port,$relative]} {
+          give_up "$budget_file has no time for $instance/$port at $relative"
+        }
+        set budget [dict get $budgets $port,$relative]
+        set flat [expr {[boundary $leaf $direction] - $root - $partition_mean}]
+        set margin [expr {[late $direction] ? $budget - $flat : $flat - $budget}]
+        if {$worst eq "" || $margin < [lindex $worst 0]} {
+          set worst [list $margin $flat $budget $direction]
+        }
+        incr count
+      }
+      lassign $worst margin flat budget direction
+      set kind [expr {$direction eq "input" ? "arrival" : "required"}]
+      lappend boundary_rows [format "%-4s %-9s %5d %-9s %7.1f %7.1f %+7.1f" $bus $instance $count $kind $flat $budget $margin]
+    }
+  }
+}
+
+# Group the ports by interface prefix and direction, scan_en alone. Case
+# analysis is lifted from scan_en so that its fanout can be traced.
+unset_case_analysis [get_ports scan_en]
+set groups {}
+set port_names {}
+set unregistered {}
+set direct {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {$port_name eq "clk"} {
+    continue
+  }
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set cells {}
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $memory_clocks $cell]} {
+      lappend direct $port_name
+    } elseif {[dict exists $clocks $cell]} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] == 0} {
+    lappend unregistered $port_name
+    continue
+  }
+  set group "[expr {$port_name eq "scan_en" ? "scan_en" : [lindex [split $port_name _] 0]}] ${direction}s"
+  dict lappend port_names $group $port_name
+  foreach cell $cells {
+    dict set groups $group $cell 1
+  }
+}
+if {[llength $direct] > 0} {
+  give_up "[llength [lsort -unique $direct]] ports meet a memory with no register between, first [lrange $direct 0 3]"
+}
+if {[llength $unregistered] > 0} {
+  give_up "[llength $unregistered] ports reach no register, first [lrange $unregistered 0 3]"
+}
+if {[dict size $groups] == 0} {
+  give_up "no ports of $design reach a register"
+}
+
+# Name each group by its ports' common prefix, inputs first.
+set labelled {}
+dict for {group names} $port_names {
+  set label [lindex $names 0]
+  if {[llength $names] > 1} {
+    set label [string trimright [::tcl::prefix longest $names ""] {[}]*
+  }
+  lappend labelled [list [lindex $group end] $label $group]
+}
+foreach entry [lsort -index 0 [lsort -index 1 $labelled]] {
+  lassign $entry direction label group
+  set label [format "%-16s %s" $label [string range $direction 0 end-1]]
+  lappend rows [row $label [llength [dict get $port_names $group]] [lmap cell [dict keys [dict get $groups $group]] { dict get $clocks $cell }]]
+}
+
+# Time scan_en from its pin to every scan flop and clock gate, since both
+# modes hold it constant and no other run times it.
+set enable_ends [get_fanout -from [get_ports scan_en] -endpoints_only -flat -trace_arcs all]
+worst_slack -max
+worst_slack -min
+set starts {}
+foreach side {max min} {
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] 0]
+  if {$path eq ""} {
+    give_up "no timed path from scan_en"
+  }
+  dict set starts $side [get_property [lindex [get_property $path points] 0] arrival]
+}
+set latest [tcl::mathfunc::max {*}[lmap pin $enable_ends { worst $pin arrival_max max }]]
+set earliest [tcl::mathfunc::min {*}[lmap pin $enable_ends { worst $pin arrival_min min }]]
+set enable_row [format "scan_en to %d pins: earliest %.1f, latest %.1f ps after the scan_en pin" [llength $enable_ends] \
+  [expr {$earliest - [dict get $starts min]}] [expr {$latest - [dict get $starts max]}]]
+
+# Stop if a layout was rewritten while this session read it.
+dict for {path time} $inputs {
+  if {![file exists $path] || [file mtime $path] != $time} {
+    give_up "$path changed during the run"
+  }
+}
+
+# Write the table under a temporary name, so that a session that stops
+# early leaves none behind.
+set result [open $out_dir/$name.txt.partial w]
+puts $result "Clock at the port registers of $design, $corner_name, routed layout with extracted parasitics"
+puts $result [format "Times in ps from the clk pin, midway between early and late. The constraints' driver adds %.1f ps ahead of it." $root]
+puts $result [format "Offsets count from the mean of the %s registers, %.1f ps." [expr {$level eq "top" ? "spine" : "partition"}] $reference]
+puts $result ""
+puts $result [format "%-24s %6s %9s %7s %7s %7s %7s %7s %7s" group ports registers min max mean spread offset distance]
+foreach line $rows {
+  puts $result $line
+}
+puts $result ""
+puts $result $enable_row
+puts $result ""
+if {$level eq "top"} {
+  puts $result "Partition bus pins against the partition's own time at its budgets, in ps from each instance's mean"
+  puts $result [format "%-4s %-9s %5s %-9s %7s %7s %7s" bus partition pins time flat budget margin]
+} else {
+  puts $result "Worst slack of the partition's own paths behind each bus, at its budgets"
+  puts $result [format "%-4s %-6s %5s %-5s %7s" bus side ports check slack]
+}
+foreach line $boundary_rows {
+  puts $result $line
+}
+close $result
+foreach line [concat $rows [list $enable_row] $boundary_rows] {
+  puts "checks: $name $line"
+}
+file rename -force $out_dir/$name.txt.partial $out_dir/$name.txt
+puts "checks: PASS $name: [dict size $groups] port groups of $design measured"
