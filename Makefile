@@ -10,7 +10,7 @@ include flow/top.mk
 include flow/handoff.mk
 include signoff/checks.mk
 
-.PHONY: all model cases xprop egress function function-top function-part mutants-top ci ci-part ci-top \
+.PHONY: all model cases xprop egress faults function function-top function-part mutants-top ci ci-part ci-top \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -43,6 +43,10 @@ egress:
 	  && grep -h "^egress checks: [1-9]" build/egress/$$name/sim.log \
 	  || { echo "egress: FAIL $$plusargs"; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "egress: PASS every run" || { echo "egress: FAIL $$failed runs"; exit 1; }
+
+# own checks on planted faults, on copies of the routed layouts
+faults:
+	THREADS=$(THREADS) PYTHON=$(PYTHON) tests/faults/own_checks.sh
 
 # testbench on the RTL, both levels
 function: function-top function-part
