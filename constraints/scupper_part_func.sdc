@@ -34,9 +34,10 @@ set outside [at_mean_arrival clk]
 
 # Every port is registered at both ends, so the partition keeps only its
 # pin-to-register paths and the spine's long wires get the rest of the
-# cycle. Outputs get 50 ps more for the OR merge on the return side. The
-# broadcasts to the far pairs reach the pins up to 637 ps after the mean
-# clock arrival in flat routed timing, so they get 650 ps as well.
+# cycle. In flat routed timing the broadcasts reach the far pairs' pins up
+# to 637 ps after the mean clock arrival, and the returns from the far pair
+# need up to 667 ps to the east column, past the OR merge. The partition's
+# own output paths take under 200 ps, so the returns get 690 ps.
 
 # ingress rows, scale broadcast and sequencer commands
 set_input_delay {*}$outside -max 650 [get_ports {ri_* sb_* sq_*}]
@@ -47,7 +48,7 @@ set_input_delay {*}$outside -max 600 [get_ports {rst_n part_id* scan_en scan_in*
 set_input_delay {*}$outside -min 0 [get_ports {rst_n part_id* scan_en scan_in*}]
 
 # egress rows, pass and fill powers
-set_output_delay {*}$outside -max 650 [get_ports {ro_* pn_* fn_*}]
+set_output_delay {*}$outside -max 690 [get_ports {ro_* pn_* fn_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ro_* pn_* fn_*}]
 
 # scan outputs
