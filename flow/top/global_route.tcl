@@ -40,6 +40,7 @@ report_stage 5_0_grt
 # repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin $top_slew_margin
+keep_partition_margins
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
 

@@ -33,6 +33,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+keep_partition_margins
 repair_timing -hold -hold_margin $top_hold_margin
 global_connect
 detailed_placement

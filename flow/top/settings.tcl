@@ -129,6 +129,20 @@ set top_partition_delay_limit 6
 set top_setup_margin 10
 set top_hold_margin 5
 
+# The partitions' timing views carry their own paths, so repair at the top
+# would let the spine take whatever the partitions leave of their port
+# budgets. Flat timing showed the spine's side up to 17 ps past the output
+# budget and 6 ps short of the minimum input budget at the near and far
+# pairs while the whole paths passed. During repair the checks at the
+# partition pins, and setup at the registers that capture the return buses,
+# therefore keep the partitions' own margin behind those pins in hand, about
+# 40 ps for hold and 50 ps for setup. The views' clock-to-output arcs also
+# read up to 40 ps faster than flat timing, which the return buses get on
+# top. Those keep over 10 ps of hold on the spine's side without a margin.
+set top_partition_hold_uncertainty 50
+set top_partition_setup_uncertainty 80
+set top_return_setup_uncertainty 120
+
 # Extracted slews came out up to 14% over the global route's estimate on
 # nets that run the length of the spine, so repair keeps 20% in hand.
 set top_slew_margin 20

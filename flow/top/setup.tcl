@@ -75,6 +75,71 @@ proc load_stage {name} {
   puts "flow: loaded $name"
 }
 
+# Return the clock pins of the registers that capture the partitions' return
+# buses, found through the OR merge.
+proc partition_capture_clocks {} {
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "scupper_part"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(ro|pn|fn)_} $name] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set clocks [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set clocks [$inst getName] [get_pins [$inst getName]/CLK]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $clocks]
+}
+
+# Give the checks at the partition pins, and at the registers that capture
+# the partitions' return buses, the margin for repair.
+proc keep_partition_margins {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == scupper_part"] {
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  set captures [partition_capture_clocks]
+  if {[llength $pins] == 0 || [llength $captures] == 0} {
+    puts "flow: FAIL no partition clock pins or return bus registers"
+    exit 1
+  }
+  set_clock_uncertainty -setup $::top_partition_setup_uncertainty $pins
+  set_clock_uncertainty -setup $::top_return_setup_uncertainty $captures
+  set_clock_uncertainty -hold $::top_partition_hold_uncertainty $pins
+  puts "flow: repair keeps partition margins at [llength $pins] partition and [llength $captures] register clock pins"
+}
+
 # Write a stage's database and DEF.
 proc save_stage {name} {
   write_db $::top_dir/$name.odb
