@@ -78,9 +78,10 @@ signoff-top: signoff-part top-final
 	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
 
 # Every level from a clean tree. Each part runs even when an earlier one fails,
-# and make exits non-zero if any did.
+# and make exits non-zero if any did. The own checks run in a make of their
+# own, which chooses the routed layouts once they exist.
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR)
-	$(MAKE) -k signoff-top checks
+	status=0; $(MAKE) -k signoff-top || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean: part-clean top-clean
