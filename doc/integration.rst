@@ -1,0 +1,300 @@
+Scupper-VPC Integration Notes
+=============================
+
+Scupper-VPC is delivered as one hardened top level, ``scupper``, that holds eight copies of one
+hardened partition, ``scupper_part``, along a spine strip. Rows enter on the west edge and leave
+on the east edge, both on 512-bit valid/ready streams with one clock, ``clk``, of 941 ps. These
+notes give you what you need to place the top in a chip and to place the partition again in a
+derivative. The behaviour at the ports is specified in *Scupper-VPC Interface*, and the
+floorplan, clocking and budgets are derived in *Scupper-VPC Specification*.
+
+Every figure here was measured on the routed layouts of the release run (commit 3043452,
+``build/part`` and ``build/top``), and the command given with it regenerates it from the current
+layouts.
+
+Outline and pins
+----------------
+
+=================  ===========================  ===========================  ====================
+item               top level ``scupper``         partition ``scupper_part``   note
+=================  ===========================  ===========================  ====================
+outline            556.416 x 250.290 um         114.048 x 95.04 um           partition fixed
+                                                                             at RTL freeze
+signal routing     M2 to M7                     M2 to M6                     every third M6
+                                                                             track of the
+                                                                             partition is free
+supply routing     M1, M2 and M5 to M9          M1, M2, M5 and M6
+signal pin edges   west and east, within the    south edge in R0, which
+                   spine strip (y 96.072 to     faces the spine
+                   154.072 um)
+signal pin layers  M4 and M6, alternating       M3 and M5, alternating
+pin spacing        0.110 um west, 0.111 um      0.087 um
+                   east
+supply pins        M9 straps                    M6 straps, 14 a rail
+=================  ===========================  ===========================  ====================
+
+The top's pins are grouped from the south end of each edge as listed below. Each group is in bit
+order.
+
+=====  ================================================================================
+edge   groups, south to north
+=====  ================================================================================
+west   ``in_data``, then ``in_first``, ``in_kind``, ``in_ready``, ``in_valid``, then
+       ``err_sync``, then ``clk``, ``rst_n``, then ``scan_en``, ``scan_in``
+east   ``out_data``, then ``out_first``, ``out_ready``, ``out_valid``, then ``scan_out``
+=====  ================================================================================
+
+The partition's 1,283 signal pins run along its spine edge from west to east in these groups:
+``ri_*``, ``sb_*``, ``sq_*``, then ``clk``, ``rst_n``, ``part_id``, ``scan_en``, ``scan_in``,
+``scan_out``, then ``ro_*``, ``pn_*`` and ``fn_*``.
+
+Power
+-----
+
+Both levels have one supply pair, ``VDD`` and ``VSS``, at 0.70 V for the typical corner that
+the IR analysis uses. The partition's grid ends in M6 straps, which are its power pins. The top
+crosses them with M7 straps and feeds everything from an M8 and M9 mesh.
+
+=======  =====  ==============================  ======  =========  ================================
+level    layer  use                             width   pitch      note
+=======  =====  ==============================  ======  =========  ================================
+part     M1 M2  rails along the rows            0.018   0.54
+part     M5     straps                          0.120   5.184
+part     M6     straps and power pins           0.288   6.912      horizontal, full width
+part     M4 M5  vias onto the SRAMs' M4 pins                       from the M5 straps above
+top      M1 M2  rails along the rows            0.018   0.54
+top      M5     straps in the strip and column  0.120   10.368
+top      M6     straps in the strip and column  0.288   12.096
+top      M7     straps over the whole die       0.544   6.048      meet the partitions' M6
+top      M8 M9  mesh                            1.600   12.096     M9 carries the bumps
+top      M5     over the hub SRAMs              0.312   2.592
+=======  =====  ==============================  ======  =========  ================================
+
+Widths and pitches are in um, and a pitch is that of one rail. Where M6 meets M7 the via arrays
+have a cut pitch of 0.078 um, and where M8 meets M9 one of 0.114 um, because the default arrays
+break the cut spacing rules.
+
+The static IR analysis assumes a flip-chip bump array on M9. Each rail has bumps on a 50 um
+pitch, and the ``VSS`` bumps are offset by 25 um in x and y from the ``VDD`` bumps. A bump is a
+16 um pad, fed as five points 4 um apart along every M9 strap of its rail under the pad.
+
+=======  ==========================  ======================  =====
+rail     bump centres in x (um)      bump centres in y (um)  bumps
+=======  ==========================  ======================  =====
+``VDD``  25, 75, ..., 525            25, 75, ..., 225        55
+``VSS``  50, 100, ..., 550           50, 100, 150, 200       44
+=======  ==========================  ======================  =====
+
+If your bump map differs from this one, the top's drop below does not hold, and you must run the
+analysis again with your bumps as the sources of the top's sign-off configuration.
+
+The 3% limit on the static drop of each rail is shared between the levels, because their drops
+add: 1.0% for the partition, fed at its M6 pins, and 2.0% for the top, fed at the bumps. The
+analysis takes 2 mW for each 256x128 and 64x256 SRAM, 1.5 mW for the 256x64 and 1 mW for each
+128x64, and the logic's power from the activity of the testbench's workload.
+
+=======  ===============  ================  ==============  ====================================
+rail     partition        top               sum, limit 3%   worst place at the top
+=======  ===============  ================  ==============  ====================================
+``VDD``  0.485% (3.4 mV)  1.725% (12.1 mV)  2.210%          east edge, by the ``out_*`` port
+                                                            buffers (556.1, 156.3 um)
+``VSS``  0.475% (3.3 mV)  1.396% (9.8 mV)   1.870%          the same place
+=======  ===============  ================  ==============  ====================================
+
+Each level's drop comes from the ``ir`` check of that level's sign-off run, and
+``make checks-targets`` adds the two levels' drops per rail from the levels' sign-off reports. The
+partition's worst point is at its scale memory. The top's worst point lies about 31 um east of
+the last bump column, so your bumps should cover the east edge at least as well.
+
+Clock
+-----
+
+There is one clock, ``clk``, in both modes, with no generated clocks. Each level builds its own
+tree, and the top balances its tree to the partitions' register arrivals. The SRAMs are clocked
+early on purpose, about 41 ps before the registers in the partition at SS.
+
+The table gives the insertion delay from the ``clk`` pin to the registers, midway between the
+early and late arrival, as ``make checks-port-clocks`` measures it on each level with extracted
+parasitics. It leaves out the delay of the constraints' driving cell on ``clk`` (4.4 ps at SS
+and 2.5 ps at FF at the top).
+
+==========================  ===========================  ===========================
+registers                   SS, min / mean / max (ps)    FF, min / mean / max (ps)
+==========================  ===========================  ===========================
+top, spine                  387.9 / 417.7 / 469.4        244.8 / 260.4 / 292.5
+top, each partition's mean  442.0 to 450.2               270.5 to 277.6
+top, SRAMs                  337.0 / 398.8 / 410.5        213.5 / 248.4 / 256.8
+partition alone             159.1 / 163.5 / 168.6        90.4 / 95.3 / 99.7
+==========================  ===========================  ===========================
+
+The top's port budgets (425 ps on inputs, 470 ps on outputs) count from the mean arrival at the
+spine's registers. You must therefore clock the neighbouring registers that talk to Scupper-VPC
+as if their edge came 417.7 ps after the edge at the ``clk`` pin at SS and 260.4 ps after it at
+FF. The registers behind the ports sit close to that mean, as the next table shows. The offset
+is the mean of a group less the spine's mean, and the distance is the largest gap between one
+register of the group and the spine's mean.
+
+===============  =====  =========  ===============  ===============  ================
+port group       ports  registers  offset, SS (ps)  offset, FF (ps)  distance, SS (ps)
+===============  =====  =========  ===============  ===============  ================
+``in_*`` inputs  516    1,033      -1.2             -3.0             12.7
+``out_ready``    1      9          +22.3            +7.3             27.7
+``rst_n``        1      2          +6.8             +1.7             6.8
+``scan_in``      8      8          +29.8            +14.7            31.7
+``in_ready``     1      1          +7.6             +2.5             7.6
+``out_*``        514    514        +24.7            +11.5            35.9
+``err_sync``     1      1          +5.7             +1.9             5.7
+``scan_out``     8      8          +25.6            +13.6            35.2
+===============  =====  =========  ===============  ===============  ================
+
+The full tables and the partition's own port groups are in
+``build/checks/port-clocks-LEVEL-CORNER.txt``. The partition's port budgets are derived in
+*Scupper-VPC Specification*, section Port budgets, and the slack of every bus segment is in
+*Scupper-VPC Bus Plan*.
+
+Reset
+-----
+
+``rst_n`` is active low and may fall and rise at any time. It asserts the two-flop synchronizer
+in the spine at once, and the synchronizer releases on the second rising edge after ``rst_n``
+rises. The synchronized reset then passes two registers in the spine and one in each partition,
+so all eight partitions leave reset in the same cycle, one cycle after the spine's units. Every
+flop but the two synchronizer flops has a synchronous reset.
+
+You must hold ``rst_n`` low for at least 8 cycles of a running ``clk`` (RESET_MIN_CYCLES), which
+covers a reset tree of up to 7 registered stages. Here the tree has 3. In the shift mode you must
+hold ``rst_n`` high.
+
+===============================  =====================================  ==============================
+port                             during reset                           first cycle after reset
+===============================  =====================================  ==============================
+``in_ready``                     low from the first rising edge after   low, and it stays low until
+                                 ``rst_n`` falls                        the mask fill ends at least
+                                                                        64 cycles later
+``in_valid``, ``in_kind``,       ignored, since ``in_ready`` is low     ignored
+``in_first``, ``in_data``
+``out_valid``, ``out_first``     low from the first rising edge after   low until the first row of
+                                 ``rst_n`` falls                        the first block leaves
+``out_data``                     not reset, valid only with             the same
+                                 ``out_valid``
+``out_ready``                    ignored                                ignored while ``out_valid``
+                                                                        is low
+``err_sync``                     low from the first rising edge after   low
+                                 ``rst_n`` falls
+``scan_out``                     follows the last flop of each chain    the same
+===============================  =====================================  ==============================
+
+*Scupper-VPC Interface* allows these outputs up to 8 edges to fall, and a transfer can complete
+before they do. Everything in flight when ``rst_n`` falls is lost. After reset the masks are
+0xFFFF, the iteration count is 4 and the decoder waits for a row with ``in_first``.
+
+Scan
+----
+
+Every flop except the two synchronizer flops is a scan flop, and each level has 8 chains. Top
+chain c runs from ``scan_in[c]`` through chain c of ``u_part0`` to ``u_part7`` in that order,
+then through spine segment c to ``scan_out[c]``. Each scan flop passes its inverted output to the
+next, so a chain inverts at every flop, and your pattern tool must trace the netlist. Shift runs
+at 100 MHz (10 ns).
+
+=======  =========================  ====================  ====================
+chains   partition chain (flops)    spine segment         top chain (flops)
+=======  =========================  ====================  ====================
+0 to 6   814                        1,123                 7,635
+7        815                        1,124                 7,644
+=======  =========================  ====================  ====================
+
+The lengths come from the chain reports of the placement stage (``build/part/reports/chains.rpt``
+and ``build/top/reports/chains.rpt``), and ``make checks-scan`` shifts a pattern through every
+chain of both levels. A full load at 100 MHz takes 7,644 cycles, or 76.4 us.
+
+``scan_en`` reaches every scan flop and every clock gate's test enable, which opens all clock
+gates in the shift mode. Both modes hold ``scan_en`` constant, so the sign-off timing does not
+time it. You must change it only in a shift cycle, no earlier than 1.0 ns and no later than
+4.0 ns after the rising clock edge at the top pin (taken, like the other port budgets, at the
+spine's mean clock arrival). The bus plan check times ``scan_en`` against that window from the
+top pin to every enable of both levels, flat, and *Scupper-VPC Bus Plan* gives the slack and the
+tree's delays. In the shift mode every other port has 4,000 ps of budget on both sides.
+
+Egress flow control
+-------------------
+
+``out_ready`` may fall and rise in any cycle, and no row is lost or duplicated. When
+``out_ready`` is low at an edge, the output register keeps its row and the egress FIFO stops
+draining. The egress station asserts hold at the edge at which its FIFO reaches 2 rows, and the
+hold stops the read side of every partition. Up to 4 more rows reach the FIFO after that edge,
+one for each register in the loop: the hold register, the ``sq_hold`` flop, the partition's input
+flop and its row output flop. The 6 entries hold them with none to spare. Every register that is
+added to this loop, such as a bus station, adds one row and needs one more entry.
+
+The testbench's headroom run (``+test=headroom``) lowers ``out_ready`` at each of the 16 line
+slots of a tone in the emit pass. With the FIFO checker bound into the egress station, it filled
+6 of 6 entries and checked 4,096 rows out of the station in order and unchanged (``make egress``
+at commit 3043452). ``make egress`` runs every testbench run with that checker.
+
+Placing the partition again
+---------------------------
+
+One abstract, timing view set and GDS serve every placement. If you place the partition in a
+derivative, keep these rules, which the top's floorplan check enforces here:
+
+* Place a partition above the spine R0 and one below it MX, with its pins facing the spine. Never
+  use MY or R180, which would reverse the pin order along the edge.
+* Put the origin x on the 1.728 um grid, which is a whole number of M3, M5 and M7 pitches and of
+  placement sites. The two partitions of a pair share one x.
+* Keep the partition's free M6 tracks on the top's M6 tracks (pitch 0.064 um, offset 0.016 um).
+  An R0 partition's origin y must be a multiple of 0.064 um, and an MX partition's origin y must be
+  0.032 um more than a multiple of 0.064 um, because the 95.04 um height is 1,485 tracks.
+* Keep the channel between neighbours in a row at 10 um or less. Here it is 3.456 um. The top
+  keeps its rows 1.728 um in x and 1.08 um in y from every macro, so a channel this narrow holds
+  wires only.
+* Route over a partition on its free M6 tracks and on M7. The abstract shows its real M6 shapes.
+* Join its M6 power pins with M7 straps across them.
+* Tie ``part_id`` to the partition's index, which sets its slot on the egress and power buses, and
+  chain its scan ports in index order.
+
+Flat timing proves the partition's port budgets for the runs of this spine
+(*Scupper-VPC Bus Plan*). A derivative with a longer run from a station to its farthest pair must
+be timed flat again (``make checks-bus-plan``).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views below in ``build/handoff``, with a ``README.txt`` and a
+``MANIFEST.txt`` that lists every file and what each estimate rests on. The corners are SS (0.63
+V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). The kit has one RC corner, so each level has
+one SPEF for all three.
+
+=============================  ======================================  ============================
+file                           view                                    estimate because of
+=============================  ======================================  ============================
+``scupper_part.gds``           partition layout, SRAM cells empty
+``scupper_part.lef``           partition abstract
+``scupper_part_slow.lib``      partition timing view at SS             SRAM timing derated 10%
+``scupper_part_fast.lib``      partition timing view at FF             SRAM timing derated 10%
+``scupper_part_typical.lib``   partition timing view at TT
+``scupper_part.v``             final netlist, no fill or tap cells
+``scupper_part.spef``          parasitics
+``scupper_part_func.sdc``      constraints, functional mode
+``scupper_part_shift.sdc``     constraints, scan shift mode
+``scupper.gds``                top layout, partitions merged, SRAM
+                               cells empty
+``scupper.lef``                top abstract with its M9 straps
+``scupper_slow.lib``           top timing view at SS                   SRAM timing derated 10%,
+                                                                       partition timing view
+``scupper_fast.lib``           top timing view at FF                   SRAM timing derated 10%,
+                                                                       partition timing view
+``scupper_typical.lib``        top timing view at TT                   partition timing view
+``scupper.v``                  final netlist, no fill or tap cells
+``scupper.spef``               parasitics, partitions as blocks
+``scupper_func.sdc``           constraints, functional mode
+``scupper_shift.sdc``          constraints, scan shift mode
+=============================  ======================================  ============================
+
+The SRAMs have a typical view only, so every timing figure through an SRAM at SS or FF is an
+estimate. You fill the empty SRAM cells from the SRAMs' own layouts. For flat timing, read the
+top's SPEF and then the partition's SPEF once for each instance with ``read_spef -path``.
+
+The constraints set their port budgets through the sign-off command's helper
+(``/opt/signoff/sdc.tcl``), which finds the register nearest the mean clock arrival. Outside this
+flow you must give the same budgets against that mean yourself.
