@@ -1,17 +1,17 @@
 Scupper-VPC Design Review
 =========================
 
-The architecture was reviewed before any design work by reviewers who had no part in it and were
-given only the requirements and the plan. They worked concrete cases through it and reported
-only faults that they could show. The plan was then changed for every finding, and
-*Scupper-VPC Specification* holds the changed rules. Findings 11 and 12 come from the same kind of
-review of the symbol sync rules.
+The architecture was reviewed before any design work, from the requirements and the plan
+alone. Each finding is a concrete case worked through the plan that shows a fault. The plan was
+changed for every finding, and *Scupper-VPC Specification* holds the changed rules. Findings 11
+and 12 come from the same kind of review of the symbol sync rules.
 
-Each row names the test or run that covers the finding. Testbench runs are those of the
-top-level testbench (``tb/scupper_tb.sv``), selected by ``+test=NAME``. Every testbench run
-compares every emitted row with the reference model and checks it against its mask. The last
-column says whether the test is built in this milestone (the first synthesis and the floorplan)
-or in the next one (routing and flat timing).
+Each row names the test or run that covers the finding and its result in the closing run
+(``runs/08_closing_run.rst``). Testbench runs are those of the top-level testbench
+(``tb/scupper_tb.sv``), selected by ``+test=NAME``, and run in the ``bench`` check of each sign-off
+run. Every testbench run compares every emitted row with the reference model and checks it
+against its mask. RTL assertions are armed in every testbench run. No row has a test still
+missing.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ or in the next one (routing and flat timing).
      - severity
      - fix
      - test or run
-     - built
+     - result
    * - 1
      - At 4 lanes and N = 4, update 1 reads two powers a cycle while pass 1 already returns
        powers for update 2. The engine would need four powers a cycle and the scale memories 150%
@@ -34,7 +34,7 @@ or in the next one (routing and flat timing).
        last input.
      - ``workload`` run, figure ``block_cycles`` against 6,144 / LANES. RTL assertions of one
        access per memory port per cycle and of one update feeding the engine.
-     - this
+     - passes: ``workload`` gives 2,104 cycles a block at 2 lanes (4,208 against 6,144)
    * - 2
      - The safe rule applied to squares of truncated values breaks the mask. With N = 2, a line
        of sixteen coefficients of 19 and A = 3, among diagonal lines of 1000 and A = 100, emits
@@ -46,7 +46,7 @@ or in the next one (routing and flat timing).
        bound.
      - Both cases in ``tests/cases`` (``cases`` run). The model's exhaustive inverse square root
        check and random mask check.
-     - this
+     - passes: ``cases`` run; model checks pass in ``make model``
    * - 3
      - In an emit pass in lockstep at 4 lanes, partitions 5 to 7 drive rows that the next tone
        has already partly overwritten. At 2 lanes every partition but partition 0 does.
@@ -54,7 +54,7 @@ or in the next one (routing and flat timing).
      - Partition p delays its emit-pass work by 2p cycles, taken from ``part_id``.
      - Exact row comparison in every run at 2 lanes, and the same twelve runs on a copy with
        4 lanes (run record 5).
-     - this
+     - passes at 2 lanes; 4 lanes passed once on a copy (run record 5), not rerun
    * - 4
      - A mask or control packet sent just after a block's rows changes that block or not,
        depending on input gaps and ``out_ready`` stalls.
@@ -64,7 +64,7 @@ or in the next one (routing and flat timing).
        until the block's update 1 has read its powers.
      - ``packets`` run: one stream with the packet early, after a 20-cycle gap and under an
        ``out_ready`` stall, which must give equal rows.
-     - this
+     - passes
    * - 5
      - Fill powers of the next block reach the single-port row-norm memory while update 1 reads
        it. A continuous stream from reset gives about 8 collisions, and a long ``out_ready``
@@ -74,7 +74,7 @@ or in the next one (routing and flat timing).
        last power, and update 1 starts only when all 256 fill words are in.
      - ``stream`` run (continuous from reset) and ``backpressure`` run (a long stall with the
        stream running). RTL assertion on the row-norm memory port.
-     - this
+     - passes
    * - 6
      - Hold froze the pass engines but not the broadcast writes, lanes and emit buffer. With
        ``out_ready`` low early in an emit pass, scale words are lost and rows leave with stale
@@ -85,8 +85,9 @@ or in the next one (routing and flat timing).
        pacing gate.
      - ``backpressure`` run: ``out_ready`` falling in each of the first 300 cycles after a
        block's first egress row, at N = 1 to 4, over two seeds, at 2 lanes and on a copy with
-       4 lanes.
-     - this
+       4 lanes. ``headroom`` run: ``out_ready`` low for 10 cycles at each of the 16 line slots,
+       at N = 1 and 4. The egress FIFO checker of ``make egress`` in every run.
+     - passes at 2 lanes; 4 lanes passed once on a copy (run record 5), not rerun
    * - 7
      - ``in_first`` on the row of tone k, line 1 gives partition 0 three rows in three cycles,
        and its fill meter pairs an old power with a new one.
@@ -94,7 +95,7 @@ or in the next one (routing and flat timing).
      - The decoder holds the restart row until the intakes have drained, and a drop marker
        clears the intakes and fill meters.
      - ``restart`` run: ``in_first`` at each of the 16 line positions and on a block boundary.
-     - this
+     - passes
    * - 8
      - At 2 lanes the cell area gives a partition width of about 91 to 93 um under its 95 um
        height, so the long side is no longer on the spine.
@@ -102,23 +103,25 @@ or in the next one (routing and flat timing).
      - The outline is frozen at the chosen ``LANES``, and the floorplan check fails when the
        width is not larger than the height.
      - Cell area of the first synthesis. Floorplan check, seen failing once on a square outline.
-     - this
+     - passes: 26,549 cells in the release run, outline 114.048 x 95.04 um; the check's failure
+       is in run record 2
    * - 9
      - The spine needs about 21,000 cells, not 14,000, and the hub and egress station fill 94%
        of a 48 x 60 um region.
      - medium
      - An east column of about 85 um. The spine estimate is corrected from the first synthesis.
      - Cell counts per level from the first synthesis, and the placed density map.
-     - this
+     - passes: spine placed and routed in its column
    * - 10
      - The fallback of a register at every pair gives latencies of 2 to 5 cycles when chained,
        and no gain when fed in parallel.
      - medium
      - The fallback is a mid-spine station for the far pairs and a matching register at the
        source end for the near pairs, latency 2 everywhere.
-     - Bus plan (own check): latency 1 on every bus to every partition, and the worst slack per
-       segment from flat routed timing.
-     - this
+     - Bus plan (own check): latency at every placement, and the worst slack of every segment
+       from flat routed timing.
+     - passes: latency 1 to all eight partitions on every bus, every segment at +12.0 ps or more
+       in the release run (``doc/bus_plan.rst``)
    * - 11
      - A row without ``in_first`` at a symbol start, after reset or after tone 2047 line 15, had
        no defined outcome. Taken as the next row position, it shifts every later row of the
@@ -129,7 +132,7 @@ or in the next one (routing and flat timing).
        Discarded rows are never emitted.
      - ``sync`` run: rows without ``in_first`` after reset and after a symbol's last row, with
        packets among them.
-     - this
+     - passes
    * - 12
      - A restart shortly after line 2p + 1 of a tone leaves its fill power in the meter or on
        the return bus when the drop marker clears the hub's count. The power is then counted for
@@ -138,6 +141,6 @@ or in the next one (routing and flat timing).
      - The fill bus carries ``fn_part`` and ``fn_tone``, and the hub writes the row-norm memory
        at that address. The drop marker goes out only DROP_WAIT cycles after the last row, once
        every fill power in flight has been captured, and the hub clears its count with it.
-     - ``restart`` run at every line position. RTL assertion that no ``fn_`` word arrives between
-       the drop marker and the first row of the new symbol.
-     - this
+     - ``restart`` run at every line position. RTL assertion in the hub that no fill power is
+       captured within FILL_LATENCY cycles of a drop marker, seen to fire with DROP_WAIT cut to 2.
+     - passes

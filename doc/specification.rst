@@ -308,9 +308,11 @@ Transport
 Every bus between the spine and a partition runs the full length of the spine and has the same
 latency to every partition, so that the schedule stays static and the egress rows merge in tone
 order. A partition port is driven by a flop on the sending side and captured by a flop on the
-receiving side, with no logic between them except the OR merge of the eight partitions' outputs
-in the spine. Each partition drives zeros on an output bus whenever its valid is low, and only
-in its own slot.
+receiving side. Between them lie only buffers, the OR merge of the eight partitions' outputs in
+the spine, and one AND gate with the capturing unit's registered reset on each valid and command
+bit (``ri_valid``, ``ri_drop``, ``sb_valid``, ``sq_start``, ``sq_hold`` inside the partition,
+and the merged valids of ``ro_*``, ``pn_*`` and ``fn_*`` in the spine). Each partition drives
+zeros on an output bus whenever its valid is low, and only in its own slot.
 
 ==============  ===============================  ======  =======  ======================
 bus             from, to                         width   latency  ports
@@ -323,9 +325,11 @@ pass powers     partitions to hub, slot p        73      1        ``pn_*``
 fill powers     partitions to hub, fixed delay   73      1        ``fn_*``
 ==============  ===============================  ======  =======  ======================
 
-The latency counts cycles from the sending flop to the capturing flop. The long runs use M4 and
-M6 in the spine strip and the free M6 tracks over the partitions. The bus plan lists each bus's
-stations, layers and feedthroughs, with its worst slack per segment from flat routed timing.
+The latency counts cycles from the sending flop to the capturing flop. The long runs use M4 to
+M7 in the spine strip. The free M6 tracks over the partitions were planned for the runs to the
+far pairs, but the routed buses fit in the strip and leave those tracks to chip integration.
+*Scupper-VPC Bus Plan* lists each bus's stations, layers and gates, with its slack per segment
+from flat routed timing.
 
 If a segment cannot close in one cycle, the bus gets latency 2 at every placement: a station at
 mid-spine serves the far pairs, and a matching register at the source end serves the near pairs,
@@ -455,14 +459,97 @@ The SRAMs are clocked early from a branch of the register tree. This eases their
 hold and costs nothing on the read path, because read data is registered. The top's tree is
 balanced to the partitions' register arrivals as their timing views give them.
 
-The partition port budgets are one set, valid in every placement and orientation. The first set
-takes input delays up to 550 ps and output delays up to 600 ps. That leaves 361 ps (941 - 550 -
-30) for a partition's pin-to-flop path, and 311 ps (941 - 600 - 30) for its clock-to-output path.
-The rest of each cycle belongs to the spine's wires and the OR merge. Flat timing with both
-levels' parasitics proves the set, and the final budgets are listed with the run results.
-
 The multipliers and the inverse square root are pipelined so that placed slack at SS, with scan,
 clock gates, variation and uncertainty, is within 5% of the period.
+
+Port budgets
+~~~~~~~~~~~~
+
+A bus between the spine and a partition is one cycle from a flop on one side to a flop on the
+other, and the partition's pin splits that cycle. The partition keeps the part next to its own
+flops, and the spine gets the rest for its station flop, the run along the strip and the OR
+merge. Both levels count their budgets from the mean clock arrival of their own registers, as
+the sign-off command's constraint helper sets them.
+
+==========  ==========================================  ===========  ===============  ==========
+direction   ports                                       delay        partition keeps  spine gets
+==========  ==========================================  ===========  ===============  ==========
+inputs      ``ri_*``, ``sb_*``, ``sq_*``                0 to 650 ps  261 ps           650 ps
+inputs      ``rst_n``, ``part_id``, ``scan_en``,        0 to 600 ps  311 ps           600 ps
+            ``scan_in``
+outputs     ``ro_*``, ``pn_*``, ``fn_*``                0 to 690 ps  221 ps           690 ps
+outputs     ``scan_out``                                0 to 650 ps  261 ps           650 ps
+==========  ==========================================  ===========  ===============  ==========
+
+The partition's share is the period less the spine's share and the 30 ps setup uncertainty, for
+example 941 - 650 - 30 = 261 ps for the input buffer, hold buffers and setup behind a bus input.
+The plan's first set was 550 ps in and 600 ps out, and flat routed timing moved it twice.
+
+* The spine's broadcasts reached the ``ri_*`` and ``sb_*`` pins of the far pairs up to 637 ps
+  after the partition's mean clock arrival, while the partition's own paths behind those pins
+  kept 70 to 90 ps. The bus inputs got 650 ps.
+* The return buses from the far pair, past the OR merge, reached the east column's capture
+  registers up to 667 ps after the partition's mean clock arrival, while the partition's own
+  output paths took under 200 ps. The return buses got 690 ps.
+
+The slow inputs (``rst_n``, the strap and scan) keep 600 ps, and ``scan_out`` 650 ps. The
+minimum of 0 ps means that an input may change at the partition's mean clock edge and an output
+right after it, so the spine's side must cover any hold need beyond that edge.
+
+The top's layout tool times the partitions through their timing views, which carry the
+partitions' own slack behind each pin, so its repair would let the spine spend that slack. The
+top's repair therefore keeps it in hand as clock uncertainty at the partitions' clock pins and at
+the registers that capture the return buses (``flow/top/settings.tcl``). Sign-off and the flat
+timing use the plain constraints.
+
+One set serves all eight placements and both orientations for three reasons.
+
+* The budgets count from each partition's own mean clock arrival, so the insertion delay of the
+  top's tree to each instance drops out. Only the offset between the spine's station flop and
+  the partition's mean falls on the spine's side. The top's tree is balanced to the partitions,
+  whose means lie 24 to 33 ps after the spine's mean at SS in the release layout (*Scupper-VPC
+  Integration Notes*, section Clock), and the bus plan counts that offset into the spine's
+  segments.
+* South partitions are placed MX, which mirrors in y only. The pins stay on the spine-facing edge
+  at the same x, and the partition's own cells and wires are the same in both rows, so its side of
+  every budget is identical in all eight instances.
+* Only the spine's run changes with the placement. It is longest at the pair farthest from the
+  bus's station and shortest at the nearest pair, so a maximum that the farthest pair meets at SS
+  holds at every pair, and so does a minimum that the nearest pair meets at FF.
+
+Flat timing proves each bus. ``make checks-flat-timing`` reads the netlists and extracted
+parasitics of both levels, with the partition's parasitics on each instance, and times the
+functional and shift modes at SS and FF. The bus plan check splits the slack at every partition
+pin at these budgets, and every segment on both sides must be at least 0 ps. *Scupper-VPC Bus
+Plan* lists every segment at every placement. On the routed layouts of the release run (commit
+3043452) the spine's side keeps at least 45.9 ps of setup at SS, on ``ro_*`` from the far pair
+(``u_part0``), and 13.8 ps of hold at FF, on ``fn_*`` at the nearest pair to the hub
+(``u_part6``). The partition's side keeps at least 13.6 ps of setup and 12.0 ps of hold, both
+on ``ro_*``.
+
+======  ====================================  ====================================
+bus     spine's side, setup / hold (ps)       partition's side, setup / hold (ps)
+======  ====================================  ====================================
+``ri``  +51.5 / +18.7                         +37.8 / +18.2
+``sb``  +76.3 / +25.6                         +48.4 / +23.8
+``sq``  +187.8 / +24.1                        +54.5 / +32.2
+``ro``  +45.9 / +14.9                         +13.6 / +12.0
+``pn``  +90.5 / +26.8                         +27.6 / +19.0
+``fn``  +56.4 / +13.8                         +33.9 / +18.3
+======  ====================================  ====================================
+
+The top's own budgets are 425 ps on every input and 470 ps on every output, against the mean
+clock arrival of the spine's registers. The top keeps 941 - 425 - 30 = 486 ps from its west pins
+to the ingress registers and 941 - 470 - 30 = 441 ps from the egress output registers to its
+east pins. The neighbouring blocks must meet the rest:
+
+* The tracking engine must drive ``in_valid``, ``in_kind``, ``in_first`` and ``in_data``, and
+  the coefficient memory controller ``out_ready``, so that they reach the pins at most 425 ps
+  after the spine's mean clock edge at SS, and never before that edge at FF.
+* Both must capture ``in_ready``, ``out_valid``, ``out_first``, ``out_data`` and ``err_sync`` with
+  at most 470 ps for their wire and setup after that edge at SS, and need no hold beyond it at FF.
+* ``rst_n``, ``scan_en`` and ``scan_in`` have the input budget and ``scan_out`` the output budget
+  in the functional mode. In the shift mode every port has 4,000 ps of the 10 ns period.
 
 Power
 -----
@@ -546,7 +633,8 @@ order and alternating between M3 and M5. At a pin pitch of 0.144 um on each laye
 M3 track and every third M5 track), the 642 pins of one layer take 92.4 um of the 105.4 um edge.
 
 The partition routes M1 to M6. Every third M6 track over it (495 of its 1,485 tracks) is left
-free for the top's runs to the far pairs, and the abstract shows the real M6 shapes.
+free for runs over the partition, and the abstract shows the real M6 shapes. The top's buses do
+not need them.
 
 Top
 ~~~
@@ -593,19 +681,19 @@ PASS_LATENCY, EMIT_LATENCY,        TC + 15,   31, 24, 30            RTL package,
 EMIT_SCALE_READ_LAST               TC + 8,
                                    TC + 14
 ``LANES``                          4          2                     first synthesis (run 1)
-partition cells, synthesized       24,000     26,651                sign-off at d87c0a4 (run 6)
-spine cells, synthesized           21,000     29,037                first synthesis (run 1)
+partition cells, synthesized       24,000     26,549                release run
+spine cells, synthesized           21,000     29,026                release run
 partition outline                  105.408    114.048 x 95.04 um    frozen with the RTL
                                    x 95.04
 ``block_cycles``, 2 lanes          2,110      2,104                 testbench workload (run 7)
 ``block_cycles``, 4 lanes          1,308      1,328                 testbench workload (run 7)
-partition port budgets             550, 600   inputs 0 to 600 ps,   flat routed timing, own check
-                                              outputs 0 to 650 ps
+partition bus port budgets         550, 600   in 0 to 650 ps,       flat routed timing, bus plan
+                                              out 0 to 690 ps
 bus latency, every bus             1 cycle    1 cycle               bus plan, own check
-worst bus segment slack            none       setup +91.3 ps,       bus plan on flat routed timing
-                                              hold +37.7 ps
-partition power, workload          none       23.9 mW               sign-off at d87c0a4 (run 6)
-partition static IR drop           1.0%       0.49%                 sign-off at d87c0a4 (run 6)
+worst bus segment slack            none       setup +13.6 ps,       bus plan, release run
+                                              hold +12.0 ps
+partition power, workload          none       23.8 mW               release run
+partition static IR drop           1.0%       0.49%                 release run
 =================================  =========  ====================  ==================================
 
 RTL freeze
