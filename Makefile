@@ -82,6 +82,6 @@ signoff-top: signoff-part top-final
 # own, which chooses the routed layouts once they exist.
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR)
-	status=0; $(MAKE) -k signoff-top || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; $(MAKE) -k signoff-top || status=1; $(MAKE) -k checks xprop egress || status=1; exit $$status
 
 clean: part-clean top-clean
