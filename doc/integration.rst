@@ -96,15 +96,15 @@ analysis takes 2 mW for each 256x128 and 64x256 SRAM, 1.5 mW for the 256x64 and 
 =======  ===============  ================  ==============  ====================================
 rail     partition        top               sum, limit 3%   worst place at the top
 =======  ===============  ================  ==============  ====================================
-``VDD``  0.485% (3.4 mV)  1.725% (12.1 mV)  2.210%          east edge, by the ``out_*`` port
-                                                            buffers (556.1, 156.3 um)
-``VSS``  0.475% (3.3 mV)  1.396% (9.8 mV)   1.870%          the same place
+``VDD``  0.485% (3.4 mV)  1.641% (11.5 mV)  2.126%          east edge, by the ``out_*`` port
+                                                            buffers (556.1, 156.9 um)
+``VSS``  0.475% (3.3 mV)  1.336% (9.4 mV)   1.811%          ``u_part3`` (174.5, 48.1 um)
 =======  ===============  ================  ==============  ====================================
 
 Each level's drop comes from the ``ir`` check of that level's sign-off run, and
 ``make checks-targets`` adds the two levels' drops per rail from the levels' sign-off reports. The
-partition's worst point is at its scale memory. The top's worst point lies about 31 um east of
-the last bump column, so your bumps should cover the east edge at least as well.
+partition's worst point is at its scale memory. The top's worst point on ``VDD`` lies about
+31 um east of the last bump column, so your bumps should cover the east edge at least as well.
 
 Clock
 -----

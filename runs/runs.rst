@@ -109,3 +109,63 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 96,935 (design area with macros)
      - ``06_top_routed.rst``
+   * - 10
+     - top, scan-enable slew repair (3a4c3d0), timing and layout checks only
+     - sign-off (partial)
+     - +40.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - n/a
+     - ``06_top_routed.rst``
+   * - 11
+     - top, chains start in the partitions (3edef29), whole run
+     - sign-off (pending rows stale)
+     - +31.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,613
+     - ``08_closing_run.rst``
+   * - 12
+     - both levels, bus inputs 650 ps (ce36cba)
+     - sign-off (PASS both); bus plan fails
+     - +33.7 (partition)
+     - 0
+     - +5.1 (partition)
+     - 0
+     - 0
+     - 5,042 (partition)
+     - ``08_closing_run.rst``
+   * - 13
+     - top, return buses 690 ps, then repair margins at the partition pins
+     - route, flat timing; bus plan fails
+     - +32.3 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``08_closing_run.rst``
+   * - 14
+     - own checks on planted faults
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``07_own_check_faults.rst``
+   * - 15
+     - both levels, ``make signoff`` with the release bars from a clean checkout (3043452)
+     - sign-off (PASS both), own checks pass
+     - +24.3 (partition), +33.3 (top)
+     - 0
+     - +5.2 (partition), +8.7 (top)
+     - 0
+     - 0
+     - 5,087 (partition), 7,665 (spine)
+     - ``08_closing_run.rst``
