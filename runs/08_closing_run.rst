@@ -79,8 +79,9 @@ Undecided next states
    reported beside the scan pin differences. With those gone the rtl check passes. The same 396
    compare points (``newton_high_5``) still rest on the check's 64 random runs of 20,000 cycles,
    which the check allows for restructured arithmetic and states in a note. The project's own
-   equivalence check of the placed top (``make top-equivalence``) proves them, and gave
-   EQUIVALENT on the release layouts.
+   equivalence check of the placed top (``make top-equivalence``) proves them. It gave
+   EQUIVALENT on a placed top whose DEF is identical to the release run's, built from the same
+   scripts in a second checkout.
 
 Slew on the scan-enable tree
    The 23 pins over the slew limit (worst ``rebuffer509/A``, 0.360 ns against 0.320) were
