@@ -23,6 +23,37 @@ output_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# The bus ports carry the budgets derived in the specification, Port budgets.
+[[timing.port]]
+name = "ri_*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "sq_*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "ro_*"
+modes = ["func"]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "pn_*"
+modes = ["func"]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name = "fn_*"
+modes = ["func"]
+output_ns = [0.0, 0.690]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -38,15 +69,6 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
-
-# The spine's memories appear only in the bench, which tests the partition where it stands.
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
