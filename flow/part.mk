@@ -130,7 +130,7 @@ $(PART_DIR)/6_final.png: $(PART_DIR)/stamps/picture $(PART_DIR)/6_final.odb
 	@echo "part: picture"
 	@rm -f $@
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
-	  -log $(PART_LOGS)/picture.log flow/part/picture.tcl > /dev/null 2>&1 \
+	  flow/part/picture.tcl > $(PART_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(PART_LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "part: FAIL no picture written"; exit 1; }
 

@@ -162,7 +162,7 @@ $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png &: $(TOP_DIR)/stamps/final_p
 	@echo "top: final pictures"
 	@rm -f $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
-	  -log $(TOP_LOGS)/final_picture.log flow/top/final_picture.tcl > /dev/null 2>&1 \
+	  flow/top/final_picture.tcl > $(TOP_LOGS)/final_picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/final_picture.log; exit 1; }
 	@test -s $(TOP_DIR)/6_final.png && test -s $(TOP_DIR)/6_final_small.png \
 	  || { echo "top: FAIL no final picture written"; exit 1; }
@@ -195,7 +195,7 @@ $(TOP_DIR)/3_2_legal.png: $(TOP_DIR)/stamps/picture $(TOP_DIR)/3_2_legal.odb
 	@echo "top: picture"
 	@rm -f $@
 	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
-	  -log $(TOP_LOGS)/picture.log flow/top/picture.tcl > /dev/null 2>&1 \
+	  flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "top: FAIL no picture written"; exit 1; }
 

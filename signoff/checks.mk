@@ -83,8 +83,8 @@ $(CHECKS_DIR)/top_placed.v $(CHECKS_DIR)/top_placed.spef &: $(TOP_DIR)/3_2_legal
 	@mkdir -p $(CHECKS_DIR)
 	@echo "checks: netlist and estimated wires of the unrouted top"
 	@rm -f $(CHECKS_DIR)/top_placed.v $(CHECKS_DIR)/top_placed.spef
-	@openroad -no_splash -exit -threads $(THREADS) -log $(CHECKS_DIR)/top_placed.log \
-	  $(CHECKS_SCRIPTS)/placed_top.tcl > /dev/null 2>&1 || { tail -20 $(CHECKS_DIR)/top_placed.log; exit 1; }
+	@openroad -no_splash -exit -threads $(THREADS) \
+	  $(CHECKS_SCRIPTS)/placed_top.tcl > $(CHECKS_DIR)/top_placed.log 2>&1 || { tail -20 $(CHECKS_DIR)/top_placed.log; exit 1; }
 	@grep -h "^checks:" $(CHECKS_DIR)/top_placed.log
 
 # Time each mode and corner flat in its own session. The session's status
@@ -178,8 +178,8 @@ checks-targets:
 	@for level in part_floorplan:$(PART_DIR)/2_1_floorplan.def part:$(PART_DIR)/6_final.def top:$(CHECKS_TOP_DEF); do \
 	  rm -f $(CHECKS_DIR)/$${level%%:*}.figures; \
 	  CHECKS_DEF=$${level#*:} CHECKS_FIGURES=$(CHECKS_DIR)/$${level%%:*}.figures CHECKS_BLOCK_LEF=$(PART_DIR)/scupper_part.lef \
-	    openroad -no_splash -exit -threads $(THREADS) -log $(CHECKS_DIR)/$${level%%:*}_figures.log \
-	    $(CHECKS_SCRIPTS)/layout_figures.tcl > /dev/null 2>&1 \
+	    openroad -no_splash -exit -threads $(THREADS) \
+	    $(CHECKS_SCRIPTS)/layout_figures.tcl > $(CHECKS_DIR)/$${level%%:*}_figures.log 2>&1 \
 	    || { tail -5 $(CHECKS_DIR)/$${level%%:*}_figures.log; exit 1; }; done
 	@$(PYTHON) $(CHECKS_SCRIPTS)/targets.py --part-floorplan $(CHECKS_DIR)/part_floorplan.figures \
 	  --part $(CHECKS_DIR)/part.figures --top $(CHECKS_DIR)/top.figures \
