@@ -13,8 +13,9 @@ synthesize = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) >
 # one layout stage: $(call layout_stage,script,log)
 # A constraint that matches nothing is only a warning of the timer, so the
 # log is searched for it and the stage fails on it.
-layout_stage = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
-  || { grep -h "FAIL\|ERROR\|Error" $(2) | tail -20; exit 1; }; \
+# The console, which also carries the tool's own errors, goes beside the log.
+layout_stage = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > $(basename $(2)).console 2>&1 \
+  || { grep -h "FAIL\|ERROR\|Error" $(2) $(basename $(2)).console | tail -20; exit 1; }; \
   if grep -h "WARNING STA-[0-9]*\] .* not found" $(2); then echo "FAIL constraint matches nothing"; exit 1; fi
 
 # equivalence reference: $(call equivalence_reference,top,libraries,output,sources,log,black boxes)
