@@ -221,7 +221,12 @@ partition  row output           two-row emit buffer, drives the egress bus in it
 =========  ===================  ==================================================================
 
 ``LANES`` is 4 as planned and may be 2. It is a constant of the package ``scupper_pkg`` and is
-never overridden in an instance.
+never overridden in an instance. It takes the define ``SCUPPER_LANES``, which is 2 unless a build
+sets it, so that the benches can run at 4 lanes from the same files. A lane count must split the
+four coefficients of a bank word evenly, so only 2 and 4 are accepted, and the lane array stops
+elaboration at any other value. At 3, ``TONE_CYCLES`` would round down to 10, the pass engine's
+index would skip row 1 and words 1 and 3, and lane 2 would select past the end of the bank and
+scale words.
 
 Every SRAM sits behind a wrapper and has a single port. A read returns the word in the next cycle
 only, so read data is registered at the macro before any arithmetic.

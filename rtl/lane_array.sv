@@ -45,6 +45,11 @@ module lane_array
 
   localparam int HALVES = 4 / LANES;
 
+  // Stop the build at a lane count that does not split a bank word evenly.
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "lane array: LANES is %0d, only 2 and 4 are accepted", LANES);
+  end
+
   // stages after the read data: magnitude, partial, product, rounded,
   // square partial, square, lane power, pair sum, lane sum, accumulated
   localparam int MAGNITUDE = 0;

@@ -1,9 +1,15 @@
 // Scupper-VPC package
 
+// Set SCUPPER_LANES to 4 to build at four lanes. Only 2 and 4 are accepted,
+// and the released netlists and layouts are built at 2.
+`ifndef SCUPPER_LANES
+`define SCUPPER_LANES 2
+`endif
+
 package scupper_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = `SCUPPER_LANES;
   localparam int TONE_CYCLES = 32 / LANES;
 
   // stream and block geometry
