@@ -41,6 +41,9 @@ four_state_sim = mkdir -p $(3) && $(POPPY) sim --top $(1) --timescale 1ns/1ps --
   +period_ns=0.941 $(4) > $(3)/sim.log 2>&1; status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
   test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/sim.log
 
+# the package's lane count for a simulation: $(call lane_define,lanes)
+lane_define = -DSCUPPER_LANES=$(1)
+
 # scan shift of a netlist: $(call scan_shift_sim,top,sources,log,plusargs)
 # The bench prints every shift cycle, and the scan check judges the log.
 scan_shift_sim = $(POPPY) sim --top scan_shift_tb --threads $(THREADS) -DSCAN_TOP=$(1) $(2) $(4) > $(3) 2>&1 \
