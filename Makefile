@@ -10,7 +10,7 @@ include flow/top.mk
 include flow/handoff.mk
 include signoff/checks.mk
 
-.PHONY: all model cases xprop egress faults function function-top function-part mutants-top ci ci-part ci-top \
+.PHONY: all model cases xprop egress lanes lanes-top faults function function-top function-part mutants-top ci ci-part ci-top \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -43,6 +43,25 @@ egress:
 	  && grep -h "^egress checks: [1-9]" build/egress/$$name/sim.log \
 	  || { echo "egress: FAIL $$plusargs"; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "egress: PASS every run" || { echo "egress: FAIL $$failed runs"; exit 1; }
+
+# The top's bench at the other accepted lane count, from the same sources
+# with the package's lane define. A run passes only when the bench reports
+# the lane count that was asked for.
+LANES_OTHER ?= 4
+LANES_TOP_RUNS = test=workload test=headroom test=backpressure,seed=1
+LANES_TOP_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/scupper_tb_pkg.sv tb/scupper_tb.sv
+lanes: lanes-top
+
+lanes-top:
+	@case "$(LANES_OTHER)" in 2|4) ;; *) echo "lanes: FAIL LANES=$(LANES_OTHER), only 2 and 4 are accepted"; exit 1;; esac
+	@echo "lanes: top bench at LANES=$(LANES_OTHER)"
+	@failed=0; for run in $(LANES_TOP_RUNS); do \
+	  plusargs=$$(echo +$$run | sed 's/,/ +/g'); name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+	  echo "lanes: top $$plusargs"; \
+	  { $(call four_state_sim,scupper_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_TOP_SOURCES),build/lanes/top_$$name,$$plusargs); } \
+	  && grep -q "^scupper_tb: run .* $(LANES_OTHER) lanes$$" build/lanes/top_$$name/sim.log \
+	  || { echo "lanes: FAIL top $$plusargs"; grep -h '^scupper_tb: run' build/lanes/top_$$name/sim.log; failed=$$((failed + 1)); }; done; \
+	test $$failed -eq 0 && echo "lanes: PASS top bench" || { echo "lanes: FAIL $$failed top runs"; exit 1; }
 
 # own checks on planted faults, on copies of the routed layouts
 faults:
