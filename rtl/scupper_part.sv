@@ -220,30 +220,55 @@ module scupper_part
     .ro_data        (ro_data)
   );
 
-  // check the output slots against pass cycles counted from each start
+  // Check the output slots against pass cycles counted from each start. A
+  // start may come while the previous pass of its kind still drives its tail,
+  // which stays on that pass's own slots, so both passes are counted.
   logic [9:0] measure_count;
   logic [9:0] emit_count;
+  logic [9:0] measure_previous;
+  logic [9:0] emit_previous;
   logic [9:0] measure_now;
   logic [9:0] emit_now;
+  logic [9:0] measure_previous_now;
+  logic [9:0] emit_previous_now;
   logic [9:0] measure_last;
   logic [9:0] emit_last;
+  logic [9:0] measure_previous_last;
+  logic [9:0] emit_previous_last;
 
   assign measure_now = (start && !start_emit) ? '0 : measure_count;
   assign emit_now = (start && start_emit) ? '0 : emit_count;
+  assign measure_previous_now = (start && !start_emit) ? measure_count : measure_previous;
+  assign emit_previous_now = (start && start_emit) ? emit_count : emit_previous;
 
   always_ff @(posedge clk) begin
     measure_count <= measure_now + 10'(!hold && (measure_now != '1));
     emit_count <= emit_now + 10'(!hold && (emit_now != '1));
+    measure_previous <= measure_previous_now + 10'(!hold && (measure_previous_now != '1));
+    emit_previous <= emit_previous_now + 10'(!hold && (emit_previous_now != '1));
     measure_last <= measure_now;
     emit_last <= emit_now;
+    measure_previous_last <= measure_previous_now;
+    emit_previous_last <= emit_previous_now;
   end
 
+  function automatic logic measure_slot(logic [9:0] count);
+    return (int'(count) + 2 + 64 * TONE_CYCLES - PASS_LATENCY - int'(part_q)) % TONE_CYCLES == 0;
+  endfunction
+
+  function automatic logic emit_slot(logic [9:0] count);
+    return (int'(count) + 2 + 1024 - EMIT_LATENCY - 2 * int'(part_q)) % 16 < 2;
+  endfunction
+
+  // the previous pass counts only until its last slot
   assert property (@(posedge clk) disable iff (lanes_rst_n !== 1'b1 || !checks_armed)
-    pn_valid |-> ((int'(measure_last) + 2 + 64 * TONE_CYCLES - PASS_LATENCY - int'(part_q)) % TONE_CYCLES == 0))
+    pn_valid |-> (measure_slot(measure_last)
+      || (int'(measure_previous_last) + 2 < PASS_LATENCY + MEASURE_READ_END && measure_slot(measure_previous_last))))
     else $error("partition %0d: pass powers outside the own slot", part_q);
 
   assert property (@(posedge clk) disable iff (output_rst_n !== 1'b1 || !checks_armed)
-    ro_valid |-> ((int'(emit_last) + 2 + 1024 - EMIT_LATENCY - 2 * int'(part_q)) % 16 < 2))
+    ro_valid |-> (emit_slot(emit_last)
+      || (int'(emit_previous_last) + 2 < EMIT_LATENCY + 16 * BLOCK_TONES && emit_slot(emit_previous_last))))
     else $error("partition %0d: emitted row outside the own slot", part_q);
 
   // scan chains are stitched after placement
