@@ -274,10 +274,11 @@ EMIT_READ_END          16 x 31 + EMIT_SCALE_READ_LAST + 1     next ``sq_start`` 
 =====================  =====================================  ==========================================
 
 Ingress. A partition takes a row when ``ri_valid`` is high and ``ri_line[3:1]`` equals
-``part_id``. Rows can come in every cycle, and a partition gets at most two rows (lines 2p and
-2p + 1 of one tone, in that order) in any 16 consecutive cycles. Its next row comes at least 15
-cycles after the row of line 2p + 1, because the fill meter still sums that row's power until
-then. The decoder's line order gives this spacing. Word w of the row
+``part_id``. Rows can come in every cycle. A partition's own rows come in pairs, line 2p and
+then line 2p + 1 of the same tone, and the next pair starts at least 15 cycles after the row of
+line 2p + 1, so a partition gets at most two rows in any 16 consecutive cycles. The spacing lets
+the fill meter report each pair before the powers of the next pair reach it. The decoder's line
+order gives this spacing. Word w of the row
 (``data[128w+127:128w]``) is written to bank ``ri_bank`` at address {``ri_tone``, ``ri_line[0]``,
 w}.
 
@@ -316,6 +317,83 @@ A partition accepts the next ``sq_start`` at any pass cycle from MEASURE_READ_EN
 measure pass) or EMIT_READ_END (after an emit pass), while the tail of the running pass still
 comes out on its own schedule. The sequencer never sends it earlier.
 
-Pacing. During an emit pass, a broadcast word of tone k reaches a partition only at pass cycle
-16k + EMIT_SCALE_READ_LAST + 4 or later. The bank of an emit pass is free for filling after pass
-cycle 16 x 31 + EMIT_SCALE_READ_LAST + 4.
+Pacing. During an emit pass, no broadcast word of tone k reaches a partition from pass cycle 16k
+to pass cycle 16k + EMIT_SCALE_READ_LAST + 3. A word that comes earlier, such as one of the last
+words of the final update, is written before the emit pass reads tone k and is used by it. A word
+that comes later, from update 1 of the next block, is not read by the pass. The bank of an emit
+pass is free for filling after pass cycle 16 x 31 + EMIT_SCALE_READ_LAST + 4.
+
+Partition input rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition is correct for every input sequence that keeps the rules below, and a spine must
+keep them. A testbench at the partition's ports should use every sequence that they allow, not
+only the ones that this spine's sequencer and hub produce.
+Every figure comes from the package constants, so the rules hold at both lane counts.
+
+The partition registers ``rst_n`` once, so its logic is in reset from the cycle after ``rst_n``
+falls to the cycle after it rises. ``rst_n`` must stay low for at least RESET_MIN_CYCLES cycles,
+and the spine's reset tree holds it low for two cycles more than the top's pin. In the first
+cycle of a reset the inputs may still carry the spine's last transfer, which the partition
+discards. From the second cycle of the reset to the first cycle after ``rst_n`` rises, the valid
+and command inputs must be low, because the partition would lose a transfer in those cycles
+without notice. A reset loses the running pass, every power in flight and every row that the
+intake has not yet written. If ``rst_n`` falls in cycle f, a row that was on the port in cycle
+f - 1 or later is never written, a row from cycle f - 8 or earlier is written in full, and a row
+in between may be written in part. The banks and the local scales keep their contents, so a pass
+after the reset reads what was written before it. No row, drop or pass from before a reset
+constrains the inputs after it, so every spacing rule starts afresh.
+
+``part_id`` is a strap and never changes, and ``scan_en`` is low in functional operation.
+``sq_emit``, ``sq_bank`` and ``sq_first`` are read only with ``sq_start``, and the data, line,
+tone, bank and address inputs only with their valid, so they may take any value otherwise.
+
+A held cycle has no pass-cycle number. Where a rule counts pass cycles, a held cycle counts as
+the pass cycle that follows it, so a rule that allows an input from pass cycle c also allows it
+in a held cycle after pass cycle c - 1.
+
+====  ==========================================================================================
+bit   rule
+====  ==========================================================================================
+0     ``rst_n`` stays low for at least RESET_MIN_CYCLES cycles.
+1     ``ri_valid``, ``ri_drop``, ``sb_valid``, ``sq_start`` and ``sq_hold`` are low from the
+      second cycle of a reset to the first cycle after it.
+2     ``part_id`` never changes.
+3     ``scan_en`` is low.
+4     ``ri_drop`` is never high with ``ri_valid``.
+5     The partition's rows come in pairs: a row of line 2p, then a row of line 2p + 1 with the
+      same tone and bank. A drop marker or a reset may end a pair after its first row.
+6     The partition's next row comes at least 15 cycles after its row of line 2p + 1.
+7     ``ri_drop`` comes at least DROP_WAIT cycles after the last ``ri_valid`` of any line.
+8     Two broadcast words are at least two cycles apart.
+9     During an emit pass, no broadcast word of tone k (``sb_addr[6:2]`` = k) comes from pass
+      cycle 16k to pass cycle 16k + EMIT_SCALE_READ_LAST + 3.
+10    ``sq_start`` comes at pass cycle MEASURE_READ_END or later of a measure pass, and at pass
+      cycle EMIT_READ_END or later of an emit pass. It is therefore a one-cycle pulse. The first
+      pass after a reset may start in any cycle that rule 1 allows.
+11    No row of the partition for bank b comes from the ``sq_start`` of a pass on bank b to pass
+      cycle MEASURE_READ_END + 3 of a measure pass, or EMIT_READ_END + 3 of an emit pass.
+12    ``sq_start`` for bank b comes at least FILL_LATENCY cycles after the partition's last row
+      for bank b.
+====  ==========================================================================================
+
+Rules 5, 11 and 12 follow from the partition's units. The fill meter reports a pair with the
+tone of its second row and the power of its first, so a second row without its first would be
+reported with a stale power. A fill write takes the bank's single port, so a read in the same
+cycle is lost. A held pass repeats its last bank read, which keeps the bank busy for up to three
+pass cycles after the last read is issued. The intake writes a row into its bank within 9 cycles,
+so a pass that starts FILL_LATENCY cycles after the row never meets the write.
+
+The testbench checks the rules with the module ``partition_input_rules`` (``tb``). It takes the
+partition's inputs by their port names and sets bit n of ``broken`` in every cycle in which rule
+n is broken. It arms itself in the first cycle in which ``rst_n`` is low and flags nothing before
+that, so the inputs are free until the first reset.
+
+Three details of the partition have no effect under these rules, so no testbench can show them:
+the clear of the intake and the fill meter by a drop marker (rule 7), the fill meter's load of
+the first row's power on the row's last word only (rule 6), and at two lanes the address that a
+held cycle gives the repeated bank read (rule 10). ``make proofs`` proves an invariant of the unchanged RTL for each,
+under these rules, from any start state and for every ``part_id``. Two written steps for each,
+kept with the proofs in ``tests/proofs``, lead from the invariant to outputs and memory pins that
+do not depend on the detail. ``make proofs-faults`` shows that each proof fails once its rule is
+dropped.

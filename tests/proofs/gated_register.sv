@@ -1,0 +1,19 @@
+// Clock-gated data register, as an enabled flop
+
+module gated_register #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    if (enable || scan_en) begin
+      q <= d;
+    end
+  end
+
+endmodule
