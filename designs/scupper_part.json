@@ -30,45 +30,29 @@
   "sync": true
  },
  "bench": {
-  "top": "scupper_tb",
+  "top": "scupper_part_tb",
   "files": [
-   "rtl/scupper_pkg.sv",
-   "rtl/egress_station.sv",
-   "rtl/hub.sv",
-   "rtl/ingress_station.sv",
-   "rtl/inverse_sqrt.sv",
-   "rtl/packet_decoder.sv",
-   "rtl/reset_sync.sv",
-   "rtl/reset_tree.sv",
-   "rtl/scupper.sv",
-   "rtl/sequencer.sv",
-   "rtl/sram_mask.sv",
-   "rtl/sram_norm.sv",
-   "rtl/update_engine.sv",
-   "rtl/clock_gate.sv",
-   "rtl/sram_scale.sv",
    "tb/scupper_tb_pkg.sv",
-   "tb/scupper_tb.sv"
+   "tb/scupper_part_tb_pkg.sv",
+   "tb/partition_input_rules.sv",
+   "tb/scupper_part_tb.sv"
   ],
   "inc": [],
-  "data": [
-   "tests/cases"
-  ],
+  "data": [],
   "seconds": 40,
-  "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=headroom",
-   "+test=gaps +seed=3",
-   "+test=packets",
-   "+test=restart +seed=4",
-   "+test=sync",
-   "+test=reset +seed=5 +rounds=14",
-   "+test=cases",
-   "+test=stream",
-   "+test=mixed +seed=7"
+   "+test=passes +seed=2",
+   "+test=passes +seed=11 +part=7",
+   "+test=hold +seed=3",
+   "+test=hold +seed=4 +part=2",
+   "+test=gaps +seed=5",
+   "+test=drop +seed=6",
+   "+test=reset +seed=7",
+   "+test=random +seed=8 +part=4",
+   "+test=random +seed=9 +part=1",
+   "+test=random +seed=10 +part=0",
+   "+test=late_starts"
   ]
  },
  "spec": "doc/specification.rst",

@@ -318,6 +318,10 @@ for case in \
   run_case $name fail "$message" make $MAKE_ARGS -C "$FAULTS/$name" egress EGRESS_PLUSARGS=+test=headroom
 done
 
+# Check that the partition bench's input rules checker fails a broken stimulus.
+run_case partition_rules pass "rules: PASS the bench failed on input rule 8" \
+  env FAULTS="$FAULTS" THREADS="$THREADS" PYTHON="$PYTHON" tests/faults/case_partition_rules.sh
+
 # Run the port clock and bus plan cases, which use run_case and the
 # variables above. A missing one fails the verdict.
 for fragment in case_port_clocks case_bus_plan; do
