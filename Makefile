@@ -9,8 +9,9 @@ include flow/part.mk
 include flow/top.mk
 include flow/handoff.mk
 include signoff/checks.mk
+include tests/proofs/proofs.mk
 
-.PHONY: all model cases xprop egress lanes lanes-top faults function function-top function-part mutants-top ci ci-part ci-top \
+.PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -44,13 +45,17 @@ egress:
 	  || { echo "egress: FAIL $$plusargs"; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "egress: PASS every run" || { echo "egress: FAIL $$failed runs"; exit 1; }
 
-# The top's bench at the other accepted lane count, from the same sources
+# Both benches at the other accepted lane count, from the same sources
 # with the package's lane define. A run passes only when the bench reports
 # the lane count that was asked for.
 LANES_OTHER ?= 4
 LANES_TOP_RUNS = test=workload test=headroom test=backpressure,seed=1
 LANES_TOP_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/scupper_tb_pkg.sv tb/scupper_tb.sv
-lanes: lanes-top
+LANES_PART_RUNS = test=workload test=hold,seed=3 test=late_starts
+PART_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/scupper_part.json'))['files']))")
+PART_BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/scupper_part.json'))['bench']['files']))")
+LANES_PART_SOURCES = $(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES)
+lanes: lanes-top lanes-part
 
 lanes-top:
 	@case "$(LANES_OTHER)" in 2|4) ;; *) echo "lanes: FAIL LANES=$(LANES_OTHER), only 2 and 4 are accepted"; exit 1;; esac
@@ -62,6 +67,17 @@ lanes-top:
 	  && grep -q "^scupper_tb: run .* $(LANES_OTHER) lanes$$" build/lanes/top_$$name/sim.log \
 	  || { echo "lanes: FAIL top $$plusargs"; grep -h '^scupper_tb: run' build/lanes/top_$$name/sim.log; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "lanes: PASS top bench" || { echo "lanes: FAIL $$failed top runs"; exit 1; }
+
+lanes-part:
+	@case "$(LANES_OTHER)" in 2|4) ;; *) echo "lanes: FAIL LANES=$(LANES_OTHER), only 2 and 4 are accepted"; exit 1;; esac
+	@echo "lanes: partition bench at LANES=$(LANES_OTHER)"
+	@failed=0; for run in $(LANES_PART_RUNS); do \
+	  plusargs=$$(echo +$$run | sed 's/,/ +/g'); name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+	  echo "lanes: partition $$plusargs"; \
+	  { $(call four_state_sim,scupper_part_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_PART_SOURCES),build/lanes/part_$$name,$$plusargs); } \
+	  && grep -q "^bench: LANES=$(LANES_OTHER)$$" build/lanes/part_$$name/sim.log \
+	  || { echo "lanes: FAIL partition $$plusargs"; grep -h '^bench: LANES' build/lanes/part_$$name/sim.log; failed=$$((failed + 1)); }; done; \
+	test $$failed -eq 0 && echo "lanes: PASS partition bench" || { echo "lanes: FAIL $$failed partition runs"; exit 1; }
 
 # own checks on planted faults, on copies of the routed layouts
 faults:
@@ -77,15 +93,20 @@ function-part:
 	$(SIGNOFF) run signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
 
 # coverage and mutants, from RTL freeze on
+mutants: mutants-top mutants-part
+
 mutants-top:
 	$(SIGNOFF) run signoff/scupper.toml --only coverage,mutants --out build/signoff_mutants_top
+
+mutants-part:
+	$(SIGNOFF) run signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
 
 # continuous integration subset
 ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
 
 ci-top: top-synth top-early
 
-ci: model xprop egress function mutants-top ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults function mutants ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
