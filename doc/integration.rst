@@ -277,6 +277,8 @@ file                           view                                    estimate 
 ``scupper_part.spef``          parasitics
 ``scupper_part_func.sdc``      constraints, functional mode
 ``scupper_part_shift.sdc``     constraints, scan shift mode
+``scupper_part_MODE_CORNER``   standalone constraints, one file per
+``.sdc``                       mode and corner
 ``scupper.gds``                top layout, partitions merged, SRAM
                                cells empty
 ``scupper.lef``                top abstract with its M9 straps
@@ -289,6 +291,8 @@ file                           view                                    estimate 
 ``scupper.spef``               parasitics, partitions as blocks
 ``scupper_func.sdc``           constraints, functional mode
 ``scupper_shift.sdc``          constraints, scan shift mode
+``scupper_MODE_CORNER.sdc``    standalone constraints, one file per
+                               mode and corner
 =============================  ======================================  ============================
 
 The SRAMs have a typical view only, so every timing figure through an SRAM at SS or FF is an
@@ -297,4 +301,11 @@ top's SPEF and then the partition's SPEF once for each instance with ``read_spef
 
 The constraints set their port budgets through the sign-off command's helper
 (``/opt/signoff/sdc.tcl``), which finds the register nearest the mean clock arrival. Outside this
-flow you must give the same budgets against that mean yourself.
+flow, use the standalone files (``scupper_part_func_slow.sdc``, for example). They hold the same
+constraints with every port delay as a plain number against the clock edge at ``clk``: the budget
+plus the late clock arrival at that register for ``-max``, and plus the early arrival for
+``-min`` (minus, for outputs). The head of each file names the register and its arrival at that
+corner. The numbers belong to this layout's clock tree, so a rebuilt layout needs new files
+(``make handoff``). ``make handoff-sdc-check`` times each standalone file against the flow's
+constraints on the hand-off netlist and SPEF, in one session per level, mode and corner, and
+fails when the worst setup or hold slack, or any port's slack, differs by more than 0.1 ps.
