@@ -14,8 +14,7 @@ scupper,setup_slack_ns,0.033293
 scupper,synth_cells,29026
 scupper,timed_endpoints,47602
 scupper,wire_length_um,1.28775e+06
-scupper_part,bench_block_cycles,2104
-scupper_part,bench_lanes,2
+scupper_part,bench_cycles,9063
 scupper_part,cell_area_um2,5087.44
 scupper_part,core_area_um2,10808.3
 scupper_part,die_area_um2,10839.1
@@ -23,7 +22,7 @@ scupper_part,excepted_endpoints,0
 scupper_part,exceptions,2
 scupper_part,hold_slack_ns,0.00522
 scupper_part,period_ns,0.941
-scupper_part,power_mw,23.7781
+scupper_part,power_mw,23.696
 scupper_part,setup_slack_ns,0.024264
 scupper_part,synth_cells,26549
 scupper_part,timed_endpoints,28104
