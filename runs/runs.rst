@@ -169,3 +169,23 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 5,087 (partition), 7,665 (spine)
      - ``08_closing_run.rst``
+   * - 16
+     - partition testbench at its own ports, mutants and proofs (sign-off function checks)
+     - bench, coverage, mutants, gatesim
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``09_release_1_1.rst``
+   * - 17
+     - both levels, ``make signoff`` with the release bars from a clean checkout (2d807fd)
+     - sign-off (PASS both), own checks pass
+     - +24.3 (partition), +33.3 (top)
+     - 0
+     - +5.2 (partition), +8.7 (top)
+     - 0
+     - 0
+     - 5,087 (partition), 7,665 (spine)
+     - ``09_release_1_1.rst``

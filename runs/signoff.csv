@@ -9,7 +9,7 @@ scupper,excepted_endpoints,0
 scupper,exceptions,2
 scupper,hold_slack_ns,0.008672
 scupper,period_ns,0.941
-scupper,power_mw,222.145
+scupper,power_mw,221.492
 scupper,setup_slack_ns,0.033293
 scupper,synth_cells,29026
 scupper,timed_endpoints,47602
