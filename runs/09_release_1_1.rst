@@ -146,7 +146,11 @@ The four-state reset check passed in the same recipe. ``make handoff handoff-sdc
 in the same checkout in 16.5 minutes: it built 30 views in ``build/handoff`` (the 18 of release
 1.0 and the 12 standalone SDC files) and the check passed for all 12 (see Standalone hand-off
 constraints). ``.ci/run``, with an empty home
-folder, passed in another fresh clone of the same commit in 9 minutes 15 s.
+folder, passed in another fresh clone of the same commit in 9 minutes 15 s. ``make faults`` in the
+release checkout then gave 35 of 35 cases as expected in 24.7 minutes, the new case among them::
+
+   faults: ok partition_rules: status 0, rules: PASS the bench failed on input rule 8
+   faults: 35 passed, 0 failed
 
 Both levels synthesized to the netlists of release 1.0, and both layouts are identical to release
 1.0's:
