@@ -10,6 +10,7 @@ include flow/top.mk
 include flow/handoff.mk
 include signoff/checks.mk
 include tests/proofs/proofs.mk
+include tests/mutants/mutants.mk
 
 .PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
   signoff signoff-part signoff-top handoff clean
@@ -106,7 +107,7 @@ ci-part: part-legal part-check part-equivalence part-early part-final part-abstr
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults function mutants ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command

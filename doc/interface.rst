@@ -323,6 +323,33 @@ words of the final update, is written before the emit pass reads tone k and is u
 that comes later, from update 1 of the next block, is not read by the pass. The bank of an emit
 pass is free for filling after pass cycle 16 x 31 + EMIT_SCALE_READ_LAST + 4.
 
+Scale reads. A pass reads each word of the local scales once, for both rows of its tone. Word w
+of tone k is read at pass cycle n = TONE_CYCLES k + w TONE_CYCLES / 4 of a measure pass, and at
+n = 2p + 16k + w TONE_CYCLES / 4 of an emit pass. The read takes the memory in the cycle after
+pass cycle n + 1, so it returns the last word for its address that was on ``sb_`` before pass
+cycle n + 1. A word can therefore meet a read of its own address in a measure pass, which no rule
+forbids, and any scale read in the first cycle of a reset.
+
+====================================  ========================================================
+case                                  outcome
+====================================  ========================================================
+word of tone k during the reads of    The read of pass cycle n uses a word that came in pass
+tone k in a measure pass              cycle n or earlier, or in a held cycle after pass cycle
+                                      n. A word that comes in pass cycle n + 1 or later is
+                                      not used by that read. Each word is read on its own,
+                                      so the ``pn_`` word of tone k can take columns 4w to
+                                      4w + 3 from a new word and the other columns from old
+                                      ones.
+word of tone k during the reads of    Not allowed (rule 9).
+tone k in an emit pass
+word before a reset (cycle f - 1 or   Written, also where the write falls in the reset.
+earlier, ``rst_n`` low from cycle f)
+word in the first cycle of a reset    Written, unless cycle f is pass cycle n + 1 of the
+(cycle f)                             running pass and a scale read is at pass cycle n. The
+                                      word is then lost and its address keeps the earlier
+                                      word.
+====================================  ========================================================
+
 Partition input rules
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -333,16 +360,16 @@ Every figure comes from the package constants, so the rules hold at both lane co
 
 The partition registers ``rst_n`` once, so its logic is in reset from the cycle after ``rst_n``
 falls to the cycle after it rises. ``rst_n`` must stay low for at least RESET_MIN_CYCLES cycles,
-and the spine's reset tree holds it low for two cycles more than the top's pin. In the first
-cycle of a reset the inputs may still carry the spine's last transfer, which the partition
-discards. From the second cycle of the reset to the first cycle after ``rst_n`` rises, the valid
-and command inputs must be low, because the partition would lose a transfer in those cycles
-without notice. A reset loses the running pass, every power in flight and every row that the
-intake has not yet written. If ``rst_n`` falls in cycle f, a row that was on the port in cycle
-f - 1 or later is never written, a row from cycle f - 8 or earlier is written in full, and a row
-in between may be written in part. The banks and the local scales keep their contents, so a pass
-after the reset reads what was written before it. No row, drop or pass from before a reset
-constrains the inputs after it, so every spacing rule starts afresh.
+and the spine's reset tree holds it low for two cycles more than the top's pin. In the first cycle
+of a reset the inputs may still carry the spine's last transfer, which the partition discards,
+apart from a broadcast word (see Scale reads). From the second cycle of the reset to the first
+cycle after ``rst_n`` rises, the valid and command inputs must be low, because the partition would
+lose a transfer in those cycles without notice. A reset loses the running pass, every power in
+flight and every row that the intake has not yet written. If ``rst_n`` falls in cycle f, a row that
+was on the port in cycle f - 1 or later is never written, a row from cycle f - 8 or earlier is
+written in full, and a row in between may be written in part. The banks and the local scales keep
+their contents, so a pass after the reset reads what was written before it. No row, drop or pass
+from before a reset constrains the inputs after it, so every spacing rule starts afresh.
 
 ``part_id`` is a strap and never changes, and ``scan_en`` is low in functional operation.
 ``sq_emit``, ``sq_bank`` and ``sq_first`` are read only with ``sq_start``, and the data, line,
@@ -389,11 +416,13 @@ partition's inputs by their port names and sets bit n of ``broken`` in every cyc
 n is broken. It arms itself in the first cycle in which ``rst_n`` is low and flags nothing before
 that, so the inputs are free until the first reset.
 
-Three details of the partition have no effect under these rules, so no testbench can show them:
-the clear of the intake and the fill meter by a drop marker (rule 7), the fill meter's load of
-the first row's power on the row's last word only (rule 6), and at two lanes the address that a
-held cycle gives the repeated bank read (rule 10). ``make proofs`` proves an invariant of the unchanged RTL for each,
-under these rules, from any start state and for every ``part_id``. Two written steps for each,
-kept with the proofs in ``tests/proofs``, lead from the invariant to outputs and memory pins that
-do not depend on the detail. ``make proofs-faults`` shows that each proof fails once its rule is
-dropped.
+Four details of the partition have no effect on its outputs, so no testbench can show them. Three
+of them rest on these rules: the clear of the intake and the fill meter by a drop marker (rule
+7), the fill meter's load of the first row's power on the row's last word only (rule 6), and at
+two lanes the address that a held cycle gives the repeated bank read (rule 10). The fourth, the
+emit delay that the pass engine keeps while it is idle, is never read. ``make proofs`` proves an
+invariant of the unchanged RTL for each, under these rules, from any start state and for every
+``part_id``. Two written steps for each, kept with the proofs in ``tests/proofs``, lead from the
+invariant to outputs and memory pins that do not depend on the detail. ``make proofs-faults``
+shows that each of the first three proofs fails once its rule is dropped, and that the fourth
+fails for a change of the delay that a pass shows.

@@ -62,6 +62,13 @@ module scupper_part_tb;
   } hold_item_t;
 
   typedef struct {
+    int pass;
+    int at;
+    logic [6:0] address;
+    word_t data;
+  } probe_item_t;
+
+  typedef struct {
     int bank;
     int tone;
     int half;
@@ -215,6 +222,11 @@ module scupper_part_tb;
   pass_item_t pass_plan[$];
   word_item_t words[$];
   hold_item_t holds[$];
+  probe_item_t probes[$];
+  longint forced_word_cycle;
+  logic [6:0] forced_address;
+  word_t forced_data;
+  longint hold_cycle;
   int pass_serials;
   int word_serials;
   int last_planned_pass;
@@ -258,10 +270,8 @@ module scupper_part_tb;
   bit bank_known[2][BLOCK_TONES][2];
   longint bank_written[2][BLOCK_TONES];
   row_write_t row_writes[$];
-  longint word_cycles[SCALE_WORDS];
   word_t scale_words[SCALE_WORDS];
   bit [SCALE_WORDS-1:0] scale_known;
-  longint last_write[BLOCK_TONES];
   pass_record passes[$];
   pass_record pass_by_serial[int];
   hub_block pass_model[int];
@@ -288,6 +298,11 @@ module scupper_part_tb;
   int rows_at_bank_free;
   int words_at_pacing;
   int words_at_power;
+  int words_at_read;
+  int words_held_before_read;
+  int words_after_read;
+  int words_written_in_reset;
+  int words_lost_in_reset;
   longint bank_free_cycle[2];
   longint last_row_cycle[2];
 
@@ -314,6 +329,10 @@ module scupper_part_tb;
              starts_at_read_end, starts_after_fill, rows_at_bank_free, "into a bank as it is freed");
     $display("bench: %0d scale words at the pacing limit, %0d at the power word of their tone", words_at_pacing,
              words_at_power);
+    $display("bench: scale words at their read in a measure pass, %0d in its cycle, %0d in a held cycle after it, %0d %s",
+             words_at_read, words_held_before_read, words_after_read, "in the next pass cycle");
+    $display("bench: scale words in the first cycle of a reset, %0d written, %0d lost", words_written_in_reset,
+             words_lost_in_reset);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -342,15 +361,32 @@ module scupper_part_tb;
     return int'(part_id);
   endfunction
 
-  function automatic void column_scales(int tone, output longint unsigned scales[LINES]);
-    for (int column = 0; column < LINES; column++) begin
-      scales[column] = longint'(scale_words[4 * tone + column / 4][16 * (column % 4) +: 16]);
-    end
-  endfunction
-
   function automatic void enter_reset(longint now);
     longint keys[$];
     row_write_t write;
+    logic lost;
+    int tone;
+    int index;
+
+    // A scale word in the first cycle of the reset is written, unless a
+    // scale read of the running pass takes the next cycle.
+    if (armed && sb_valid === 1'b1) begin
+      lost = 1'b0;
+      foreach (passes[pass]) begin
+        if (sq_hold !== 1'b1 && passes[pass].scale_read(passes[pass].count - 1, own_part(), tone, index)) begin
+          lost = 1'b1;
+        end
+      end
+      if (lost) begin
+        $display("  scale word %0d of tone %0d in the first cycle of the reset: lost", sb_addr[1:0], sb_addr[6:2]);
+        words_lost_in_reset++;
+      end else begin
+        $display("  scale word %0d of tone %0d in the first cycle of the reset: written", sb_addr[1:0], sb_addr[6:2]);
+        words_written_in_reset++;
+        scale_words[sb_addr] = sb_data;
+        scale_known[sb_addr] = 1'b1;
+      end
+    end
     foreach (ro_expect[key]) begin
       if (key >= now + 2) begin
         keys.push_back(key);
@@ -396,12 +432,6 @@ module scupper_part_tb;
       end
     end
 
-    // A scale word of the last two cycles may be lost.
-    for (int address = 0; address < SCALE_WORDS; address++) begin
-      if (word_cycles[address] >= now - 1) begin
-        scale_known[address] = 1'b0;
-      end
-    end
     if (!armed) begin
       armed = 1'b1;
       first_reset = now;
@@ -440,6 +470,21 @@ module scupper_part_tb;
     end
   endfunction
 
+  // A word for an address that a measure pass reads at pass cycle n, in
+  // cycle n, in a held cycle after it, or in cycle n + 1. Only the last
+  // misses the read.
+  function automatic void count_word_at_read(pass_record pass, int address);
+    int read_cycle;
+    read_cycle = TONE_CYCLES * (address / 4) + (TONE_CYCLES / 4) * (address % 4);
+    if (pass.count == read_cycle && sq_hold !== 1'b1) begin
+      words_at_read++;
+    end else if (pass.count == read_cycle + 1 && sq_hold === 1'b1) begin
+      words_held_before_read++;
+    end else if (pass.count == read_cycle + 1) begin
+      words_after_read++;
+    end
+  endfunction
+
   // a scale word from the broadcast
   function automatic void observe_broadcast(longint now);
     int tone;
@@ -458,11 +503,12 @@ module scupper_part_tb;
         bench_error($sformatf("scale word %0d of tone %0d during the reads of pass %0d", sb_addr[1:0], tone,
                               passes[index].serial));
       end
+      if (!passes[index].emit && !passes[index].finished) begin
+        count_word_at_read(passes[index], int'(sb_addr));
+      end
     end
     scale_words[sb_addr] = sb_data;
     scale_known[sb_addr] = 1'b1;
-    word_cycles[sb_addr] = now;
-    last_write[tone] = now;
   endfunction
 
   // a row or drop marker on the ingress bus
@@ -530,20 +576,10 @@ module scupper_part_tb;
     expect_power(now + FILL_LATENCY, entry, 1'b1);
   endfunction
 
-  // take tone k of a pass from the memories
+  // take the rows of tone k of a pass from its bank
   function automatic void take_tone(pass_record pass, int tone, longint now);
-    longint unsigned scales[LINES];
     if (tone >= BLOCK_TONES || pass.taken[tone]) begin
       return;
-    end
-    for (int index = 0; index < 4; index++) begin
-      if (!scale_known[4 * tone + index]) begin
-        bench_error($sformatf("pass %0d reads scale word %0d of tone %0d, which is unknown", pass.serial, index, tone));
-      end
-    end
-    if (!pass.emit && last_write[tone] > now - 3) begin
-      bench_error($sformatf("pass %0d reads tone %0d from cycle %0d, and its scale word came in cycle %0d", pass.serial,
-                            tone, now, last_write[tone]));
     end
     if (!bank_known[pass.bank][tone][0] || !bank_known[pass.bank][tone][1]) begin
       bench_error($sformatf("pass %0d reads bank %0d tone %0d, whose rows are unknown", pass.serial, pass.bank, tone));
@@ -552,13 +588,29 @@ module scupper_part_tb;
       bench_error($sformatf("pass %0d reads bank %0d tone %0d before its rows are written", pass.serial, pass.bank,
                             tone));
     end
-    column_scales(tone, scales);
-    for (int line = 0; line < LINES; line++) begin
-      pass.scales[tone][line] = scales[line];
-    end
     pass.rows[tone][0] = bank_rows[pass.bank][tone][0];
     pass.rows[tone][1] = bank_rows[pass.bank][tone][1];
     pass.taken[tone] = 1'b1;
+  endfunction
+
+  // The scale read of pass cycle n takes the memory in the cycle after pass
+  // cycle n + 1, so it sees every word that came before pass cycle n + 1.
+  // Called in each pass cycle before its word is taken.
+  function automatic void read_scales(longint now);
+    int tone;
+    int index;
+    foreach (passes[pass]) begin
+      if (!passes[pass].scale_read(passes[pass].count - 1, own_part(), tone, index)) begin
+        continue;
+      end
+      if (!scale_known[4 * tone + index]) begin
+        bench_error($sformatf("pass %0d reads scale word %0d of tone %0d, which is unknown", passes[pass].serial, index,
+                              tone));
+      end
+      for (int column = 0; column < 4; column++) begin
+        passes[pass].scales[tone][4 * index + column] = longint'(scale_words[4 * tone + index][16 * column +: 16]);
+      end
+    end
   endfunction
 
   function automatic void free_bank(pass_record pass, longint when);
@@ -700,7 +752,10 @@ module scupper_part_tb;
       passes_started++;
     end
 
-    // writes of this cycle, then the pass cycle
+    // scale reads, writes of this cycle, then the pass cycle
+    if (sq_hold !== 1'b1) begin
+      read_scales(now);
+    end
     observe_broadcast(now);
     observe_ingress(now);
     if (sq_hold !== 1'b1) begin
@@ -887,9 +942,6 @@ module scupper_part_tb;
           return 1'b0;
         end
       end
-      if (!item.emit && last_write[tone] > now + TONE_CYCLES * tone - 3) begin
-        return 1'b0;
-      end
     end
     if (item.ready_at < 0) begin
       pass_plan[0].ready_at = now;
@@ -915,10 +967,69 @@ module scupper_part_tb;
     presented_release = item.release_bank;
   endfunction
 
+  function automatic void put_word(longint now, logic [6:0] address, word_t data);
+    sb_valid = 1'b1;
+    sb_addr = address;
+    sb_data = data;
+    if (last_word_cycle == now - 1) begin
+      $display("  scale word sent in cycle %0d, one cycle after the last", now);
+      break_gap = 1'b0;
+    end
+    last_word_cycle = now;
+    words_sent++;
+  endfunction
+
+  // A word planned for this cycle, sent without its own checks, with the
+  // cycle before it kept free.
+  function automatic logic send_forced_word(longint now);
+    if (now == forced_word_cycle) begin
+      put_word(now, forced_address, forced_data);
+      return 1'b1;
+    end
+    return now == forced_word_cycle - 1;
+  endfunction
+
+  // A probe word goes at the first cycle that its pass reaches its pass
+  // cycle, and the planned words wait for it from two cycles before.
+  function automatic logic send_probe(longint now);
+    pass_record pass;
+    probe_item_t item;
+    int tone;
+    while (probes.size() > 0) begin
+      item = probes[0];
+      if (!pass_by_serial.exists(item.pass)) begin
+        return 1'b0;
+      end
+      pass = pass_by_serial[item.pass];
+      if (!pass.finished) begin
+        break;
+      end
+      void'(probes.pop_front());
+    end
+    if (probes.size() == 0 || !pass.reached(item.at - 2)) begin
+      return 1'b0;
+    end
+    tone = int'(item.address[6:2]);
+    if (!pass.reached(item.at) || last_word_cycle == now - 1 || (sq_start && sq_emit && tone == 0)) begin
+      return 1'b1;
+    end
+    foreach (passes[index]) begin
+      if (!passes[index].write_safe(tone, now)) begin
+        return 1'b1;
+      end
+    end
+    void'(probes.pop_front());
+    put_word(now, item.address, item.data);
+    return 1'b1;
+  endfunction
+
   function automatic void send_word(longint now);
     word_item_t item;
     pass_record pass;
     int tone;
+    if (send_forced_word(now) || send_probe(now)) begin
+      return;
+    end
     if (words.size() == 0 || (last_word_cycle == now - 1 && !break_gap)) begin
       return;
     end
@@ -945,20 +1056,12 @@ module scupper_part_tb;
         return;
       end
     end
-    if (sq_start && tone == 0) begin
+    if (sq_start && sq_emit && tone == 0) begin
       return;
     end
     void'(words.pop_front());
-    sb_valid = 1'b1;
-    sb_addr = item.address;
-    sb_data = item.data;
     word_sent[item.serial] = now;
-    if (last_word_cycle == now - 1) begin
-      $display("  scale word sent in cycle %0d, one cycle after the last", now);
-      break_gap = 1'b0;
-    end
-    last_word_cycle = now;
-    words_sent++;
+    put_word(now, item.address, item.data);
   endfunction
 
   function automatic void send_fill(longint now);
@@ -1045,6 +1148,7 @@ module scupper_part_tb;
     pass_plan.delete();
     words.delete();
     holds.delete();
+    probes.delete();
     releases.delete();
     release_banks.delete();
     rows_left.delete();
@@ -1093,7 +1197,7 @@ module scupper_part_tb;
     end
 
     if (!blocked) begin
-      hold = choose_hold(now);
+      hold = choose_hold(now) || now == hold_cycle;
 
       // hold from the cycle in which the next pass starts
       if (!hold && held_starts && pass_plan.size() > 0 && pass_plan[0].start_hold > 0 && pass_ready(now)) begin
@@ -1130,7 +1234,7 @@ module scupper_part_tb;
   task automatic drain(string label);
     longint start;
     start = cycle;
-    while (fills.size() > 0 || pass_plan.size() > 0 || words.size() > 0 || passes.size() > 0 ||
+    while (fills.size() > 0 || pass_plan.size() > 0 || words.size() > 0 || probes.size() > 0 || passes.size() > 0 ||
            ro_expect.size() > 0 || pn_expect.size() > 0 || fn_expect.size() > 0 || pending ||
            ri_valid || ri_drop || sb_valid || sq_start) begin
       @(posedge clk);
@@ -1227,6 +1331,22 @@ module scupper_part_tb;
     last_planned_pass = item.serial;
     last_planned_emit = emit;
     return item.serial;
+  endfunction
+
+  // A probe word for scale word index of tone, sent at pass cycle at of a
+  // planned pass. Probes of one pass are pushed in the order of at.
+  function automatic void push_probe(int pass, int at, int tone, int index);
+    probe_item_t item;
+    item.pass = pass;
+    item.at = at;
+    item.address = {5'(tone), 2'(index)};
+    item.data = random_scale_word();
+    probes.push_back(item);
+  endfunction
+
+  // pass cycle of the scale read of a measure pass
+  function automatic int measure_read(int tone, int index);
+    return TONE_CYCLES * tone + (TONE_CYCLES / 4) * index;
   endfunction
 
   // Hold at one pass cycle of a planned pass.
@@ -1399,7 +1519,24 @@ module scupper_part_tb;
     drain("passes");
   endtask
 
-  // sq_hold at every cycle of a tone slot, for one cycle and for several
+  // One probe word for tone k of a measure pass. Where the tone's hold
+  // follows a scale read, the word comes in that held cycle, which is still
+  // in time for the read. Otherwise it comes in the read's pass cycle, the
+  // next one or the one after.
+  function automatic void plan_probe(int pass, int tone);
+    int hold_index;
+    int spacing;
+    spacing = TONE_CYCLES / 4;
+    hold_index = (tone + 1) % TONE_CYCLES;
+    if (hold_index >= 1 && (hold_index - 1) % spacing == 0) begin
+      push_probe(pass, measure_read(tone, (hold_index - 1) / spacing) + 1, tone, (hold_index - 1) / spacing);
+    end else begin
+      push_probe(pass, measure_read(tone, tone % 4) + (tone / 4) % 3, tone, tone % 4);
+    end
+  endfunction
+
+  // sq_hold at every cycle of a tone slot, for one cycle and for several,
+  // with a scale word at a read of each tone of the measure passes
   task automatic run_hold();
     int counts[4] = '{2, 4, 1, 2};
     int pass;
@@ -1418,6 +1555,7 @@ module scupper_part_tb;
           for (int tone = 0; tone < BLOCK_TONES; tone++) begin
             length = ((tone / TONE_CYCLES) % 2 == 0) ? 1 : stimulus_random.between(2, 6);
             push_hold(pass, TONE_CYCLES * tone + (tone + 1) % TONE_CYCLES, length);
+            plan_probe(pass, tone);
           end
           push_hold(pass, MEASURE_READ_END - 1, 3);
         end else begin
@@ -1429,7 +1567,7 @@ module scupper_part_tb;
         end
       end
     end
-    $display("  4 blocks queued, sq_hold at every cycle of the tone slots");
+    $display("  4 blocks queued, sq_hold at every cycle of the tone slots, probe words at the scale reads");
     drain("hold");
   endtask
 
@@ -1522,6 +1660,55 @@ module scupper_part_tb;
     return text;
   endfunction
 
+  // Plan the reset of a round and its scale word. With no held cycles, pass
+  // cycle n of the running pass is its start plus n.
+  //   0: measure pass, reset at pass cycle TONE_CYCLES k + TONE_CYCLES - 2,
+  //      word one cycle before, which waits for a scale read into the reset
+  //   1: emit pass, reset at pass cycle 2p + 16k + TONE_CYCLES - 2, word in
+  //      the first cycle of the reset, which is written
+  //   2: no pass, word in the first cycle of the reset, which is written
+  //   3: measure pass, word in the first cycle of the reset right after a
+  //      scale read, which is lost
+  function automatic void plan_round_reset(int round);
+    pass_record pass;
+    longint from;
+    int tone;
+    from = cycle + 3;
+    tone = 0;
+    if (round != 2) begin
+      pass = passes[passes.size() - 1];
+    end
+    case (round)
+      0: begin
+        tone = int'(cycle - pass.start) / TONE_CYCLES + 2;
+        from = pass.start + TONE_CYCLES * tone + TONE_CYCLES - 2;
+        forced_word_cycle = from - 1;
+      end
+      1: begin
+        tone = int'(cycle - pass.start) / EMIT_TONE_CYCLES + 2;
+        from = pass.start + 2 * own_part() + EMIT_TONE_CYCLES * tone + TONE_CYCLES - 2;
+        forced_word_cycle = from;
+        tone = tone + 2;
+      end
+      2: begin
+        forced_word_cycle = from;
+        tone = stimulus_random.below(BLOCK_TONES);
+      end
+      default: begin
+        tone = int'(cycle - pass.start) / TONE_CYCLES + 2;
+        from = pass.start + measure_read(tone, 1) + 1;
+        forced_word_cycle = from;
+      end
+    endcase
+    if (tone >= BLOCK_TONES - 1) begin
+      bench_error($sformatf("round %0d: the reset falls after the reads of the pass", round));
+    end
+    forced_address = {5'(tone), 2'(stimulus_random.below(4))};
+    forced_data = random_scale_word();
+    plan_reset(from, RESET_MIN_CYCLES);
+    hold_cycle = reset_until + RELEASE_CYCLES;
+  endfunction
+
   // Reset at each cycle of a row's transfer and of its write, then a row of
   // the same line in the first cycle after reset, and a whole checked block.
   task automatic run_reset();
@@ -1561,8 +1748,12 @@ module scupper_part_tb;
       end
     end
 
-    // resets in a measure pass, in an emit pass and in the broadcast
+    // Resets in a measure pass, in an emit pass and in the broadcast, each
+    // with a scale word in flight and a held cycle as the first input after
+    // it. In the passes the reset stops the engine just before the last item
+    // of a tone, which the held cycle must not issue.
     reset_length = RESET_MIN_CYCLES;
+    held_starts = 1'b1;
     for (int round = 0; round < 4; round++) begin
       bank = 1'(round % 2);
       passes_before = passes_started;
@@ -1572,21 +1763,33 @@ module scupper_part_tb;
         0: while (passes_started < passes_before + 1) @(posedge clk);
         1: while (passes_started < passes_before + 2) @(posedge clk);
         2: while (words_sent < words_before + 20) @(posedge clk);
-        default: while (words_sent < words_before + 4 * BLOCK_TONES + 30) @(posedge clk);
+        default: while (passes_started < passes_before + 1) @(posedge clk);
       endcase
-      if (round < 2) begin
-        wait_cycles(stimulus_random.between(5, 400));
+      if (round != 2) begin
+        wait_cycles(stimulus_random.between(5, 16 * TONE_CYCLES));
       end
       resets_before = resets_started;
-      plan_reset(cycle + 2, RESET_MIN_CYCLES);
+      plan_round_reset(round);
       wait_resets(resets_before + 1);
       last_planned_pass = -1;
+
+      // In the fill broadcast only the other bank is whole.
       kept = plan_kept_pass(bank);
+      if (!kept) begin
+        bank = !bank;
+        kept = plan_kept_pass(bank);
+      end
       $display("  reset %0d: in the %s at cycle %0d%s", cases, round_names[round], reset_from, kept_text(kept));
       random_block_plan(cases + 2, !bank, 2, 2, 2, 4, 0, 1'b1, 0, PROFILE_MIXED);
       drain($sformatf("block after reset %0d", cases));
       check_access(kept);
       cases = cases + 2;
+    end
+
+    // The rounds must have met both outcomes of a word in the reset.
+    if (words_written_in_reset < 2 || words_lost_in_reset < 1) begin
+      fail($sformatf("scale words in the first cycle of a reset: %0d written and %0d lost, expected at least 2 and 1",
+                     words_written_in_reset, words_lost_in_reset));
     end
   endtask
 
@@ -1594,6 +1797,8 @@ module scupper_part_tb;
   task automatic run_random();
     int blocks;
     int line;
+    int first_pass;
+    int index;
     blocks = 8;
     hold_percent = 8;
     hold_longest = 60;
@@ -1606,11 +1811,25 @@ module scupper_part_tb;
                   stimulus_random.below(30));
         push_drop(stimulus_random.below(5));
       end
+      first_pass = pass_serials;
       random_block_plan(block, 1'(block % 2), stimulus_random.between(1, 4), -1, stimulus_random.below(20),
                         stimulus_random.below(10), stimulus_random.below(20), stimulus_random.below(3) == 0, 15,
                         PROFILE_MIXED);
+
+      // probe words near the scale reads of the measure passes
+      foreach (pass_plan[item]) begin
+        if (pass_plan[item].serial < first_pass || pass_plan[item].emit) begin
+          continue;
+        end
+        for (int tone = 0; tone < BLOCK_TONES; tone++) begin
+          if (stimulus_random.below(4) == 0) begin
+            index = stimulus_random.below(4);
+            push_probe(pass_plan[item].serial, measure_read(tone, index) + stimulus_random.below(3), tone, index);
+          end
+        end
+      end
     end
-    $display("  %0d blocks queued with random passes, holds and gaps", blocks);
+    $display("  %0d blocks queued with random passes, holds, gaps and probe words", blocks);
     drain("random");
   endtask
 
@@ -1677,10 +1896,6 @@ module scupper_part_tb;
     scale_known = '0;
     for (int address = 0; address < SCALE_WORDS; address++) begin
       scale_words[address] = '0;
-      word_cycles[address] = -1000;
-    end
-    for (int tone = 0; tone < BLOCK_TONES; tone++) begin
-      last_write[tone] = -1000;
     end
     pass_serials = 0;
     word_serials = 0;
@@ -1688,6 +1903,10 @@ module scupper_part_tb;
     last_planned_emit = 1'b0;
     hold_percent = 0;
     hold_longest = 8;
+    forced_word_cycle = -1000;
+    forced_address = '0;
+    forced_data = '0;
+    hold_cycle = -1;
     junk = 1'b0;
     presented_pass = -1;
     presented_release = 1'b0;
@@ -1714,6 +1933,11 @@ module scupper_part_tb;
     rows_at_bank_free = 0;
     words_at_pacing = 0;
     words_at_power = 0;
+    words_at_read = 0;
+    words_held_before_read = 0;
+    words_after_read = 0;
+    words_written_in_reset = 0;
+    words_lost_in_reset = 0;
     bank_free_cycle = '{-1, -1};
     last_row_cycle = '{-1000, -1000};
     clear_plans();

@@ -18,9 +18,10 @@ package scupper_part_tb_pkg;
   // The intake writes a row into its bank within this many cycles.
   localparam int INTAKE_WRITE = 9;
 
-  // One pass as seen at the partition's ports. Tone k is taken from the
-  // memories when its reads may start and closed once a write can no longer
-  // reach them. A held cycle counts as the pass cycle that follows it.
+  // One pass as seen at the partition's ports. The rows of tone k are taken
+  // from the bank when its reads may start, each scale word at its own read,
+  // and the tone is closed once a write can no longer reach them. A held
+  // cycle counts as the pass cycle that follows it.
   class pass_record;
     int serial;
     logic emit;
@@ -76,19 +77,28 @@ package scupper_part_tb_pkg;
       return count % (emit ? EMIT_TONE_CYCLES : TONE_CYCLES) == 0;
     endfunction
 
-    // A write to tone k in this cycle lands outside the pass's reads. The
-    // emit pass reads tone k from pass cycle 16k on and uses every earlier
-    // word. A measure pass reads tone k from pass cycle TONE_CYCLES k on,
-    // and a word is written up to two cycles after it comes, so the bench
-    // keeps three cycles clear of that read.
+    // A write to tone k in this cycle keeps the pacing rule of an emit pass.
+    // A measure pass takes any word, since the bench follows each of its
+    // scale reads to the cycle.
     function bit write_safe(int tone, longint cycle);
-      if (finished) begin
+      if (finished || !emit || !taken[tone]) begin
         return 1'b1;
       end
-      if (taken[tone]) begin
-        return cycle >= close[tone];
-      end
-      return emit || TONE_CYCLES * tone - count >= 3;
+      return cycle >= close[tone];
+    endfunction
+
+    // Pass cycle number reads scale word index of tone, once for both rows.
+    // An emit pass reads from pass cycle 2p on.
+    function bit scale_read(int number, int part, output int tone, output int index);
+      int position;
+      int slot;
+      int spacing;
+      spacing = TONE_CYCLES / 4;
+      position = emit ? number - 2 * part : number;
+      slot = emit ? EMIT_TONE_CYCLES : TONE_CYCLES;
+      tone = position / slot;
+      index = (position % slot) / spacing;
+      return position >= 0 && tone < BLOCK_TONES && position % slot < TONE_CYCLES && position % spacing == 0;
     endfunction
 
     function bit reached(int pass_cycle);

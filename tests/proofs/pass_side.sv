@@ -3,7 +3,8 @@
 module pass_side
   import scupper_pkg::*;
 #(
-  parameter logic [12:0] IGNORED_RULES = '0
+  parameter logic [12:0] IGNORED_RULES = '0,
+  parameter bit          HELD_COUNTDOWN = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,7 +30,9 @@ module pass_side
   output logic         inputs_legal,
   output logic         held_address_kept,
   output logic         lemmas_hold,
-  output logic         held_read_case
+  output logic         held_read_case,
+  output logic         idle_delay_kept,
+  output logic         idle_delay_case
 );
 
   // input rules, from a reset in the first cycle on
@@ -166,5 +169,28 @@ module pass_side
   assign held_read_case = settled && engine_rst_n && u_engine.hold && u_engine.last_read_enable;
   assign held_address_kept = !settled || !engine_rst_n || address_kept;
   assign lemmas_hold = !settled || !engine_rst_n || (pass_counted && stage_a_placed);
+
+  // Follow the emit delay as the mutant with now_active stuck at 1 in the
+  // delay's logic keeps it, which counts down in idle cycles too. The fault
+  // run also counts down in held cycles, a mutant that a pass shows.
+  logic [3:0] shadow_delay;
+  logic [3:0] shadow_now_delay;
+  logic       shadow_keep;
+
+  assign shadow_now_delay = u_engine.start_q ? (u_engine.emit_q ? {part_q, 1'b0} : 4'd0) : shadow_delay;
+  assign shadow_keep = u_engine.hold && !HELD_COUNTDOWN;
+
+  always_ff @(posedge clk) begin
+    if (shadow_keep || shadow_now_delay == '0) begin
+      shadow_delay <= shadow_now_delay;
+    end else begin
+      shadow_delay <= shadow_now_delay - 4'd1;
+    end
+  end
+
+  // The engine reads its delay only in active cycles, and there the two
+  // are equal.
+  assign idle_delay_case = settled && engine_rst_n && !u_engine.now_active && shadow_now_delay != u_engine.now_delay;
+  assign idle_delay_kept = !settled || !engine_rst_n || !u_engine.now_active || shadow_now_delay == u_engine.now_delay;
 
 endmodule

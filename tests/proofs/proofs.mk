@@ -2,7 +2,7 @@
 
 SBY ?= sby
 PROOFS_DIR ?= build/proofs
-PROOFS = row_intake_drop fill_meter_first_power pass_engine_held_read
+PROOFS = row_intake_drop fill_meter_first_power pass_engine_held_read pass_engine_idle_delay
 
 .PHONY: proofs proofs-faults
 
