@@ -18,14 +18,14 @@ port                  dir   width  description
 ``rst_n``             in    1      reset, active low, asynchronous assertion
 ``in_valid``          in    1      a transfer is offered
 ``in_ready``          out   1      the transfer is taken at the rising edge (register output)
-``in_kind``           in    2      0 row, 1 mask packet, 2 control packet, 3 reserved
+``in_kind``           in    2      0 row, 1 mask packet, 2 control packet, 3 status packet
 ``in_first``          in    1      on a row, the first row (tone 0, line 0) of a symbol
 ``in_data``           in    512    row or packet
 ``out_valid``         out   1      an emitted row is offered (register output)
 ``out_ready``         in    1      the row is taken at the rising edge
 ``out_first``         out   1      the row is tone 0, line 0 of a symbol (register output)
 ``out_data``          out   512    the emitted row (register output)
-``err_sync``          out   1      sticky symbol sync error, cleared only by reset
+``err_sync``          out   1      sticky symbol sync error, cleared by reset or a status packet
 ``scan_en``           in    1      scan shift enable
 ``scan_in``           in    8      scan chain inputs
 ``scan_out``          out   8      scan chain outputs
@@ -73,8 +73,18 @@ field       bits                     value
 count       ``data[1:0]``            iteration count N minus 1, so N is 1 to 4
 ==========  =======================  ==============================================
 
-A transfer with ``in_kind`` = 3 is accepted and discarded. It changes nothing, and ``in_first``
-is ignored on it as on every packet.
+A status packet (``in_kind`` = 3) clears ``err_sync``. Bits not listed are ignored.
+
+==========  =======================  ==============================================
+field       bits                     value
+==========  =======================  ==============================================
+clear       ``data[0]``              1 clears ``err_sync``, 0 changes nothing
+==========  =======================  ==============================================
+
+A status packet changes no other state: no mask word, no iteration count, no row in flight and
+no position in the symbol. ``in_first`` is ignored on it as on every packet. Release 1.1 accepted
+and discarded every transfer with ``in_kind`` = 3, so a host that has been sending such
+transfers with ``data[0]`` = 1 now sees ``err_sync`` fall after them, and nothing else changes.
 
 Registers
 ---------
@@ -89,7 +99,8 @@ iteration count      2 bits         N = 4        control packet
 mask memory          64 x 16 x 16   0xFFFF       mask packet, at its block index
 bank mask, 2 banks   16 x 16 bits   none         the mask word of a block, at its seal
 bank count, 2 banks  2 bits         none         the iteration count, at the block's seal
-``err_sync``         1 bit          0            a discarded row or a restart, see Symbol sync
+``err_sync``         1 bit          0            set by a sync error, cleared by a status
+                                                 packet, see Symbol sync
 ===================  =============  ===========  =============================================
 
 A block is sealed when its last row is accepted. At that point the mask word at its block index
@@ -157,16 +168,35 @@ iteration count 1                         One update, the safe rule on the fill 
                                           emit pass.
 iteration count 4                         Three line-rule updates with a measure pass after
                                           each, the safe rule, then the emit pass.
-``in_kind`` = 3                           Accepted and discarded. No state changes, and it is not
-                                          a row for symbol sync.
+status packet                             Only ``err_sync`` can change, and it is not a row for
+                                          symbol sync. With ``data[0]`` = 0 nothing changes.
+clear against an earlier error            Transfers act on ``err_sync`` in the order in which
+                                          they are accepted. A clear accepted after the row that
+                                          set ``err_sync`` leaves it low.
+clear against a later error               A row accepted after the clear that sets ``err_sync``
+                                          (a restart, or a row without ``in_first`` while
+                                          waiting) sets it again.
+clear during a restart                    A clear accepted after the restart row waits until the
+                                          restart ends, then clears ``err_sync``. The rows of the
+                                          unfinished block are still discarded, and the restart
+                                          row still starts the new symbol. ``err_sync`` stays
+                                          high until the clear acts.
+clear while waiting for ``in_first``      ``err_sync`` falls and the decoder keeps waiting. The
+                                          next row without ``in_first`` is discarded and sets
+                                          ``err_sync`` again.
+clear in the first transfer after reset   ``err_sync`` is low and stays low. The decoder keeps
+                                          waiting for ``in_first``.
 ========================================  =======================================================
 
 Symbol sync
 ~~~~~~~~~~~
 
 The decoder is waiting after reset and after the last row of a symbol, and in a symbol
-otherwise. ``err_sync`` is high no later than 16 cycles after the transfer that sets it, and it
-stays high until reset.
+otherwise. It takes transfers from the input registers in the order in which they were accepted,
+and holds them there during a restart and after the last row of a block, until that block's
+first update has read its fill powers. ``err_sync`` takes the value that a transfer leaves no later
+than 16 cycles after the decoder takes the transfer, and it never shows a value that no prefix of
+the accepted transfers leaves. Once set, it stays high until reset or a clear.
 
 ===========  ======================  ==========================================================
 state        row                     outcome
