@@ -7,13 +7,14 @@ PYTHON ?= python3
 
 include flow/part.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 include signoff/checks.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
-  signoff signoff-part signoff-top handoff clean
+  signoff signoff-part signoff-top signoff-base function-eco mutants-eco handoff clean
 
 all: part-final part-abstract part-views top-final
 
@@ -24,8 +25,11 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# design sources, as the sign-off configuration lists them
-RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# design sources, as the sign-off configuration lists them; the release's
+# own checks name the ECO's design file
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 SIM_MODELS = $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv
 
 # four-state run: no control output unknown after reset
@@ -34,8 +38,8 @@ xprop:
 	@$(call four_state_sim,xprop_tb,$(SIM_MODELS) $(RTL_FILES) tb/xprop_tb.sv,build/xprop)
 
 # every bench run with the egress FIFO checker bound into the station
-EGRESS_PLUSARGS = $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' ',')
-EGRESS_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/scupper_tb_pkg.sv tb/scupper_tb.sv tb/egress_checks.sv
+EGRESS_PLUSARGS = $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" | tr ' ' ',')
+EGRESS_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/egress_checks.sv
 egress:
 	@echo "egress: $(words $(EGRESS_PLUSARGS)) bench runs with the FIFO checker"
 	@failed=0; for run in $(EGRESS_PLUSARGS); do \
@@ -102,27 +106,40 @@ mutants-top:
 mutants-part:
 	$(SIGNOFF) run signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
 
+# the ECO's bench, coverage and mutants on the patched copy
+function-eco: eco-sources
+	$(SIGNOFF) run signoff/scupper_eco.toml --only lock,design,bench --out build/signoff_function_eco
+
+mutants-eco: eco-sources
+	$(SIGNOFF) run signoff/scupper_eco.toml --only coverage,mutants --out build/signoff_mutants_eco
+
 # continuous integration subset
 ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants function-eco mutants-eco ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views
 	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_part
 
-# The top's levels check reads the partition's run, so the partition runs first.
-signoff-top: signoff-part top-final
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
+# The released top is the ECO's layout on the rebuilt base. The top's levels
+# check reads the partition's run, so the partition runs first.
+signoff-top: signoff-part eco-final
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
+
+# the base alone, which is release 1.1's layout
+signoff-base: signoff-part top-final
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_base
 
 # Every level from a clean tree. Each part runs even when an earlier one fails,
 # and make exits non-zero if any did. The own checks run in a make of their
 # own, which chooses the routed layouts once they exist.
 signoff:
-	rm -rf $(PART_DIR) $(TOP_DIR)
-	status=0; $(MAKE) -k signoff-top || status=1; $(MAKE) -k checks xprop egress || status=1; exit $$status
+	rm -rf $(PART_DIR) $(TOP_DIR) $(ECO_DIR)
+	status=0; $(MAKE) -k signoff-top || status=1; \
+	  $(MAKE) -k checks xprop egress CHECKS_TOP_DIR=$(ECO_TOP_DIR) DESIGN_JSON=$(ECO_DIR)/design.json || status=1; exit $$status
 
-clean: part-clean top-clean
+clean: part-clean top-clean eco-clean

@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_DIR ?= $(ECO_TOP_DIR)
 TOP_VIEW_DIR ?= $(HANDOFF_DIR)_views
 TOP_VIEW_LOGS = $(TOP_VIEW_DIR)/logs
 HANDOFF_CORNERS = slow fast typical
@@ -17,27 +18,27 @@ $(TOP_VIEW_DIR)/stamps/%: FORCE
 	@flow/stamp.sh $@ $(STAMP_INPUTS)
 
 $(TOP_VIEW_DIR)/stamps/abstract: STAMP_INPUTS = flow/kit.tcl flow/top/settings.tcl flow/top/abstract.tcl \
-  $(TOP_DIR)/6_final.odb
+  $(HANDOFF_TOP_DIR)/6_final.odb
 $(TOP_VIEW_DIR)/stamps/view_%: STAMP_INPUTS = flow/kit.tcl flow/top/settings.tcl flow/top/timing_view.tcl \
-  $(TOP_FUNC_SDC) $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(patsubst view_%,$(PART_DIR)/scupper_part_%.lib,$*)
+  $(TOP_FUNC_SDC) $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef $(patsubst view_%,$(PART_DIR)/scupper_part_%.lib,$*)
 
 TOP_VIEW_STAMPS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/stamps/view_$(corner))
-$(TOP_VIEW_DIR)/stamps/abstract: $(TOP_DIR)/6_final.odb
-$(TOP_VIEW_STAMPS): $(TOP_VIEW_DIR)/stamps/view_%: $(TOP_DIR)/6_final.odb $(PART_DIR)/scupper_part_%.lib
+$(TOP_VIEW_DIR)/stamps/abstract: $(HANDOFF_TOP_DIR)/6_final.odb
+$(TOP_VIEW_STAMPS): $(TOP_VIEW_DIR)/stamps/view_%: $(HANDOFF_TOP_DIR)/6_final.odb $(PART_DIR)/scupper_part_%.lib
 
 # top level abstract, pins and M9 straps as placed
 top-abstract: $(TOP_VIEW_DIR)/scupper.lef
-$(TOP_VIEW_DIR)/scupper.lef: $(TOP_VIEW_DIR)/stamps/abstract $(TOP_DIR)/6_final.odb
+$(TOP_VIEW_DIR)/scupper.lef: $(TOP_VIEW_DIR)/stamps/abstract $(HANDOFF_TOP_DIR)/6_final.odb
 	@echo "top: abstract"
-	@$(call layout_stage,flow/top/abstract.tcl,$(TOP_VIEW_LOGS)/abstract.log)
+	@TOP_DIR=$(HANDOFF_TOP_DIR) $(call layout_stage,flow/top/abstract.tcl,$(TOP_VIEW_LOGS)/abstract.log)
 	@grep -h "^flow: abstract" $(TOP_VIEW_LOGS)/abstract.log
 
 # top level timing views on the partition's view of the same corner, one
 # corner a session
 top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/scupper_$(corner).lib)
-$(TOP_VIEW_DIR)/scupper_%.lib: $(TOP_VIEW_DIR)/stamps/view_% $(TOP_DIR)/6_final.odb $(PART_DIR)/scupper_part_%.lib
+$(TOP_VIEW_DIR)/scupper_%.lib: $(TOP_VIEW_DIR)/stamps/view_% $(HANDOFF_TOP_DIR)/6_final.odb $(PART_DIR)/scupper_part_%.lib
 	@echo "top: $* timing view"
-	@TOP_CORNER=$* TOP_PART_VIEW=$(PART_DIR)/scupper_part_$*.lib \
+	@TOP_DIR=$(HANDOFF_TOP_DIR) TOP_CORNER=$* TOP_PART_VIEW=$(PART_DIR)/scupper_part_$*.lib \
 	  $(call layout_stage,flow/top/timing_view.tcl,$(TOP_VIEW_LOGS)/view_$*.log)
 
 # One copied file: $(call handoff_file,folder,name,source,view,what an estimate rests on,copied file).
@@ -95,14 +96,14 @@ $(eval $(call handoff_file,scupper_part,scupper_part_shift.sdc,constraints/scupp
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,scupper_part,$(mode),$(corner)))))
 
 # top views
-$(eval $(call handoff_file,scupper,scupper.gds,$(TOP_DIR)/6_final.gds,layout with the partitions merged and empty memory cells))
+$(eval $(call handoff_file,scupper,scupper.gds,$(HANDOFF_TOP_DIR)/6_final.gds,layout with the partitions merged and empty memory cells))
 $(eval $(call handoff_file,scupper,scupper.lef,$(TOP_VIEW_DIR)/scupper.lef,abstract))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,scupper,scupper_$(corner).lib,\
   $(TOP_VIEW_DIR)/scupper_$(corner).lib,$(corner) timing view,\
   $(if $(filter typical,$(corner)),,typical memory timing derated 10% and) the partition timing view)))
-$(eval $(call handoff_file,scupper,scupper.v,$(TOP_DIR)/6_final.odb,final netlist without fill and tap cells,,$(TOP_DIR)/6_final.v))
-$(eval $(call handoff_file,scupper,scupper.spef,$(TOP_DIR)/6_final.odb,parasitics for every corner with the partitions as blocks,,\
-  $(TOP_DIR)/6_final.spef))
+$(eval $(call handoff_file,scupper,scupper.v,$(HANDOFF_TOP_DIR)/6_final.odb,final netlist without fill and tap cells,,$(HANDOFF_TOP_DIR)/6_final.v))
+$(eval $(call handoff_file,scupper,scupper.spef,$(HANDOFF_TOP_DIR)/6_final.odb,parasitics for every corner with the partitions as blocks,,\
+  $(HANDOFF_TOP_DIR)/6_final.spef))
 $(eval $(call handoff_file,scupper,scupper_func.sdc,constraints/scupper_func.sdc,functional mode constraints))
 $(eval $(call handoff_file,scupper,scupper_shift.sdc,constraints/scupper_shift.sdc,scan shift constraints))
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,scupper,$(mode),$(corner)))))

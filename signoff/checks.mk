@@ -4,19 +4,20 @@ include tools/tools.mk
 
 PART_DIR ?= build/part
 TOP_DIR ?= build/top
+CHECKS_TOP_DIR ?= $(TOP_DIR)
 CHECKS_DIR ?= build/checks
 PYTHON ?= python3
 CHECKS_SCRIPTS = signoff/checks
 
 # Check the routed top when it exists, else its newest unrouted stage with
-# wires estimated from placement.
-CHECKS_TOP_STAGE ?= $(if $(wildcard $(TOP_DIR)/6_final.v),final,unrouted)
+# wires estimated from placement. The release checks the ECO's layout.
+CHECKS_TOP_STAGE ?= $(if $(wildcard $(CHECKS_TOP_DIR)/6_final.v),final,unrouted)
 ifeq ($(CHECKS_TOP_STAGE),final)
-CHECKS_TOP_NETLIST = $(TOP_DIR)/6_final.v
-CHECKS_TOP_SPEF = $(TOP_DIR)/6_final.spef
+CHECKS_TOP_NETLIST = $(CHECKS_TOP_DIR)/6_final.v
+CHECKS_TOP_SPEF = $(CHECKS_TOP_DIR)/6_final.spef
 CHECKS_TOP_STAGE_NAME = 6_final
 CHECKS_SOURCE = routed top with extracted parasitics
-CHECKS_BUS_LAYERS = --def $(TOP_DIR)/6_final.def
+CHECKS_BUS_LAYERS = --def $(CHECKS_TOP_DIR)/6_final.def
 else
 CHECKS_TOP_NETLIST = $(CHECKS_DIR)/top_placed.v
 CHECKS_TOP_SPEF = $(CHECKS_DIR)/top_placed.spef
@@ -171,7 +172,7 @@ checks-port-clocks: $(foreach run,$(CHECKS_PORT_CLOCK_RUNS),$(CHECKS_DIR)/port-c
 # threshold mix, partition utilization, channels and the summed IR drop
 CHECKS_PART_REPORT ?= build/signoff/scupper_part/report.json
 CHECKS_TOP_REPORT ?= build/signoff/scupper/report.json
-CHECKS_TOP_DEF = $(if $(wildcard $(TOP_DIR)/6_final.def),$(TOP_DIR)/6_final.def,$(TOP_DIR)/3_2_legal.def)
+CHECKS_TOP_DEF = $(if $(wildcard $(CHECKS_TOP_DIR)/6_final.def),$(CHECKS_TOP_DIR)/6_final.def,$(TOP_DIR)/3_2_legal.def)
 checks-targets:
 	@mkdir -p $(CHECKS_DIR)
 	@echo "checks: targets from the layouts"

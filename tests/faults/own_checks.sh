@@ -322,6 +322,10 @@ done
 run_case partition_rules pass "rules: PASS the bench failed on input rule 8" \
   env FAULTS="$FAULTS" THREADS="$THREADS" PYTHON="$PYTHON" tests/faults/case_partition_rules.sh
 
+# Check that the ECO's base and chain checks fail on bad inputs.
+run_case eco_checks pass "eco checks: PASS both checks failed on their bad inputs" \
+  env FAULTS="$FAULTS" PYTHON="$PYTHON" tests/faults/case_eco_checks.sh
+
 # Run the port clock and bus plan cases, which use run_case and the
 # variables above. A missing one fails the verdict.
 for fragment in case_port_clocks case_bus_plan; do

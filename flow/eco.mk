@@ -1,0 +1,127 @@
+# Functional ECO on the routed top
+#
+# The release's RTL, bench and layout scripts stay as they are and rebuild
+# the base. The change lives in eco/ as patches that are applied to a copy
+# of the sources, and the ECO stage takes the copy's netlist into the
+# routed base.
+
+include tools/tools.mk
+
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_TOP_DIR ?= $(ECO_DIR)/top
+ECO_LOGS = $(ECO_TOP_DIR)/logs
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_BASE_SUMS = eco/base.md5
+ECO_SPINE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SPINE_RTL))
+ECO_BOX_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_BOX_RTL))
+ECO_SESSION = $(TOP_SESSION) flow/top/stage_reports.tcl flow/eco/eco.tcl $(TOP_PART_FAST_LIB)
+
+export ECO_DIR
+
+.PHONY: eco-sources eco-synth eco-base eco-patch eco-final eco-chains eco-clean
+
+# The GDS and pictures are made by a make of the top's rules on the ECO's
+# folder, which must not read these rules again.
+ifneq ($(TOP_DIR),$(ECO_TOP_DIR))
+
+eco-sources: $(ECO_DIR)/design.json
+eco-synth: $(ECO_TOP_DIR)/1_synth.v
+eco-base: $(ECO_TOP_DIR)/base.ok
+eco-patch: $(ECO_TOP_DIR)/patch.txt
+eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png $(ECO_TOP_DIR)/chains.ok
+
+# content stamps
+$(ECO_TOP_DIR)/stamps/%: FORCE
+	@mkdir -p $(ECO_TOP_DIR)/stamps $(ECO_LOGS)
+	@flow/stamp.sh $@ $(STAMP_INPUTS)
+
+$(ECO_TOP_DIR)/stamps/sources: STAMP_INPUTS = $(ECO_PATCHES) design.json flow/eco/design_json.py \
+  $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+$(ECO_TOP_DIR)/stamps/1_synth: STAMP_INPUTS = $(ECO_DIR)/design.json $(ECO_SPINE_RTL) $(ECO_BOX_RTL) \
+  $(TOP_FUNC_SDC) flow/kit.tcl tools/synth.tcl
+$(ECO_TOP_DIR)/stamps/values: STAMP_INPUTS = flow/kit.tcl flow/eco/cones.tcl flow/eco/values.tcl \
+  $(TOP_DIR)/6_final.odb $(TOP_PART_LEF) $(TOP_PART_LIB)
+$(ECO_TOP_DIR)/stamps/patch: STAMP_INPUTS = flow/kit.tcl flow/eco/cones.tcl flow/eco/patch.tcl \
+  $(ECO_TOP_DIR)/1_synth.v $(ECO_TOP_DIR)/base.values
+$(ECO_TOP_DIR)/stamps/6_final: STAMP_INPUTS = $(ECO_SESSION) $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt
+
+$(ECO_TOP_DIR)/stamps/1_synth: $(ECO_DIR)/design.json
+$(ECO_TOP_DIR)/stamps/values: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/base.ok
+$(ECO_TOP_DIR)/stamps/patch: $(ECO_TOP_DIR)/1_synth.v $(ECO_TOP_DIR)/base.values
+$(ECO_TOP_DIR)/stamps/6_final: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt
+
+# Copy the release's sources and apply the patches. The ECO's design file
+# names the copy.
+$(ECO_DIR)/design.json: $(ECO_TOP_DIR)/stamps/sources
+	@echo "eco: sources from $(ECO_PATCHES)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco: FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) flow/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+# Check that the base is release 1.1's routed top and partition views,
+# byte for byte.
+$(ECO_TOP_DIR)/base.ok: $(TOP_DIR)/1_synth.v $(TOP_DIR)/6_final.odb $(TOP_PART_LEF) $(TOP_PART_LIB) \
+  $(TOP_PART_FAST_LIB) $(PART_DIR)/scupper_part_typical.lib $(ECO_BASE_SUMS)
+	@mkdir -p $(ECO_TOP_DIR)
+	@echo "eco: base checksums"
+	@md5sum --strict -c $(ECO_BASE_SUMS) \
+	  || { echo "eco: FAIL the rebuilt base differs from the released layout (layouts repeat at THREADS=8)"; exit 1; }
+	@touch $@
+
+# Synthesize the changed RTL with the release's script and settings.
+$(ECO_TOP_DIR)/1_synth.v: $(ECO_TOP_DIR)/stamps/1_synth
+	@echo "eco: synthesis of the changed RTL"
+	@mkdir -p $(ECO_TOP_DIR)/1_synth
+	@SYNTH_BLACKBOXES=scupper_part \
+	  $(call synthesize,scupper,$(ECO_TOP_DIR)/1_synth,$(TOP_FUNC_SDC),$(ECO_SPINE_RTL) $(ECO_BOX_RTL))
+	@cp $(ECO_TOP_DIR)/1_synth/scupper.v $@
+
+# cone values of the routed base
+$(ECO_TOP_DIR)/base.values: $(ECO_TOP_DIR)/stamps/values $(TOP_DIR)/6_final.odb
+	@echo "eco: cone values of the routed base"
+	@ECO_BASE_DB=$(TOP_DIR)/6_final.odb ECO_VALUES=$@ \
+	  $(call layout_stage,flow/eco/values.tcl,$(ECO_LOGS)/values.log)
+	@grep -h "^eco:" $(ECO_LOGS)/values.log
+
+# cones of the new netlist that differ, and the cells to copy
+$(ECO_TOP_DIR)/patch.txt: $(ECO_TOP_DIR)/stamps/patch $(ECO_TOP_DIR)/1_synth.v $(ECO_TOP_DIR)/base.values
+	@echo "eco: patch"
+	@rm -f $@
+	@ECO_NETLIST=$(ECO_TOP_DIR)/1_synth.v ECO_VALUES=$(ECO_TOP_DIR)/base.values ECO_PATCH=$@ \
+	  $(call layout_stage,flow/eco/patch.tcl,$(ECO_LOGS)/patch.log)
+	@grep -h "^eco:" $(ECO_LOGS)/patch.log | grep -v "^eco: read"
+	@test -s $@ || { echo "eco: FAIL no patch written"; exit 1; }
+
+# the ECO stage on the routed base
+$(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/stamps/6_final $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt
+	@echo "eco: stage on the routed base"
+	@start=$$(date +%s); \
+	  TOP_DIR=$(ECO_TOP_DIR) ECO_BASE_DB=$(TOP_DIR)/6_final.odb ECO_PATCH=$(ECO_TOP_DIR)/patch.txt \
+	  $(call layout_stage,flow/eco/eco.tcl,$(ECO_LOGS)/6_final.log); \
+	  echo "eco_seconds $$(( $$(date +%s) - start ))" >> $(ECO_TOP_DIR)/reports/eco.rpt
+	@grep -h "^eco: added\|^flow: eco_.*wns" $(ECO_LOGS)/6_final.log
+
+# GDS and pictures by the top's own rules, on the ECO's folder
+$(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png: $(ECO_TOP_DIR)/6_final.odb $(TOP_PART_GDS)
+	@$(MAKE) --no-print-directory TOP_DIR=$(ECO_TOP_DIR) -o $(ECO_TOP_DIR)/6_final.odb \
+	  $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png
+
+# The scan chains keep every register in its place: the chains traced
+# through the ECO's netlist equal those of the base.
+$(ECO_TOP_DIR)/chains.ok: $(ECO_TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.odb flow/eco/chains.py
+	@echo "eco: scan chains against the base"
+	@$(PYTHON) flow/eco/chains.py --base $(TOP_DIR)/6_final.v --eco $(ECO_TOP_DIR)/6_final.v \
+	  --block $(PART_DIR)/6_final.v --patch $(ECO_TOP_DIR)/patch.txt \
+	  --lef $(shell tclsh flow/kit_files.tcl lefs scupper) $(TOP_PART_LEF) \
+	  > $(ECO_LOGS)/chains.log 2>&1 || { tail -5 $(ECO_LOGS)/chains.log; exit 1; }
+	@tail -2 $(ECO_LOGS)/chains.log
+	@touch $@
+
+endif
+
+eco-clean:
+	rm -rf $(ECO_DIR)
