@@ -257,6 +257,49 @@ Flat timing proves the partition's port budgets for the runs of this spine
 (*Scupper-VPC Bus Plan*). A derivative with a longer run from a station to its farthest pair must
 be timed flat again (``make checks-bus-plan``).
 
+Late changes
+------------
+
+The block has no spare cells. Every cell serves the function, so a change of function after
+tape-out needs new base layers, and a metal-only fix is not possible. Before tape-out, a late
+change of function goes into the routed top as an ECO, which keeps the partitions, the pins, the
+clock tree and the placement of every existing cell. Release 1.2's status packet was made this
+way.
+
+The frozen release stays as it is: its RTL, bench and layout scripts rebuild the base, and
+``make eco-base`` fails unless the base's netlists, DEFs and partition views equal the released
+ones byte for byte (``eco/base.md5``). The change itself is a patch in ``eco/`` that the build
+applies to a copy of the sources (``build/eco/src``), and the ECO has a sign-off configuration of
+its own (``signoff/scupper_eco.toml``), with the same limits, a ``[frozen]`` table that starts at
+the base's DEF and targets for the size of the change.
+
+``make eco-final`` runs these steps:
+
+#. Synthesize the patched copy with the release's script and settings.
+#. Simulate every cone of the routed base and of the new netlist over 2,048 patterns, drawn for
+   each register, clock gate, macro output and input port from its name. Cone ends whose values
+   differ have a new next-state function. Equal values are no proof, so the sign-off's ``equiv``
+   check proves the result against the new netlist and ``rtl`` against the new RTL.
+#. Copy the gates of each changed cone into the base, taking over any base net that computes the
+   same values, and remove the gates that nothing reads any more.
+#. Place the new gates next to the cells that they connect, with every other cell locked, after
+   taking out the fill around them. The fill that no cell covers is put back under its own name.
+#. Route the nets whose pins changed, with the rest of the wiring kept.
+#. Run one timing round on extracted wires with the flow's margins (10 ps setup, 5 ps hold),
+   with every cell and net outside the patch held, then fill and connect the supplies.
+#. Check that the scan chains equal the base's, register for register.
+
+The stage writes ``build/eco/top/reports/eco.rpt`` with the cells added, removed, resized and
+moved, the fill taken out, the nets rerouted and the worst setup and hold slack at both corners
+before and after. It fails on a new or lost register, on a net that it cannot find in the base, and
+on any router violation.
+
+Run the whole flow instead when a change adds or removes registers (the scan chains and the
+clock tree would change), when the timing round cannot close the patch's paths without touching
+the base, or when the changed logic is spread so widely that locked neighbours leave no free sites
+near its loads. After either kind of change, rebuild the top's timing views and standalone
+constraints (``make handoff``).
+
 Hand-off views
 --------------
 
