@@ -14,7 +14,7 @@ include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
-  signoff signoff-part signoff-top signoff-base function-eco mutants-eco handoff clean
+  signoff signoff-part signoff-top signoff-base model-eco function-eco mutants-eco handoff clean
 
 all: part-final part-abstract part-views top-final
 
@@ -106,7 +106,10 @@ mutants-top:
 mutants-part:
 	$(SIGNOFF) run signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
 
-# the ECO's bench, coverage and mutants on the patched copy
+# the ECO's reference model, bench, coverage and mutants on the patched copy
+model-eco: eco-sources
+	$(PYTHON) $(ECO_SRC)/model/scupper_model.py
+
 function-eco: eco-sources
 	$(SIGNOFF) run signoff/scupper_eco.toml --only lock,design,bench --out build/signoff_function_eco
 
@@ -118,7 +121,7 @@ ci-part: part-legal part-check part-equivalence part-early part-final part-abstr
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants function-eco mutants-eco ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants model-eco function-eco mutants-eco ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
