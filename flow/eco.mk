@@ -29,7 +29,7 @@ eco-sources: $(ECO_DIR)/design.json
 eco-synth: $(ECO_TOP_DIR)/1_synth.v
 eco-base: $(ECO_TOP_DIR)/base.ok
 eco-patch: $(ECO_TOP_DIR)/patch.txt
-eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png $(ECO_TOP_DIR)/chains.ok
+eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png $(ECO_TOP_DIR)/chains.ok $(ECO_TOP_DIR)/frozen.ok
 
 # content stamps
 $(ECO_TOP_DIR)/stamps/%: FORCE
@@ -119,6 +119,13 @@ $(ECO_TOP_DIR)/chains.ok: $(ECO_TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.odb flow
 	  --lef $(shell tclsh flow/kit_files.tcl lefs scupper) $(TOP_PART_LEF) \
 	  > $(ECO_LOGS)/chains.log 2>&1 || { tail -5 $(ECO_LOGS)/chains.log; exit 1; }
 	@tail -2 $(ECO_LOGS)/chains.log
+	@touch $@
+
+# The sign-off configuration's [frozen] table names the cells that this
+# run of the stage removed.
+$(ECO_TOP_DIR)/frozen.ok: $(ECO_TOP_DIR)/6_final.odb signoff/scupper_eco.toml flow/eco/frozen_table.py
+	@$(PYTHON) flow/eco/frozen_table.py $(ECO_TOP_DIR)/reports/eco.rpt $(TOP_DIR)/6_final.def \
+	  --check signoff/scupper_eco.toml
 	@touch $@
 
 endif

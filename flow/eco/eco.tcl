@@ -28,6 +28,29 @@ proc time_extracted {stage} {
   report_stage $stage
 }
 
+# Return {name length} of every routed signal net, to find the nets whose
+# wiring the stage changed, the router's own choices included.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
+# Remove the repair's margins at the partition pins and return-bus
+# registers, so that the last report times as the first one did.
+proc drop_partition_margins {} {
+  set pins [partition_capture_clocks]
+  foreach cell [get_cells -filter "ref_name == scupper_part"] {
+    lappend pins [get_pins [get_full_name $cell]/clk]
+  }
+  unset_clock_uncertainty -setup -hold $pins
+}
+
 # Return {name {master x y}} of every cell but fill.
 proc cell_places {} {
   set places [dict create]
@@ -148,6 +171,11 @@ set eco_window_y 0.6
 
 time_extracted eco_before
 set start [cell_places]
+set start_wires [wire_lengths]
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 set touched [dict create]
 set removed_fill {}
 global_route -start_incremental
@@ -283,7 +311,9 @@ while {[llength $dropped] > 0} {
 puts "eco: removed [llength $removed_cells] cells that nothing reads: $removed_cells"
 
 # Place each new cell at the mean place of the cells that it connects, the
-# ones next to the base first, then legalize the new cells alone.
+# ones next to the base first, then legalize the new cells alone. A base
+# net that the patch takes over counts by its driver alone, so that its
+# other loads do not pull the new cell away.
 proc neighbour_place {inst placed} {
   set sum_x 0
   set sum_y 0
@@ -293,9 +323,13 @@ proc neighbour_place {inst placed} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set base_net [dict exists $::start_nets [$net getName]]
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} {
+        continue
+      }
+      if {$base_net && ![$other isOutputSignal]} {
         continue
       }
       lassign [$other_inst getLocation] x y
@@ -343,11 +377,6 @@ proc route_touched {} {
     }
   }
   global_route -end_incremental -congestion_report_file $::top_reports/eco_congestion.rpt
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set ::rerouted [$net getName] 1
-    }
-  }
   set drc_report $::top_reports/eco_route_drc.rpt
   file delete $drc_report
   detailed_route -bottom_routing_layer $::top_min_layer -top_routing_layer $::top_max_layer \
@@ -361,7 +390,6 @@ proc route_touched {} {
     stage_fail "$violations router violations"
   }
 }
-set rerouted [dict create]
 route_touched
 
 # Repair on extracted wires with the flow's margins, in the patch alone.
@@ -396,6 +424,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+drop_partition_margins
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set repaired {}
@@ -442,6 +471,13 @@ report_stage eco_after
 
 # changes against the base
 set end_places [cell_places]
+set end_wires [wire_lengths]
+set rerouted [dict create]
+dict for {name length} $end_wires {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] != $length} {
+    dict set rerouted $name 1
+  }
+}
 set added {}
 set removed {}
 set resized {}

@@ -36,9 +36,22 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: read [array size base_ends] cone ends and [array size base_nets] net values of the base"
 
+# Return the number of patterns in which a value is 1.
+proc pattern_count {value} {
+  set bits [string map {0 0 1 1 2 1 3 2 4 1 5 2 6 2 7 3 8 1 9 2 a 2 b 3 c 2 d 3 e 3 f 4} $value]
+  return [tcl::mathop::+ {*}[split $bits ""]]
+}
+
 # Return the base net of a value whose driver is nearest a place, or "".
+# A value that differs from a constant in few patterns could belong to
+# another rare function as well, so its net is copied, not taken over.
+set eco_least_patterns 16
 proc base_net {value place} {
   if {![info exists ::base_nets($value)]} {
+    return ""
+  }
+  set ones [pattern_count $value]
+  if {min($ones, $::eco_pattern_bits - $ones) < $::eco_least_patterns} {
     return ""
   }
   lassign $place x y
