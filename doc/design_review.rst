@@ -4,7 +4,8 @@ Scupper-VPC Design Review
 The architecture was reviewed before any design work, from the requirements and the plan
 alone. Each finding is a concrete case worked through the plan that shows a fault. The plan was
 changed for every finding, and *Scupper-VPC Specification* holds the changed rules. Findings 11
-and 12 come from the same kind of review of the symbol sync rules.
+and 12 come from the same kind of review of the symbol sync rules, and findings 13 to 18 from
+the review of release 1.2's status packet and of the ECO stage that took it into the layout.
 
 Each row names the test or run that covers the finding and its result in the closing run
 (``runs/08_closing_run.rst``). Testbench runs are those of the top-level testbench
@@ -143,4 +144,62 @@ missing.
        every fill power in flight has been captured, and the hub clears its count with it.
      - ``restart`` run at every line position. RTL assertion in the hub that no fill power is
        captured within FILL_LATENCY cycles of a drop marker, seen to fire with DROP_WAIT cut to 2.
+     - passes
+   * - 13
+     - A host that has seen one sync error must reset the block to clear ``err_sync``. The reset
+       returns every mask word to 0xFFFF and N to 4 and loses the symbol in progress, so the host
+       reloads 64 mask packets and the control packet to clear one status bit.
+     - medium
+     - A status packet (``in_kind`` = 3) with ``data[0]`` = 1 clears ``err_sync`` and nothing
+       else, in order with the other transfers (release 1.2, an ECO on the routed top).
+     - ``sync`` and ``restart`` runs of the ECO's bench: a clear after an earlier and before a
+       later error, during a restart with its rows still dropped, while waiting for
+       ``in_first``, as the first transfer after reset, and with the clear bit low. ``err_sync``
+       is checked in every cycle of every run.
+     - passes; both runs fail on the release 1.1 RTL
+   * - 14
+     - The interface promised an input stall of at least 24 cycles in a restart. A restart row
+       that follows 23 or more idle cycles ends its restart in 2 cycles, and a clear behind it
+       acts at once.
+     - medium
+     - The interface states the stall as lasting until 24 cycles after the last row that went to
+       the partitions, which can be 2 cycles.
+     - ``restart`` run of the ECO's bench, whose restart window follows rows back to back.
+     - passes
+   * - 15
+     - The time to a clear's effect was tied to the decoder taking the transfer, which the ports
+       do not show. A clear behind a seal wait with ``out_ready`` low acted 1,594 cycles after it
+       was accepted.
+     - low
+     - The interface adds that the decoder has taken a transfer once two later transfers have
+       been accepted. The bench checks that bound and an idle rule in every cycle.
+     - every run of the ECO's bench
+     - passes
+   * - 16
+     - The ECO stage tells changed cones by values over 2,048 patterns. A change seen in few
+       patterns (``quiet >= 22`` against ``quiet >= 23``) looks unchanged, and a base net whose
+       value is 1 in few patterns can stand for a different rare function.
+     - medium
+     - Nets whose value differs from a constant in fewer than 16 patterns are copied, never
+       taken over. A missed change is left to the sign-off ``equiv`` check against the new
+       netlist, which fails the ECO's layout.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off run
+     - passes; rare changes stay open
+   * - 17
+     - The stage counted only the nets that it gave to the router, while the router also rewired
+       5 untouched base nets. The last report kept the repair's partition margins, so setup read
+       1.2 ps worse than before for no change.
+     - low
+     - Nets rerouted are counted by comparing every net's wire length with the base's. The
+       margins are removed before the last report.
+     - ECO stage report, ``frozen`` figure ``nets_rerouted``
+     - passes
+   * - 18
+     - The new gates were placed at the mean of every pin of the base nets that they take over,
+       so one gate sat 66 um from its register. The ``[frozen]`` list of removed cells was
+       copied by hand.
+     - low
+     - A taken-over net counts by its driver alone. ``make eco-final`` fails when the committed
+       ``[frozen]`` list differs from the stage's report.
+     - ECO stage report; ``frozen.ok`` step of ``make eco-final``
      - passes

@@ -25,7 +25,7 @@ port                  dir   width  description
 ``out_ready``         in    1      the row is taken at the rising edge
 ``out_first``         out   1      the row is tone 0, line 0 of a symbol (register output)
 ``out_data``          out   512    the emitted row (register output)
-``err_sync``          out   1      sticky symbol sync error, cleared by reset or a status packet
+``err_sync``          out   1      sticky sync error, cleared by reset or a status packet's clear
 ``scan_en``           in    1      scan shift enable
 ``scan_in``           in    8      scan chain inputs
 ``scan_out``          out   8      scan chain outputs
@@ -122,7 +122,8 @@ first emitted row is not specified.
 * during reset and until the mask fill after reset ends
 * after the last row of each block, until the block's first update has read its fill powers
 * before the first row of a block, until that block's bank is free
-* during a restart, for at least 24 cycles (see Symbol sync)
+* during a restart, until 24 cycles (DROP_WAIT) after the last row that went to the partitions,
+  which can be as few as 2 cycles (see Symbol sync)
 * when ``out_ready`` has been low long enough to stop processing
 
 With ``out_ready`` high and rows offered in every cycle, N = 4, a block is emitted every
@@ -196,7 +197,9 @@ otherwise. It takes transfers from the input registers in the order in which the
 and holds them there during a restart and after the last row of a block, until that block's
 first update has read its fill powers. ``err_sync`` takes the value that a transfer leaves no later
 than 16 cycles after the decoder takes the transfer, and it never shows a value that no prefix of
-the accepted transfers leaves. Once set, it stays high until reset or a clear.
+the accepted transfers leaves. The input registers hold two transfers, so the decoder has taken a
+transfer once two later transfers have been accepted. Once set, ``err_sync`` stays high until
+reset or a clear.
 
 ===========  ======================  ==========================================================
 state        row                     outcome

@@ -132,10 +132,10 @@ index 29bee52..61842ab 100644
      parser = argparse.ArgumentParser(description="Scupper-VPC reference model")
      parser.add_argument("command", nargs="?", default="check", choices=("check", "seeds"))
 diff --git a/tb/scupper_tb.sv b/tb/scupper_tb.sv
-index e41bf12..008bfe8 100644
+index e41bf12..48051cf 100644
 --- a/tb/scupper_tb.sv
 +++ b/tb/scupper_tb.sv
-@@ -10,11 +10,19 @@ module scupper_tb;
+@@ -10,11 +10,21 @@ module scupper_tb;
    localparam int FILL_CYCLES = 64;
    localparam int SETTLE_CYCLES = 64;
  
@@ -152,15 +152,17 @@ index e41bf12..008bfe8 100644
 +  localparam int SYNC_LATER_TRANSFERS = 2;
 +  localparam int SYNC_SETTLE_CYCLES = 16;
 +
-+  // The decoder takes a restart row inside a block within two cycles and
-+  // holds a clear behind it for the restart, at least 24 cycles, so err_sync
-+  // is high in this window after the row is accepted.
++  // The marked restart row follows rows back to back, so the restart lasts
++  // until DROP_WAIT (24) cycles after the last of them went to the
++  // partitions. The decoder takes the row within two cycles and holds a
++  // clear behind it until then, so err_sync is high in this window after the
++  // row is accepted.
 +  localparam int RESTART_HIGH_FIRST = 18;
 +  localparam int RESTART_HIGH_LAST = 23;
  
    // After more cycles of out_ready low than the hold round trip, no row is on
    // its way, and the output register and the six FIFO entries hold at most
-@@ -36,6 +44,7 @@ module scupper_tb;
+@@ -36,6 +46,7 @@ module scupper_tb;
      row_t data;
      int idle;
      int serial;
@@ -168,7 +170,7 @@ index e41bf12..008bfe8 100644
    } item_t;
  
    typedef struct {
-@@ -54,6 +63,11 @@ module scupper_tb;
+@@ -54,6 +65,11 @@ module scupper_tb;
      int line;
    } expected_t;
  
@@ -180,7 +182,7 @@ index e41bf12..008bfe8 100644
    // ports
    logic clk;
    logic rst_n;
-@@ -138,14 +152,21 @@ module scupper_tb;
+@@ -138,14 +154,21 @@ module scupper_tb;
    int block_rows_held;
    expected_t expected[$];
  
@@ -205,7 +207,7 @@ index e41bf12..008bfe8 100644
    int stall_cycles;
    logic previous_hold;
    logic previous_first;
-@@ -159,6 +180,7 @@ module scupper_tb;
+@@ -159,6 +182,7 @@ module scupper_tb;
    int rows_discarded;
    int rows_dropped;
    int packets_accepted;
@@ -213,7 +215,7 @@ index e41bf12..008bfe8 100644
    int rows_checked;
    int bursts_checked;
    int blocks_sealed;
-@@ -181,6 +203,7 @@ module scupper_tb;
+@@ -181,6 +205,7 @@ module scupper_tb;
    function automatic void finish_run();
      $display("scupper_tb: %0d rows in, %0d rows checked, %0d cycles", rows_accepted, rows_checked, cycle);
      $display("scupper_tb: rows out back to back checked after %0d long out_ready drops", bursts_checked);
@@ -221,7 +223,7 @@ index e41bf12..008bfe8 100644
      if (failures == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -214,17 +237,78 @@ module scupper_tb;
+@@ -214,17 +239,78 @@ module scupper_tb;
      position = 0;
      block_rows_held = 0;
      expected.delete();
@@ -308,7 +310,7 @@ index e41bf12..008bfe8 100644
    endfunction
  
    // seal a block and queue its emitted rows
-@@ -257,12 +341,12 @@ module scupper_tb;
+@@ -257,12 +343,12 @@ module scupper_tb;
    function automatic void accept_row(logic first, row_t data);
      int block;
      if (!in_symbol && !first) begin
@@ -323,7 +325,7 @@ index e41bf12..008bfe8 100644
        rows_dropped += block_rows_held;
      end
      if (first) begin
-@@ -303,6 +387,10 @@ module scupper_tb;
+@@ -303,6 +389,10 @@ module scupper_tb;
          packets_accepted++;
        end
        default: begin
@@ -334,7 +336,7 @@ index e41bf12..008bfe8 100644
          packets_accepted++;
        end
      endcase
-@@ -349,6 +437,8 @@ module scupper_tb;
+@@ -349,6 +439,8 @@ module scupper_tb;
      logic moved;
      logic emitted;
      logic present;
@@ -343,7 +345,7 @@ index e41bf12..008bfe8 100644
  
      cycle++;
      rst_sample = rst_n;
-@@ -390,18 +480,8 @@ module scupper_tb;
+@@ -390,18 +482,8 @@ module scupper_tb;
          fail($sformatf("unknown control output: in_ready %b out_valid %b err_sync %b", in_ready, out_valid, err_sync));
        end
  
@@ -364,7 +366,7 @@ index e41bf12..008bfe8 100644
  
        // egress held stable under backpressure
        if (previous_hold) begin
-@@ -458,12 +538,14 @@ module scupper_tb;
+@@ -458,12 +540,14 @@ module scupper_tb;
  
        // ingress transfer
        if (in_valid === 1'b1 && in_ready === 1'b1) begin
@@ -383,7 +385,7 @@ index e41bf12..008bfe8 100644
          end
          moved = 1'b1;
        end
-@@ -571,13 +653,14 @@ module scupper_tb;
+@@ -571,13 +655,14 @@ module scupper_tb;
    end
  
    // stimulus helpers
@@ -399,7 +401,7 @@ index e41bf12..008bfe8 100644
      stimulus.push_back(item);
    endtask
  
-@@ -612,12 +695,20 @@ module scupper_tb;
+@@ -612,12 +697,20 @@ module scupper_tb;
      send_control(count);
    endtask
  
@@ -422,7 +424,7 @@ index e41bf12..008bfe8 100644
    endtask
  
    // rows from a position of a symbol onward
-@@ -665,12 +756,12 @@ module scupper_tb;
+@@ -665,12 +758,12 @@ module scupper_tb;
    // wait until every input is taken and every expected row is out, then check err_sync
    task automatic drain(string label);
      wait (stimulus.size() == 0 && expected.size() == 0);
@@ -440,7 +442,7 @@ index e41bf12..008bfe8 100644
    endtask
  
    function automatic void set_full_rate();
-@@ -805,10 +896,10 @@ module scupper_tb;
+@@ -805,10 +898,10 @@ module scupper_tb;
        send_random_mask(block);
        send_rows(PROFILE_MIXED, 100, block == 0);
        idle = stimulus_random.below(40);
@@ -453,7 +455,7 @@ index e41bf12..008bfe8 100644
        count = stimulus_random.between(1, 4);
        send_control(count);
        send_rows(PROFILE_MIXED, 112, 1'b0, 400 % LINES);
-@@ -842,17 +933,26 @@ module scupper_tb;
+@@ -842,17 +935,26 @@ module scupper_tb;
        apply_reset(RESET_MIN_CYCLES);
        egress_log.delete();
        egress_logging = 1'b1;
@@ -480,7 +482,7 @@ index e41bf12..008bfe8 100644
  
        // packets after block 1, which must leave block 1 unchanged
        if (variant == 2) begin
-@@ -862,11 +962,14 @@ module scupper_tb;
+@@ -862,11 +964,14 @@ module scupper_tb;
        send_mask(1, changed[0], (variant == 1) ? 20 : 0);
        send_mask(2, changed[1]);
        send_control(3);
@@ -496,7 +498,7 @@ index e41bf12..008bfe8 100644
          push_item(KIND_ROW, 1'b0, rows[2][row]);
        end
        send_control(4);
-@@ -900,6 +1003,7 @@ module scupper_tb;
+@@ -900,6 +1005,7 @@ module scupper_tb;
    task automatic run_restart();
      int tone;
      int lines;
@@ -504,7 +506,7 @@ index e41bf12..008bfe8 100644
      for (int place = 0; place <= LINES; place++) begin
        if (place == 0 || place == 6 || place == 12) begin
          if (place > 0) begin
-@@ -945,30 +1049,84 @@ module scupper_tb;
+@@ -945,30 +1051,84 @@ module scupper_tb;
      if (rows_dropped == 0) begin
        fail("no partial block was dropped");
      end
@@ -591,7 +593,7 @@ index e41bf12..008bfe8 100644
    endtask
  
    // resets in mid-traffic, at the minimum length and from random states
-@@ -1120,7 +1278,7 @@ module scupper_tb;
+@@ -1120,7 +1280,7 @@ module scupper_tb;
            count = stimulus_random.below(8);
            send_random_mask(count);
          end
@@ -600,7 +602,7 @@ index e41bf12..008bfe8 100644
          default: ;
        endcase
        count = stimulus_random.below(6);
-@@ -1166,6 +1324,7 @@ module scupper_tb;
+@@ -1166,6 +1326,7 @@ module scupper_tb;
      rows_discarded = 0;
      rows_dropped = 0;
      packets_accepted = 0;
