@@ -189,3 +189,25 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 5,087 (partition), 7,665 (spine)
      - ``09_release_1_1.rst``
+   * - 18
+     - ECO stage on the base's routed top: status packet clears ``err_sync`` (6 gates added, 2
+       removed, 22 nets rerouted, 26 s)
+     - ECO final database, frozen, equiv and rtl pass
+     - +24.8 (top alone, before and after)
+     - 0
+     - +9.0 (top alone, FF, before and after)
+     - n/a
+     - 0
+     - 7,665 (spine)
+     - ``10_release_1_2.rst``
+   * - 19
+     - both levels, ``make signoff`` with the release bars from a clean checkout (af919d8), top on
+       the ECO's layout
+     - sign-off (PASS both, frozen passing), own checks pass
+     - +24.3 (partition), +33.3 (top)
+     - 0
+     - +5.2 (partition), +8.7 (top)
+     - 0
+     - 0
+     - 5,087 (partition), 7,665 (spine)
+     - ``10_release_1_2.rst``
