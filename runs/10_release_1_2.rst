@@ -1,5 +1,5 @@
 Release 1.2: clearing the sync error by a status packet, as an ECO on the routed top
-===================================================================================
+====================================================================================
 
 Release 1.2 changes the function for the first time since RTL freeze. A status packet
 (``in_kind`` = 3, ``data[0]`` = 1) clears ``err_sync`` without a reset (*Scupper-VPC Interface*,
