@@ -18,7 +18,7 @@ ITERATIONS_RESET = 4
 KIND_ROW = 0
 KIND_MASK = 1
 KIND_CONTROL = 2
-KIND_RESERVED = 3
+KIND_STATUS = 3
 
 SEED_FIRST = 32
 SEED_LAST = 128
@@ -59,6 +59,10 @@ def pack_mask_packet(block, amplitudes):
 
 def pack_control_packet(iterations):
     return (iterations - 1) & 3
+
+
+def pack_status_packet(clear):
+    return 1 if clear else 0
 
 
 # Coefficient arithmetic
@@ -175,6 +179,9 @@ class Scupper:
             self.masks[block] = [(data >> (16 * line)) & 0xFFFF for line in range(LINES)]
         elif kind == KIND_CONTROL:
             self.iterations = (data & 3) + 1
+        elif kind == KIND_STATUS:
+            if data & 1:
+                self.err_sync = False
         elif kind == KIND_ROW:
             self.row(first, data)
 
@@ -333,7 +340,7 @@ def check_stream():
     model.reset()
     model.transfer(KIND_MASK, False, pack_mask_packet(0, [7] * LINES))
     model.transfer(KIND_CONTROL, False, pack_control_packet(1))
-    model.transfer(KIND_RESERVED, False, zero)
+    model.transfer(KIND_STATUS, False, pack_status_packet(False))
     big = pack_row([(1000, -1000)] * LINES)
     for index in range(BLOCK_ROWS + 5):
         model.transfer(KIND_ROW, index == 0, big)
@@ -358,8 +365,87 @@ def check_stream():
     model.transfer(KIND_ROW, False, big)
     if not model.err_sync or len(model.output) != SYMBOL_TONES * LINES:
         failures += 1
+    failures += check_status(big)
     print(f"stream rules: {failures} failures")
     return failures == 0
+
+
+def check_status(big):
+    failures = 0
+    model = Scupper()
+    small = pack_row([(-3, 5)] * LINES)
+    clear = pack_status_packet(True)
+    keep = pack_status_packet(False)
+
+    # check a clear in the first transfer after reset and while waiting for in_first
+    model.transfer(KIND_STATUS, True, clear)
+    if model.err_sync or not model.waiting:
+        failures += 1
+    for _ in range(BLOCK_ROWS):
+        model.transfer(KIND_ROW, False, big)
+    if not model.err_sync or model.output or not model.waiting:
+        failures += 1
+    model.transfer(KIND_STATUS, False, keep)
+    if not model.err_sync:
+        failures += 1
+    model.transfer(KIND_STATUS, True, clear)
+    if model.err_sync or not model.waiting:
+        failures += 1
+    model.transfer(KIND_ROW, False, big)
+    if not model.err_sync:
+        failures += 1
+
+    # check a clear against an earlier error and against a later one
+    model.transfer(KIND_STATUS, False, clear)
+    if model.err_sync:
+        failures += 1
+    model.transfer(KIND_ROW, False, big)
+    model.transfer(KIND_STATUS, False, clear | 0x3E)
+    model.transfer(KIND_ROW, False, big)
+    if not model.err_sync:
+        failures += 1
+
+    # check clears around a restart, which still drops the partial block
+    model.transfer(KIND_STATUS, False, clear)
+    for index in range(BLOCK_ROWS):
+        model.transfer(KIND_ROW, index == 0, big)
+    for index in range(37):
+        if index == 20:
+            model.transfer(KIND_STATUS, False, clear)
+        model.transfer(KIND_ROW, False, small)
+    model.transfer(KIND_ROW, True, big)
+    if not model.err_sync:
+        failures += 1
+    model.transfer(KIND_STATUS, False, clear)
+    if model.err_sync:
+        failures += 1
+    for _ in range(BLOCK_ROWS - 1):
+        model.transfer(KIND_ROW, False, big)
+    firsts = [index for index, (first, _) in enumerate(model.output) if first]
+    if len(model.output) != 2 * BLOCK_ROWS or firsts != [0, BLOCK_ROWS] or model.err_sync:
+        failures += 1
+    if model.output[:BLOCK_ROWS] != model.output[BLOCK_ROWS:]:
+        failures += 1
+
+    # check that status packets among rows, with in_first and random bits, change no output
+    plain = Scupper()
+    mixed = Scupper()
+    generator = random.Random(7)
+    rows = [pack_row(random_row(generator)) for _ in range(3 * BLOCK_ROWS)]
+    for stream in (plain, mixed):
+        stream.transfer(KIND_CONTROL, False, pack_control_packet(2))
+        stream.transfer(KIND_MASK, False, pack_mask_packet(1, [3000] * LINES))
+    for index, data in enumerate(rows):
+        if index % 97 == 0 or index % BLOCK_ROWS == 0:
+            bits = generator.getrandbits(512)
+            mixed.transfer(KIND_STATUS, generator.random() < 0.5, bits)
+        for stream in (plain, mixed):
+            stream.transfer(KIND_ROW, index == 0, data)
+    same_state = (plain.masks, plain.iterations, plain.position) == (mixed.masks, mixed.iterations, mixed.position)
+    if plain.output != mixed.output or len(plain.output) != 3 * BLOCK_ROWS or not same_state:
+        failures += 1
+    print(f"status packets: {failures} failures")
+    return failures
 
 
 def main():

@@ -75,6 +75,7 @@ module packet_decoder
   logic           send_row;
   logic           drop_go;
   logic           block_end;
+  logic           sync_clear;
 
   // classify the head of the ingress
   assign is_row = head_kind == KIND_ROW;
@@ -92,6 +93,7 @@ module packet_decoder
   assign send_row = row_go || resend_go;
   assign drop_go = restart_state == RESTART_DRAIN && !ri_valid && quiet >= 8'(DROP_WAIT - 1);
   assign block_end = line == 4'd15 && tone == 5'd31;
+  assign sync_clear = head_pop && head_kind == KIND_STATUS && head_data[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,12 +214,14 @@ module packet_decoder
     end
   end
 
-  // flag symbol sync errors until reset
+  // flag symbol sync errors until reset or a status packet's clear
   always_ff @(posedge clk) begin
     if (!sync_rst_n || !rst_n) begin
       err_sync <= 1'b0;
     end else if (head_pop && (restart_row || stray_row)) begin
       err_sync <= 1'b1;
+    end else if (sync_clear) begin
+      err_sync <= 1'b0;
     end
   end
 

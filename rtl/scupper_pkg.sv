@@ -25,6 +25,7 @@ package scupper_pkg;
   localparam logic [1:0] KIND_ROW = 2'd0;
   localparam logic [1:0] KIND_MASK = 2'd1;
   localparam logic [1:0] KIND_CONTROL = 2'd2;
+  localparam logic [1:0] KIND_STATUS = 2'd3;
 
   // transport timing between the spine and the partitions, in cycles
   localparam int FILL_LATENCY = 16;

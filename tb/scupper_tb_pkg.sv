@@ -11,6 +11,10 @@ package scupper_tb_pkg;
   localparam longint unsigned UNITY = 32768;
   localparam longint unsigned NEWTON_THREE = 196608;
 
+  // The bench keeps its own name for the status kind, so that it also builds
+  // on the release 1.1 package, which has no KIND_STATUS.
+  localparam logic [1:0] STATUS_PACKET = 2'd3;
+
   // row profiles
   localparam int PROFILE_PRECODER = 0;
   localparam int PROFILE_WIDE = 1;
