@@ -14,7 +14,7 @@ include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
-  signoff signoff-part signoff-top signoff-base model-eco function-eco mutants-eco handoff clean
+  signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
 
@@ -25,8 +25,7 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# design sources, as the sign-off configuration lists them; the release's
-# own checks name the ECO's design file
+# design sources, as the sign-off configuration lists them
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
@@ -92,50 +91,36 @@ faults:
 function: function-top function-part
 
 function-top:
-	$(SIGNOFF) run signoff/scupper.toml --only lock,design,bench --out build/signoff_function_top
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml --only lock,design,bench --out build/signoff_function_top
 
 function-part:
-	$(SIGNOFF) run signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
 
 # coverage and mutants, from RTL freeze on
 mutants: mutants-top mutants-part
 
 mutants-top:
-	$(SIGNOFF) run signoff/scupper.toml --only coverage,mutants --out build/signoff_mutants_top
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml --only coverage,mutants --out build/signoff_mutants_top
 
 mutants-part:
-	$(SIGNOFF) run signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
-
-# the ECO's reference model, bench, coverage and mutants on the patched copy
-model-eco: eco-sources
-	$(PYTHON) $(ECO_SRC)/model/scupper_model.py
-
-function-eco: eco-sources
-	$(SIGNOFF) run signoff/scupper_eco.toml --only lock,design,bench --out build/signoff_function_eco
-
-mutants-eco: eco-sources
-	$(SIGNOFF) run signoff/scupper_eco.toml --only coverage,mutants --out build/signoff_mutants_eco
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
 
 # continuous integration subset
 ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants model-eco function-eco mutants-eco ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top
 	@echo "ci: every check passed"
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views
 	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_part
 
-# The released top is the ECO's layout on the rebuilt base. The top's levels
-# check reads the partition's run, so the partition runs first.
-signoff-top: signoff-part eco-final
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
-
-# the base alone, which is release 1.1's layout
-signoff-base: signoff-part top-final
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_base
+# The top's levels check reads the partition's run, so the partition runs
+# first.
+signoff-top: signoff-part top-final
+	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
 
 # Every level from a clean tree. Each part runs even when an earlier one fails,
 # and make exits non-zero if any did. The own checks run in a make of their
@@ -143,6 +128,6 @@ signoff-base: signoff-part top-final
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(ECO_DIR)
 	status=0; $(MAKE) -k signoff-top || status=1; \
-	  $(MAKE) -k checks xprop egress CHECKS_TOP_DIR=$(ECO_TOP_DIR) DESIGN_JSON=$(ECO_DIR)/design.json || status=1; exit $$status
+	  $(MAKE) -k checks xprop egress DESIGN_JSON=design.json || status=1; exit $$status
 
 clean: part-clean top-clean eco-clean

@@ -263,15 +263,15 @@ Late changes
 The block has no spare cells. Every cell serves the function, so a change of function after
 tape-out needs new base layers, and a metal-only fix is not possible. Before tape-out, a late
 change of function goes into the routed top as an ECO, which keeps the partitions, the pins, the
-clock tree and the placement of every existing cell. Release 1.2's status packet was made this
-way.
+clock tree and the placement of every existing cell. Release 1.2 first added the status packet
+this way. It is now part of the sources, and the whole flow builds the top from them.
 
 The frozen release stays as it is: its RTL, bench and layout scripts rebuild the base, and
 ``make eco-base`` fails unless the base's netlists, DEFs and partition views equal the released
 ones byte for byte (``eco/base.md5``). The change itself is a patch in ``eco/`` that the build
-applies to a copy of the sources (``build/eco/src``), and the ECO has a sign-off configuration of
-its own (``signoff/scupper_eco.toml``), with the same limits, a ``[frozen]`` table that starts at
-the base's DEF and targets for the size of the change.
+applies to a copy of the sources (``build/eco/src``). The ECO needs a sign-off configuration of
+its own, with the same limits, a ``[frozen]`` table that starts at the base's DEF and targets for
+the size of the change.
 
 ``make eco-final`` runs these steps:
 
@@ -298,15 +298,15 @@ Run the whole flow instead when a change adds or removes registers (the scan cha
 clock tree would change), when the timing round cannot close the patch's paths without touching
 the base, or when the changed logic is spread so widely that locked neighbours leave no free sites
 near its loads. After either kind of change, rebuild the top's timing views and standalone
-constraints (``make handoff``).
+constraints (``make handoff``, with ``HANDOFF_TOP_DIR`` set to the ECO's folder after an ECO).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views below in ``build/handoff``, with a ``README.txt`` and a
-``MANIFEST.txt`` that lists every file and what each estimate rests on. The corners are SS (0.63
-V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). The kit has one RC corner, so each level has
-one SPEF for all three.
+``make handoff`` collects the views of the routed partition (``build/part``) and top
+(``build/top``) in ``build/handoff``, with a ``README.txt`` and a ``MANIFEST.txt`` that lists
+every file and what each estimate rests on. The corners are SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+and TT (0.70 V, 25 C). The kit has one RC corner, so each level has one SPEF for all three.
 
 =============================  ======================================  ============================
 file                           view                                    estimate because of

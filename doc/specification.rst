@@ -204,8 +204,8 @@ level      unit                 job
 =========  ===================  ==================================================================
 spine      ingress station      input registers, two-entry skid behind the registered ``in_ready``,
                                 reset synchronizer
-spine      packet decoder       row, mask and control packets, row, tone and block counters,
-                                symbol sync, seals each block, drives the ingress bus
+spine      packet decoder       row, mask, control and status packets, row, tone and block
+                                counters, symbol sync, seals each block, drives the ingress bus
 spine      hub                  norm capture, row-norm memory, update engine, master scales, mask
                                 memory, per-bank mask and count registers, sequencer, broadcast
 spine      update engine        two lanes of seeded inverse square root, mask multiply, line and

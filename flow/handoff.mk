@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_DIR ?= $(ECO_TOP_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
 TOP_VIEW_DIR ?= $(HANDOFF_DIR)_views
 TOP_VIEW_LOGS = $(TOP_VIEW_DIR)/logs
 HANDOFF_CORNERS = slow fast typical
@@ -167,7 +167,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff.mk | $(HANDOFF_DIR)
 	@$(foreach row,$(HANDOFF_ESTIMATES),printf '%-44s %s\n' '$(row)' '$(handoff_basis_$(row))' >> $@;)
 	@echo "handoff: wrote $@"
 
-handoff: part-final part-abstract part-views top-final $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/MANIFEST.txt
+handoff: $(HANDOFF_DIR)/README.txt $(HANDOFF_DIR)/MANIFEST.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
 
 # Compare each standalone file with the flow's constraints in one timing

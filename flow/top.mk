@@ -188,7 +188,7 @@ top-equivalence: $(TOP_DIR)/3_2_legal.odb
 
 # constraints against the sign-off limits, on the synthesized netlist
 top-early: $(TOP_DIR)/1_synth.v
-	signoff run signoff/scupper.toml --early $(TOP_DIR)/1_synth.v --out build/signoff_early_top
+	signoff run -j $(THREADS) signoff/scupper.toml --early $(TOP_DIR)/1_synth.v --out build/signoff_early_top
 
 # Draw the placed top from its DEF, since the layout tool draws no pictures.
 $(TOP_DIR)/3_2_legal.png: $(TOP_DIR)/stamps/picture $(TOP_DIR)/3_2_legal.odb

@@ -10,7 +10,7 @@ PYTHON ?= python3
 CHECKS_SCRIPTS = signoff/checks
 
 # Check the routed top when it exists, else its newest unrouted stage with
-# wires estimated from placement. The release checks the ECO's layout.
+# wires estimated from placement.
 CHECKS_TOP_STAGE ?= $(if $(wildcard $(CHECKS_TOP_DIR)/6_final.v),final,unrouted)
 ifeq ($(CHECKS_TOP_STAGE),final)
 CHECKS_TOP_NETLIST = $(CHECKS_TOP_DIR)/6_final.v

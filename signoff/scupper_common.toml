@@ -1,4 +1,4 @@
-# Top level sign-off settings shared by the release and its ECO
+# Top level sign-off settings
 
 [[mode]]
 name = "func"
