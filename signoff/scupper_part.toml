@@ -75,3 +75,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Release 1.3 power recovery: 10% below release 1.2's 23.70 mW on the same
+# workload.
+[[goal]]
+figure = "power_mw"
+max = 21.3
