@@ -41,6 +41,15 @@ four_state_sim = mkdir -p $(3) && $(POPPY) sim --top $(1) --timescale 1ns/1ps --
   +period_ns=0.941 $(4) > $(3)/sim.log 2>&1; status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
   test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/sim.log
 
+# bench run that records the activity of every signal below a scope:
+# $(call activity_sim,top,sources,folder,plusargs,scope,activity file)
+# Arrays are recorded too, because registers held in unpacked arrays are
+# missing otherwise. The file is moved into place only when the run passes.
+activity_sim = mkdir -p $(3) && rm -f $(6) && $(POPPY) sim --top $(1) --timescale 1ns/1ps --threads $(THREADS) $(2) \
+  +period_ns=0.941 $(4) +vcd_arrays --activity $(6).run --activity-scope $(5) > $(3)/sim.log 2>&1; \
+  status=$$?; grep -h "BENCH\|Error" $(3)/sim.log | head -20; \
+  test $$status -eq 0 && grep -q "^BENCH PASS" $(3)/sim.log && mv $(6).run $(6)
+
 # the package's lane count for a simulation: $(call lane_define,lanes)
 lane_define = -DSCUPPER_LANES=$(1)
 
