@@ -9,6 +9,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/power.mk
 include signoff/checks.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk

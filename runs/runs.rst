@@ -211,3 +211,13 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 5,087 (partition), 7,665 (spine)
      - ``10_release_1_2.rst``
+   * - 20
+     - power estimate before routing against sign-off's power check, both levels (288471c)
+     - estimate at ``4_1_cts`` and ``6_final``, sign-off power check (PASS both)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``11_power_estimate.rst``
