@@ -152,6 +152,71 @@ The full tables and the partition's own port groups are in
 *Scupper-VPC Specification*, section Port budgets, and the slack of every bus segment is in
 *Scupper-VPC Bus Plan*.
 
+Port budget reference
+---------------------
+
+The constraints of both levels and both modes source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``). Its procedure ``at_mean_arrival`` returns the words
+``-clock clk -reference_pin PIN``, which every ``set_input_delay`` and ``set_output_delay`` takes,
+so each port budget counts from the clock arrival at one register clock pin. That register is the
+one whose arrival, midway between early and late, lies nearest the mean arrival of all the
+registers that the session times, over the corners it has loaded. A ``-max`` budget counts from the
+late arrival at the pin and a ``-min`` budget from the early arrival. Before the clock tree is
+built, the procedure returns ``-clock clk`` alone.
+
+Which registers are counted depends on the session. The sign-off timing of the top reads each
+partition as a macro with its timing view, and macros are left out of the mean, so the reference is
+a spine register. The flat check (``make checks-flat-timing``) counts the registers of both levels,
+so its reference is a partition register that the clock reaches 22 to 27 ps later, and its port
+slacks differ from the sign-off's by as much. That check runs without the layout database, where
+the helper cannot tell the SRAMs from registers, so their 27 clock pins are counted too.
+
+The table gives the reference at SS on the routed tops of release 1.1 (``build/top``) and release
+1.2 (``build/eco/top``), each with its own parasitics. One session times the top alone with the
+partition's timing view, as the sign-off run does, and one times both levels flat, as the flat
+check does. Times are in ps.
+
+=========  =======  =========  ========  ===================================  ======  ======
+session    release  registers  mean      reference register                   late    early
+=========  =======  =========  ========  ===================================  ======  ======
+top alone  1.1      8,987      422.055   ``u_ingress.head_data[116]``         452.1   392.0
+top alone  1.2      8,987      422.058   ``u_ingress.skid_data[272]``         453.1   391.0
+flat       1.1      61,118     446.847   ``u_part6/u_meter.pair_sum[1][30]``  478.5   415.2
+flat       1.2      61,118     446.849   ``u_part6/u_intake.u_data.q[116]``   480.1   413.6
+=========  =======  =========  ========  ===================================  ======  ======
+
+Around the mean the registers lie so close together that the choice among them turns on the last
+digits of the extraction. Registers with the same mean arrival still differ in the spread between
+their early and late arrivals, so the arrival that the budgets count from can differ between them
+by a few picoseconds. In the flat session of release 1.1, 12 registers lay within 0.002 ps of the
+mean, with late arrivals from 477.9 to 480.1 ps. Any change to the layout can therefore move all
+port budgets, even one that leaves the clock tree alone.
+
+Release 1.2 shows this. Its ECO kept every register, clock buffer and clock wire, but the 22 nets
+that it rerouted run across or beside 12 clock nets, whose capacitance changed by -0.020 to
++0.033 fF. Every register arrival rose, all but 12 of them by 0.0005 to 0.0035 ps, and the mean
+rose by 0.0026 ps at the top alone and by 0.0020 ps flat. That was enough to make another register
+the nearest. At the top alone the two nearest registers had been 0.0041 and 0.0045 ps from the
+mean, one on each side. The late reference arrival rose by 1.0 ps at the top alone and by 1.7 ps
+flat, and the early one fell by as much. The flat setup slack from ``out_ready`` to
+``u_egress.count[2]`` fell from 10.7 to 9.0 ps with the same gates and delays.
+
+After any change to the layout, ECOs included, you must time the ports again against the new
+layout's reference. Never carry a reference register or its arrival over from an earlier release.
+If you budget the logic around Scupper-VPC with plain numbers, read them from a timing session that
+has read the layout, its parasitics and the constraints, with ``clock_tree_built`` set to 1 before
+``read_sdc``. The constraints keep the helper's words in the variable ``outside``, whose last word
+is the pin::
+
+   set reference [lindex $outside end]
+   get_full_name $reference
+   get_property $reference arrival_max_rise
+   get_property $reference arrival_min_rise
+   mean_clock_arrival clk
+
+The standalone constraint files of the hand-off hold the same numbers, so you must rebuild them as
+well (see Hand-off views).
+
 Reset
 -----
 

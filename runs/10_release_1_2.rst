@@ -86,8 +86,8 @@ registers clocked), the bus plan, port clocks and the targets (IR drop 2.127% VD
 summed). The four-state reset check and the 12 egress runs used the patched sources. Flat setup
 at SS reads +9.0 ps against +10.7 ps in release 1.1, on the same path from ``out_ready`` to
 ``u_egress.count[2]`` with the same gates and delays. The port's reference clock arrival moved
-from 478.5 to 480.1 ps, and why the helper picked another arrival on the ECO's extraction was not
-traced.
+from 478.5 to 480.1 ps, and why the sign-off command's SDC helper (``sdc.tcl``, procedure
+``at_mean_arrival``) picked another arrival on the ECO's extraction was not traced.
 
 ``make handoff`` and ``make handoff-sdc-check`` then ran on the same checkout, from the ECO's
 layout in 1,017 s. It collected 30 views, and the top's netlist and GDS in
