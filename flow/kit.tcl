@@ -98,3 +98,15 @@ proc kit_tracks {layer} {
 set kit_site asap7sc7p5t
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_row_height 0.27
+
+# Delay cells for hold repair. The ban on weak cells above keeps them out
+# of synthesis and of every other repair, where their slow edges would cost
+# setup time, but a hold buffer is there for its delay, and these give it
+# at a fraction of a plain buffer's input load and internal power.
+set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold_with_delay_cells {margin} {
+  unset_dont_use [get_lib_cells $::kit_hold_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $::kit_hold_cells]
+}

@@ -146,7 +146,7 @@ report_stage 4_0_tree
 
 # repair at both corners
 repair_timing -setup -setup_margin $part_setup_margin
-repair_timing -hold -hold_margin $part_hold_margin
+repair_hold_with_delay_cells $part_hold_margin
 
 # legalize
 global_connect

@@ -23,7 +23,7 @@ report_stage 5_0_grt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $part_setup_margin
-repair_timing -hold -hold_margin $part_hold_margin
+repair_hold_with_delay_cells $part_hold_margin
 global_connect
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,7 @@ repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 keep_partition_margins
-repair_timing -hold -hold_margin $top_hold_margin
+repair_hold_with_delay_cells $top_hold_margin
 global_connect
 detailed_placement
 check_placement -verbose
