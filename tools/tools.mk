@@ -29,6 +29,9 @@ equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib
 equivalence_job = sed "s|LIBERTY|$(foreach lib,$(1),'$(lib)',)|; s|,\]|]|; s|'scupper_part'|'$(or $(3),scupper_part)'|" \
   tools/eqcheck_part.yaml > $(2)
 
+# files that every equivalence run reads, for the stamps of the rules that run one
+EQUIVALENCE_TOOL_FILES = tools/tools.mk tools/eqcheck_part.yaml
+
 # equivalence check in its own folder: $(call equivalence_check,folder,job)
 # The checker refuses linked paths and inputs beside the job, so it runs in
 # the resolved folder with its inputs one level down.
