@@ -264,41 +264,89 @@ The block has no spare cells. Every cell serves the function, so a change of fun
 tape-out needs new base layers, and a metal-only fix is not possible. Before tape-out, a late
 change of function goes into the routed top as an ECO, which keeps the partitions, the pins, the
 clock tree and the placement of every existing cell. Release 1.2's status packet was made this
-way.
+way, and the sources have carried it since release 1.3.
 
-The frozen release stays as it is: its RTL, bench and layout scripts rebuild the base, and
-``make eco-base`` fails unless the base's netlists, DEFs and partition views equal the released
-ones byte for byte (``eco/base.md5``). The change itself is a patch in ``eco/`` that the build
-applies to a copy of the sources (``build/eco/src``), and the ECO has a sign-off configuration of
-its own (``signoff/scupper_eco.toml``), with the same limits, a ``[frozen]`` table that starts at
-the base's DEF and targets for the size of the change.
+The released sources and layout scripts stay as they are and rebuild the base. The change itself
+is one or more patches in ``eco/``, which the build applies in name order to a copy of the sources
+(``build/eco/src``). ``ECO_PATCHES`` overrides the list. When ``eco/`` holds no patch,
+``make eco-final`` says so and stops with exit status 0, before any layout work.
+
+The stage takes only the released base. ``make eco-base`` fails unless the partition's netlist,
+DEF, abstract and three timing views and the top's netlist and DEF equal the checksums in
+``eco/base.md5`` byte for byte. Once a release's layouts are final, you record them with
+``make eco-base-sums``.
+
+The ECO has a sign-off configuration of its own, which ``ECO_CONFIG`` names (the top's
+``signoff/scupper.toml`` by default). It has the same limits, targets for the size of the change
+and a ``[frozen]`` table that starts at the base's DEF. The stage writes that table into
+``build/eco/top/frozen.toml``, and the configuration must either include that file or hold an
+equal copy.
 
 ``make eco-final`` runs these steps:
 
 #. Synthesize the patched copy with the release's script and settings.
 #. Simulate every cone of the routed base and of the new netlist over 2,048 patterns, drawn for
    each register, clock gate, macro output and input port from its name. Cone ends whose values
-   differ have a new next-state function. Equal values are no proof, so the sign-off's ``equiv``
-   check proves the result against the new netlist and ``rtl`` against the new RTL.
+   differ have a new next-state function.
 #. Copy the gates of each changed cone into the base, taking over any base net that computes the
    same values, and remove the gates that nothing reads any more.
+#. Write the base's netlist with the patch applied, before any layout work, and prove it equal to
+   the new netlist with the equivalence checker. Equal values over 2,048 patterns are no proof,
+   so a change that no pattern shows would otherwise reach the layout unpatched. A difference or
+   an undecided result stops the stage.
 #. Place the new gates next to the cells that they connect, with every other cell locked, after
    taking out the fill around them. The fill that no cell covers is put back under its own name.
 #. Route the nets whose pins changed, with the rest of the wiring kept.
 #. Run one timing round on extracted wires with the flow's margins (10 ps setup, 5 ps hold),
    with every cell and net outside the patch held, then fill and connect the supplies.
-#. Check that the scan chains equal the base's, register for register.
+#. Check that the scan chains equal the base's, register for register, and that the sign-off
+   configuration holds this run's ``[frozen]`` table.
 
-The stage writes ``build/eco/top/reports/eco.rpt`` with the cells added, removed, resized and
-moved, the fill taken out, the nets rerouted and the worst setup and hold slack at both corners
-before and after. It fails on a new or lost register, on a net that it cannot find in the base, and
-on any router violation.
+The stage writes ``build/eco/top/reports/eco.rpt`` with the changed cone ends, the cells added,
+removed, resized and moved, the fill taken out, the nets rerouted and the worst setup and hold
+slack at both corners before and after, and prints the same figures. It fails on a new or lost
+register, on a net that it cannot find in the base, and on any router violation. The sign-off
+command's ``equiv`` check then proves the routed result against the new netlist, and ``rtl``
+against the new RTL.
+
+Test patch
+~~~~~~~~~~
+
+``make eco-test`` takes ``tests/cases/eco_status_raise.patch`` through the whole stage on the
+base, in ``build/eco_test``, and then runs the sign-off command's ``equiv`` and ``frozen`` checks
+on the result with ``tests/cases/eco_status_raise.toml`` (output in ``build/signoff_eco_test``).
+The patch lets a status packet with bit 1 set raise ``err_sync``. *Test cases*, section ECO test
+patch, explains why it is a fair test. The run ends SIGNOFF PARTIAL, because the other checks
+are left out, and it runs outside ``make signoff``. ``make faults`` adds to the same patch a
+change that no pattern shows (the symbol's last block compared with 62 instead of 63) and expects
+the stage to stop at the equivalence check. Its ECO chain and base cases read the layout of
+``make eco-test``, so you run that first.
+
+These figures come from ``make eco-test THREADS=4`` on the base built from commit 288471c.
+
+=================================  ===========================================
+figure                             test patch
+=================================  ===========================================
+cone ends changed                  1 of 14,771 (``u_decoder.err_sync``, D pin)
+cells added, removed               4, 2
+cells resized, moved               0, 0
+fill cells taken out               16
+nets rerouted (stage, sign-off)    36, 46
+setup slack at SS, before, after   16.8 ps, 16.8 ps
+hold slack at FF, before, after    8.4 ps, 8.4 ps
+equivalence check                  equal, 22 s
+stage run time (layout steps)      31 s
+sign-off ``equiv``, ``frozen``     PASS (48 s), PASS (142 s)
+whole ``make eco-test``            274 s
+=================================  ===========================================
 
 Run the whole flow instead when a change adds or removes registers (the scan chains and the
 clock tree would change), when the timing round cannot close the patch's paths without touching
 the base, or when the changed logic is spread so widely that locked neighbours leave no free sites
-near its loads. After either kind of change, rebuild the top's timing views and standalone
-constraints (``make handoff``).
+near its loads. Note that synthesis can keep a different one of the update engine's unused
+low-order product registers after a change elsewhere in the spine. It did so when ``DROP_WAIT``
+was changed by one, and the stage then stops with a new or lost register. After either kind of
+change, rebuild the top's timing views and standalone constraints (``make handoff``).
 
 Hand-off views
 --------------

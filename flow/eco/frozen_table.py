@@ -2,6 +2,7 @@
 
 import argparse
 import sys
+import tomllib
 
 HEAD = "# Written by flow/eco/frozen_table.py from the ECO stage's report."
 
@@ -21,26 +22,42 @@ def frozen_table(report_path, start):
     return "\n".join(lines) + "\n"
 
 
+def check(config_path, table, table_path, report_path, start):
+    """Return whether a configuration holds the table after its head line, or includes the written table."""
+    text = open(config_path).read()
+    at = text.find(HEAD)
+    if at >= 0:
+        if text[at:] != table:
+            print(f"frozen table: FAIL the table in {config_path} differs from the ECO report's; write it again with")
+            print(f"  python3 flow/eco/frozen_table.py {report_path} {start}")
+            return False
+        print(f"frozen table: PASS {config_path} lists the cells that the ECO removed")
+        return True
+    includes = tomllib.loads(text).get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    if table_path is None or table_path not in includes:
+        print(f"frozen table: FAIL {config_path} has no generated table and does not include {table_path}")
+        return False
+    print(f"frozen table: PASS {config_path} includes {table_path}, written from this run's report")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("start")
-    parser.add_argument("--check", help="configuration whose table must equal the report's")
+    parser.add_argument("--out", help="file to write the table to, instead of the standard output")
+    parser.add_argument("--check", help="configuration that must hold the report's table or include the written one")
     arguments = parser.parse_args()
     table = frozen_table(arguments.report, arguments.start)
-    if not arguments.check:
+    if arguments.out:
+        with open(arguments.out, "w") as handle:
+            handle.write(table)
+    else:
         sys.stdout.write(table)
-        return 0
-    text = open(arguments.check).read()
-    at = text.find(HEAD)
-    if at < 0:
-        print(f"frozen table: FAIL {arguments.check} has no generated table")
+    if arguments.check and not check(arguments.check, table, arguments.out, arguments.report, arguments.start):
         return 1
-    if text[at:] != table:
-        print(f"frozen table: FAIL the table in {arguments.check} differs from the ECO report's; write it again with")
-        print(f"  python3 flow/eco/frozen_table.py {arguments.report} {arguments.start}")
-        return 1
-    print(f"frozen table: PASS {arguments.check} lists the cells that the ECO removed")
     return 0
 
 

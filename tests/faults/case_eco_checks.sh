@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 FAULTS=${FAULTS:-build/faults}
 PYTHON=${PYTHON:-python3}
-ECO_TOP_DIR=${ECO_TOP_DIR:-build/eco/top}
+ECO_TOP_DIR=${ECO_TOP_DIR:-build/eco_test/top}
 TOP_DIR=${TOP_DIR:-build/top}
 PART_DIR=${PART_DIR:-build/part}
 folder=$FAULTS/eco_checks
@@ -16,12 +16,19 @@ rm -rf "$folder"
 mkdir -p "$folder"
 for input in "$ECO_TOP_DIR/6_final.v" "$ECO_TOP_DIR/patch.txt" "$TOP_DIR/6_final.v" "$PART_DIR/6_final.v"; do
   if [ ! -f "$input" ]; then
-    echo "eco checks: FAIL missing $input, build the ECO first"
+    echo "eco checks: FAIL missing $input, run make eco-test first"
     exit 1
   fi
 done
 
-# Change one digit of the base's recorded checksum: the base check must fail.
+# The base check must pass on the recorded checksums, and fail once one
+# digit of them is changed.
+echo "eco checks: base check against the recorded checksums"
+if ! md5sum --strict --quiet -c eco/base.md5 > "$folder/base_good.log" 2>&1; then
+  echo "eco checks: FAIL the base differs from eco/base.md5 already, so the changed checksum tests nothing"
+  head -3 "$folder/base_good.log" | sed "s/^/eco checks:   /"
+  exit 1
+fi
 echo "eco checks: base check against a changed checksum"
 awk 'NR == 1 { first = substr($0, 1, 1); $0 = (first == "0" ? "1" : "0") substr($0, 2) } { print }' eco/base.md5 \
   > "$folder/base.md5"

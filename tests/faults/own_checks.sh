@@ -322,9 +322,15 @@ done
 run_case partition_rules pass "rules: PASS the bench failed on input rule 8" \
   env FAULTS="$FAULTS" THREADS="$THREADS" PYTHON="$PYTHON" tests/faults/case_partition_rules.sh
 
-# Check that the ECO's base and chain checks fail on bad inputs.
+# Check that the ECO's base and chain checks fail on bad inputs, on the
+# layout of make eco-test.
 run_case eco_checks pass "eco checks: PASS both checks failed on their bad inputs" \
   env FAULTS="$FAULTS" PYTHON="$PYTHON" tests/faults/case_eco_checks.sh
+
+# Check that the ECO stage stops at its equivalence check on a change that
+# the cone values miss.
+run_case eco_equivalence pass "eco equivalence: PASS the stage stopped at the equivalence check" \
+  env FAULTS="$FAULTS" THREADS="$THREADS" PYTHON="$PYTHON" tests/faults/case_eco_equivalence.sh
 
 # Run the port clock and bus plan cases, which use run_case and the
 # variables above. A missing one fails the verdict.
