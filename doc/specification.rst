@@ -464,6 +464,11 @@ The SRAMs are clocked early from a branch of the register tree. This eases their
 hold and costs nothing on the read path, because read data is registered. The top's tree is
 balanced to the partitions' register arrivals as their timing views give them.
 
+The data registers of the update engine and of the hub's row-norm capture and scale write queue
+are clocked through clock gates, one for each group of registers with the same load condition,
+and get a clock edge only in the cycles where they load. Valid bits, counters and the other
+registers with a reset stay on the free-running clock.
+
 The multipliers and the inverse square root are pipelined so that placed slack at SS, with scan,
 clock gates, variation and uncertainty, is within 5% of the period.
 

@@ -5,8 +5,8 @@ include tools/tools.mk
 TOP_DIR ?= build/top
 TOP_LOGS = $(TOP_DIR)/logs
 TOP_FUNC_SDC = constraints/scupper_func.sdc
-TOP_SPINE_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset_tree.sv \
-  rtl/sram_norm.sv rtl/sram_scale.sv rtl/sram_mask.sv rtl/ingress_station.sv \
+TOP_SPINE_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/reset_sync.sv \
+  rtl/reset_tree.sv rtl/sram_norm.sv rtl/sram_scale.sv rtl/sram_mask.sv rtl/ingress_station.sv \
   rtl/packet_decoder.sv rtl/inverse_sqrt.sv rtl/update_engine.sv rtl/sequencer.sv \
   rtl/hub.sv rtl/egress_station.sv rtl/scupper.sv
 TOP_BOX_RTL = rtl/scupper_part.sv

@@ -97,6 +97,7 @@ module hub
   logic                  norm_valid_q;
   logic [7:0]            norm_address_q;
   logic [63:0]           norm_data_q;
+  logic                  norm_clk;
   logic                  update_bank;
 
   // pass powers
@@ -275,14 +276,24 @@ module hub
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (norm_read) begin
-      norm_pending_address <= norm_read_address;
-    end
-    if (norm_pending) begin
-      norm_address_q <= norm_pending_address;
-      norm_data_q <= norm_read_data;
-    end
+  gated_register #(.WIDTH(8)) u_norm_pending_address (
+    .clk     (clk),
+    .enable  (norm_read),
+    .scan_en (scan_en),
+    .d       (norm_read_address),
+    .q       (norm_pending_address)
+  );
+
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (norm_pending),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_address_q <= norm_pending_address;
+    norm_data_q <= norm_read_data;
   end
 
   // capture pass powers from the merged return bus
@@ -322,6 +333,7 @@ module hub
   update_engine u_engine (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .feed_valid         (feed_valid),
     .feed_power         (feed_power),
     .feed_amplitude     (feed_amplitude),
@@ -357,11 +369,25 @@ module hub
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      queue_address[queue_tail] <= result_address;
-      queue_data[queue_tail] <= result_data;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [6:0]  address_q;
+    logic [63:0] data_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (result_valid && queue_tail == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address_q <= result_address;
+      data_q <= result_data;
     end
+
+    assign queue_address[entry] = address_q;
+    assign queue_data[entry] = data_q;
   end
 
   // write the master scales and broadcast the same word

@@ -3,6 +3,7 @@
 module inverse_sqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] in_power,
   output logic        out_valid,
@@ -62,6 +63,8 @@ module inverse_sqrt (
   logic [25:0] refine_high_7;
   logic [3:0]  shift_7;
   logic        zero_7;
+  logic [7:0]  stage_load;
+  logic [7:0]  stage_clk;
 
   // normalize by even shifts until bit 31 or 30 is set
   always_comb begin
@@ -225,84 +228,80 @@ module inverse_sqrt (
     end
   end
 
+  // gate each stage on its valid bit
+  assign stage_load = {valid_7, valid_6, valid_5, valid_4, valid_3, valid_2, valid_1, in_valid};
+
+  for (genvar stage = 0; stage < 8; stage++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // stage 1, normalized input
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      x_1 <= rounded;
-      shift_1 <= shift;
-      zero_1 <= in_power == 32'd0;
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    x_1 <= rounded;
+    shift_1 <= shift;
+    zero_1 <= in_power == 32'd0;
   end
 
   // stage 2, seed
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      x_2 <= x_1;
-      seed_2 <= seed;
-      shift_2 <= shift_1;
-      zero_2 <= zero_1;
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    x_2 <= x_1;
+    seed_2 <= seed;
+    shift_2 <= shift_1;
+    zero_2 <= zero_1;
   end
 
   // stage 3, partial products of x and the seed
-  always_ff @(posedge clk) begin
-    if (valid_2) begin
-      seed_low_3 <= x_2 * seed_2[7:0];
-      seed_high_3 <= x_2 * seed_2[15:8];
-      seed_3 <= seed_2;
-      shift_3 <= shift_2;
-      zero_3 <= zero_2;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    seed_low_3 <= x_2 * seed_2[7:0];
+    seed_high_3 <= x_2 * seed_2[15:8];
+    seed_3 <= seed_2;
+    shift_3 <= shift_2;
+    zero_3 <= zero_2;
   end
 
   // stage 4, u rounded up
-  always_ff @(posedge clk) begin
-    if (valid_3) begin
-      u_4 <= seed_product[30:14];
-      seed_4 <= seed_3;
-      shift_4 <= shift_3;
-      zero_4 <= zero_3;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    u_4 <= seed_product[30:14];
+    seed_4 <= seed_3;
+    shift_4 <= shift_3;
+    zero_4 <= zero_3;
   end
 
   // stage 5, partial products of u and the seed
-  always_ff @(posedge clk) begin
-    if (valid_4) begin
-      newton_low_5 <= u_4 * seed_4[7:0];
-      newton_high_5 <= u_4 * seed_4[15:8];
-      seed_5 <= seed_4;
-      shift_5 <= shift_4;
-      zero_5 <= zero_4;
-    end
+  always_ff @(posedge stage_clk[4]) begin
+    newton_low_5 <= u_4 * seed_4[7:0];
+    newton_high_5 <= u_4 * seed_4[15:8];
+    seed_5 <= seed_4;
+    shift_5 <= shift_4;
+    zero_5 <= zero_4;
   end
 
   // stage 6, w clamped at zero
-  always_ff @(posedge clk) begin
-    if (valid_5) begin
-      w_6 <= difference[34] ? 18'd0 : difference[33:16];
-      seed_6 <= seed_5;
-      shift_6 <= shift_5;
-      zero_6 <= zero_5;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    w_6 <= difference[34] ? 18'd0 : difference[33:16];
+    seed_6 <= seed_5;
+    shift_6 <= shift_5;
+    zero_6 <= zero_5;
   end
 
   // stage 7, partial products of w and the seed
-  always_ff @(posedge clk) begin
-    if (valid_6) begin
-      refine_low_7 <= w_6 * seed_6[7:0];
-      refine_high_7 <= w_6 * seed_6[15:8];
-      shift_7 <= shift_6;
-      zero_7 <= zero_6;
-    end
+  always_ff @(posedge stage_clk[6]) begin
+    refine_low_7 <= w_6 * seed_6[7:0];
+    refine_high_7 <= w_6 * seed_6[15:8];
+    shift_7 <= shift_6;
+    zero_7 <= zero_6;
   end
 
   // stage 8, refined root
-  always_ff @(posedge clk) begin
-    if (valid_7) begin
-      out_root <= refine_product[33:17];
-      out_shift <= shift_7;
-      out_zero <= zero_7;
-    end
+  always_ff @(posedge stage_clk[7]) begin
+    out_root <= refine_product[33:17];
+    out_shift <= shift_7;
+    out_zero <= zero_7;
   end
 
 endmodule

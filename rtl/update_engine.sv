@@ -5,6 +5,7 @@ module update_engine
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             feed_valid,
   input  logic [1:0][31:0] feed_power,
   input  logic [1:0][15:0] feed_amplitude,
@@ -114,6 +115,15 @@ module update_engine
   logic [1:0][15:0] new_scale;
   logic [31:0]      low_half;
 
+  // gated clocks
+  logic                    feed_clk;
+  logic [ROOT_LATENCY-1:0] tag_load;
+  logic                    product_clk;
+  logic                    final_clk;
+  logic [7:0]              part_clk;
+  logic                    partial_clk;
+  logic                    result_clk;
+
   // register the feed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,15 +133,20 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (feed_valid) begin
-      power_0 <= feed_power;
-      amplitude_0 <= feed_amplitude;
-      tone_0 <= feed_tone;
-      part_0 <= feed_part;
-      safe_0 <= feed_safe;
-      first_0 <= feed_first;
-    end
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (feed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    power_0 <= feed_power;
+    amplitude_0 <= feed_amplitude;
+    tone_0 <= feed_tone;
+    part_0 <= feed_part;
+    safe_0 <= feed_safe;
+    first_0 <= feed_first;
   end
 
   // two root lanes
@@ -139,6 +154,7 @@ module update_engine
     inverse_sqrt u_root (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (valid_0),
       .in_power  (power_0[lane]),
       .out_valid (root_valid[lane]),
@@ -157,23 +173,47 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_0) begin
-      tag_amplitude[0] <= amplitude_0;
-      tag_tone[0] <= tone_0;
-      tag_part[0] <= part_0;
-      tag_safe[0] <= safe_0;
-      tag_first[0] <= first_0;
-    end
-    for (int stage = 1; stage < ROOT_LATENCY; stage++) begin
-      if (tag_valid[stage-1]) begin
-        tag_amplitude[stage] <= tag_amplitude[stage-1];
-        tag_tone[stage] <= tag_tone[stage-1];
-        tag_part[stage] <= tag_part[stage-1];
-        tag_safe[stage] <= tag_safe[stage-1];
-        tag_first[stage] <= tag_first[stage-1];
+  // gate each tag stage on the valid bit that it takes
+  assign tag_load = {tag_valid[ROOT_LATENCY-2:0], valid_0};
+
+  for (genvar stage = 0; stage < ROOT_LATENCY; stage++) begin : g_tag
+    logic             tag_clk;
+    logic [1:0][15:0] amplitude_q;
+    logic [4:0]       tone_q;
+    logic [2:0]       part_q;
+    logic             safe_q;
+    logic             first_q;
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    if (stage == 0) begin : g_head
+      always_ff @(posedge tag_clk) begin
+        amplitude_q <= amplitude_0;
+        tone_q <= tone_0;
+        part_q <= part_0;
+        safe_q <= safe_0;
+        first_q <= first_0;
+      end
+    end else begin : g_shift
+      always_ff @(posedge tag_clk) begin
+        amplitude_q <= tag_amplitude[stage-1];
+        tone_q <= tag_tone[stage-1];
+        part_q <= tag_part[stage-1];
+        safe_q <= tag_safe[stage-1];
+        first_q <= tag_first[stage-1];
       end
     end
+
+    assign tag_amplitude[stage] = amplitude_q;
+    assign tag_tone[stage] = tone_q;
+    assign tag_part[stage] = part_q;
+    assign tag_safe[stage] = safe_q;
+    assign tag_first[stage] = first_q;
   end
 
   // multiply by the mask amplitude, in two halves of the root
@@ -192,17 +232,22 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[ROOT_LATENCY-1]) begin
-      low_product <= product_low;
-      high_product <= product_high;
-      shift_product <= root_shift;
-      zero_product <= root_zero;
-      tone_product <= tag_tone[ROOT_LATENCY-1];
-      part_product <= tag_part[ROOT_LATENCY-1];
-      safe_product <= tag_safe[ROOT_LATENCY-1];
-      first_product <= tag_first[ROOT_LATENCY-1];
-    end
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (tag_valid[ROOT_LATENCY-1]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    low_product <= product_low;
+    high_product <= product_high;
+    shift_product <= root_shift;
+    zero_product <= root_zero;
+    tone_product <= tag_tone[ROOT_LATENCY-1];
+    part_product <= tag_part[ROOT_LATENCY-1];
+    safe_product <= tag_safe[ROOT_LATENCY-1];
+    first_product <= tag_first[ROOT_LATENCY-1];
   end
 
   // sum the halves, shift back by the exponent and cap at one
@@ -226,14 +271,19 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_product) begin
-      ratio_final <= ratio;
-      tone_final <= tone_product;
-      part_final <= part_product;
-      safe_final <= safe_product;
-      first_final <= first_product;
-    end
+  clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (valid_product),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    ratio_final <= ratio;
+    tone_final <= tone_product;
+    part_final <= part_product;
+    safe_final <= safe_product;
+    first_final <= first_product;
   end
 
   // read the old scales on even parts
@@ -248,17 +298,23 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_read) begin
-      read_word <= part_final[2:1];
-    end
-  end
+  gated_register #(.WIDTH(2)) u_read_word (
+    .clk     (clk),
+    .enable  (scale_read),
+    .scan_en (scan_en),
+    .d       (part_final[2:1]),
+    .q       (read_word)
+  );
 
   // capture the old word straight from the macro
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      old_words[read_word] <= scale_read_data;
-    end
+  for (genvar word = 0; word < 4; word++) begin : g_old_word
+    gated_register #(.WIDTH(64)) u_word (
+      .clk     (clk),
+      .enable  (read_pending && read_word == 2'(word)),
+      .scan_en (scan_en),
+      .d       (scale_read_data),
+      .q       (old_words[word])
+    );
   end
 
   // The ratio and old-word buffers hold a single tone. The next tone can
@@ -270,13 +326,30 @@ module update_engine
   assign pair_min = ratio_final[1] < ratio_final[0] ? ratio_final[1] : ratio_final[0];
   assign tone_min = (part_final == 3'd0 || running_min > pair_min) ? pair_min : running_min;
 
-  always_ff @(posedge clk) begin
-    if (valid_final) begin
-      ratio_buffer[{part_final, 1'b0}] <= ratio_final[0];
-      ratio_buffer[{part_final, 1'b1}] <= ratio_final[1];
-      running_min <= tone_min;
+  for (genvar part = 0; part < 8; part++) begin : g_part
+    logic [1:0][15:0] ratio_q;
+
+    clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (valid_final && part_final == 3'(part)),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk[part])
+    );
+
+    always_ff @(posedge part_clk[part]) begin
+      ratio_q <= ratio_final;
     end
+
+    assign ratio_buffer[2*part +: 2] = ratio_q;
   end
+
+  gated_register #(.WIDTH(16)) u_running_min (
+    .clk     (clk),
+    .enable  (valid_final),
+    .scan_en (scan_en),
+    .d       (tone_min),
+    .q       (running_min)
+  );
 
   // start the tone output after its last part
   always_ff @(posedge clk) begin
@@ -292,13 +365,12 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_final && part_final == 3'd7) begin
-      out_tone <= tone_final;
-      out_safe <= safe_final;
-      out_first <= first_final;
-      out_min <= tone_min;
-    end
+  // The last part's gate also loads the tone's output registers.
+  always_ff @(posedge part_clk[7]) begin
+    out_tone <= tone_final;
+    out_safe <= safe_final;
+    out_first <= first_final;
+    out_min <= tone_min;
   end
 
   // scale two columns a cycle, the products split on the factor's bytes
@@ -325,14 +397,19 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_active) begin
-      partial_step <= out_step;
-      partial_tone <= out_tone;
-      for (int half = 0; half < 2; half++) begin
-        partial_low[half] <= old_scale[half] * factor[half][7:0];
-        partial_high[half] <= old_scale[half] * factor[half][15:8];
-      end
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (out_active),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_step <= out_step;
+    partial_tone <= out_tone;
+    for (int half = 0; half < 2; half++) begin
+      partial_low[half] <= old_scale[half] * factor[half][7:0];
+      partial_high[half] <= old_scale[half] * factor[half][15:8];
     end
   end
 
@@ -343,11 +420,13 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid && !partial_step[0]) begin
-      low_half <= new_scale;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_low_half (
+    .clk     (clk),
+    .enable  (partial_valid && !partial_step[0]),
+    .scan_en (scan_en),
+    .d       (new_scale),
+    .q       (low_half)
+  );
 
   // emit a word every second step
   always_ff @(posedge clk) begin
@@ -358,11 +437,16 @@ module update_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid && partial_step[0]) begin
-      result_address <= {partial_tone, partial_step[2:1]};
-      result_data <= {new_scale, low_half};
-    end
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (partial_valid && partial_step[0]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_address <= {partial_tone, partial_step[2:1]};
+    result_data <= {new_scale, low_half};
   end
 
   // follow the part order for the checks
