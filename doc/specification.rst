@@ -464,6 +464,17 @@ The SRAMs are clocked early from a branch of the register tree. This eases their
 hold and costs nothing on the read path, because read data is registered. The top's tree is
 balanced to the partitions' register arrivals as their timing views give them.
 
+In the partition, the data registers that load under an enable are clock-gated through
+``gated_register``, so that their flops are clocked only in the cycles in which they load. These
+are the row buffers of the intake and the row output, the fill meter's squares, sums and powers,
+the stage registers of the lanes and the lane array, and the pass engine's broadcast, read and
+scale words. Registers with a reset keep the free clock, apart from the output words on
+``ro_data``, ``fn_data`` and ``pn_data``, whose gates open when a word is sent and when it must be
+cleared. The gates of ``fn_data`` and ``pn_data`` stay open while the word is not zero, which keeps
+each equal to a plain register with a reset from any start state. The lanes' sign bits, the tag
+pipelines and the counters also keep the free clock, because a gate there would cost more power
+than it saves.
+
 The multipliers and the inverse square root are pipelined so that placed slack at SS, with scan,
 clock gates, variation and uncertainty, is within 5% of the period.
 

@@ -5,6 +5,7 @@ module fill_meter
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [2:0]   part_id,
   input  logic         drop,
   input  logic         second_row,
@@ -73,6 +74,7 @@ module fill_meter
   for (genvar i = 0; i < 8; i++) begin : g_square
     signed_square u_square (
       .clk          (clk),
+      .scan_en      (scan_en),
       .load_partial (write_valid),
       .load_square  (stage_valid[0]),
       .value        (write_data[16*i +: 16]),
@@ -81,41 +83,53 @@ module fill_meter
   end
 
   // add the squares in three stages
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      for (int i = 0; i < 4; i++) begin
-        part_sum[i] <= 32'(square[2*i]) + 32'(square[2*i+1]);
-      end
-    end
-    if (stage_valid[2]) begin
-      for (int i = 0; i < 2; i++) begin
-        pair_sum[i] <= 33'(part_sum[2*i]) + 33'(part_sum[2*i+1]);
-      end
-    end
-    if (stage_valid[3]) begin
-      word_sum <= 34'(pair_sum[0]) + 34'(pair_sum[1]);
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_part_sum
+    gated_register #(.WIDTH(32)) u_part_sum (
+      .clk     (clk),
+      .enable  (stage_valid[1]),
+      .scan_en (scan_en),
+      .d       (32'(square[2*i]) + 32'(square[2*i+1])),
+      .q       (part_sum[i])
+    );
   end
 
-  // accumulate the four words of a row
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      if (stage_first[4]) begin
-        accumulator <= 36'(word_sum);
-      end else begin
-        accumulator <= accumulator + 36'(word_sum);
-      end
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_pair_sum
+    gated_register #(.WIDTH(33)) u_pair_sum (
+      .clk     (clk),
+      .enable  (stage_valid[2]),
+      .scan_en (scan_en),
+      .d       (33'(part_sum[2*i]) + 33'(part_sum[2*i+1])),
+      .q       (pair_sum[i])
+    );
   end
+
+  gated_register #(.WIDTH(34)) u_word_sum (
+    .clk     (clk),
+    .enable  (stage_valid[3]),
+    .scan_en (scan_en),
+    .d       (34'(pair_sum[0]) + 34'(pair_sum[1])),
+    .q       (word_sum)
+  );
+
+  // accumulate the four words of a row
+  gated_register #(.WIDTH(36)) u_accumulator (
+    .clk     (clk),
+    .enable  (stage_valid[4]),
+    .scan_en (scan_en),
+    .d       (stage_first[4] ? 36'(word_sum) : accumulator + 36'(word_sum)),
+    .q       (accumulator)
+  );
 
   // round the row power up to units of 16
   assign row_power = accumulator[35:4] + 32'(accumulator[3:0] != 4'd0);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5] && stage_last[5] && !stage_row[5]) begin
-      first_power <= row_power;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_first_power (
+    .clk     (clk),
+    .enable  (stage_valid[5] && stage_last[5] && !stage_row[5]),
+    .scan_en (scan_en),
+    .d       (row_power),
+    .q       (first_power)
+  );
 
   // Report both powers a fixed time after the second row. When the second row follows the
   // first at once, its last word is summed 14 cycles after it reaches the port, so the
@@ -130,11 +144,13 @@ module fill_meter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_row) begin
-      tone <= second_tone;
-    end
-  end
+  gated_register #(.WIDTH(5)) u_tone (
+    .clk     (clk),
+    .enable  (second_row),
+    .scan_en (scan_en),
+    .d       (second_tone),
+    .q       (tone)
+  );
 
   assign report = (timer == 5'd1);
 
@@ -143,14 +159,23 @@ module fill_meter
       fn_valid <= 1'b0;
       fn_part <= '0;
       fn_tone <= '0;
-      fn_data <= '0;
     end else begin
       fn_valid <= report;
       fn_part <= report ? part_id : '0;
       fn_tone <= report ? tone : '0;
-      fn_data <= report ? {row_power, first_power} : '0;
     end
   end
+
+  // Open the gate on a report and while the word is not zero. A zero word
+  // would only be cleared again, so the register matches a plain one with a
+  // reset from any start state.
+  gated_register #(.WIDTH(64)) u_fn_data (
+    .clk     (clk),
+    .enable  (report || (fn_data != '0)),
+    .scan_en (scan_en),
+    .d       ((!rst_n || !report) ? '0 : {row_power, first_power}),
+    .q       (fn_data)
+  );
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     report |-> !(write_valid || (|stage_valid[4:0])))

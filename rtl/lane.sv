@@ -2,6 +2,7 @@
 
 module lane (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load_magnitude,
   input  logic        load_partial,
   input  logic        load_product,
@@ -39,19 +40,42 @@ module lane (
   assign real_part = coefficient[15:0];
   assign imag_part = coefficient[31:16];
 
+  // keep the sign bits on the free clock, since a clock gate draws more than two flops
   always_ff @(posedge clk) begin
     if (load_magnitude) begin
       real_negative <= real_part[15];
       imag_negative <= imag_part[15];
-      real_magnitude <= real_part[15] ? 16'(-real_part) : real_part;
-      imag_magnitude <= imag_part[15] ? 16'(-imag_part) : imag_part;
-      lane_scale <= scale;
     end
   end
+
+  gated_register #(.WIDTH(16)) u_real_magnitude (
+    .clk     (clk),
+    .enable  (load_magnitude),
+    .scan_en (scan_en),
+    .d       (real_part[15] ? 16'(-real_part) : real_part),
+    .q       (real_magnitude)
+  );
+
+  gated_register #(.WIDTH(16)) u_imag_magnitude (
+    .clk     (clk),
+    .enable  (load_magnitude),
+    .scan_en (scan_en),
+    .d       (imag_part[15] ? 16'(-imag_part) : imag_part),
+    .q       (imag_magnitude)
+  );
+
+  gated_register #(.WIDTH(16)) u_lane_scale (
+    .clk     (clk),
+    .enable  (load_magnitude),
+    .scan_en (scan_en),
+    .d       (scale),
+    .q       (lane_scale)
+  );
 
   // multiply by the scale
   multiplier u_real_scale (
     .clk          (clk),
+    .scan_en      (scan_en),
     .load_partial (load_partial),
     .load_product (load_product),
     .a            (real_magnitude),
@@ -61,6 +85,7 @@ module lane (
 
   multiplier u_imag_scale (
     .clk          (clk),
+    .scan_en      (scan_en),
     .load_partial (load_partial),
     .load_product (load_product),
     .a            (imag_magnitude),
@@ -86,16 +111,26 @@ module lane (
   assign emitted[31:16] = imag_negative_product ? 16'(-imag_truncated) : imag_truncated;
 
   // round the magnitude away from zero for the measured value
-  always_ff @(posedge clk) begin
-    if (load_rounded) begin
-      real_rounded <= real_product[30:15] + 16'(real_product[14:0] != '0);
-      imag_rounded <= imag_product[30:15] + 16'(imag_product[14:0] != '0);
-    end
-  end
+  gated_register #(.WIDTH(16)) u_real_rounded (
+    .clk     (clk),
+    .enable  (load_rounded),
+    .scan_en (scan_en),
+    .d       (real_product[30:15] + 16'(real_product[14:0] != '0)),
+    .q       (real_rounded)
+  );
+
+  gated_register #(.WIDTH(16)) u_imag_rounded (
+    .clk     (clk),
+    .enable  (load_rounded),
+    .scan_en (scan_en),
+    .d       (imag_product[30:15] + 16'(imag_product[14:0] != '0)),
+    .q       (imag_rounded)
+  );
 
   // square both parts
   multiplier u_real_square (
     .clk          (clk),
+    .scan_en      (scan_en),
     .load_partial (load_square_partial),
     .load_product (load_square),
     .a            (real_rounded),
@@ -105,6 +140,7 @@ module lane (
 
   multiplier u_imag_square (
     .clk          (clk),
+    .scan_en      (scan_en),
     .load_partial (load_square_partial),
     .load_product (load_square),
     .a            (imag_rounded),
@@ -112,10 +148,12 @@ module lane (
     .product      (imag_square)
   );
 
-  always_ff @(posedge clk) begin
-    if (load_power) begin
-      power <= real_square + imag_square;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_power (
+    .clk     (clk),
+    .enable  (load_power),
+    .scan_en (scan_en),
+    .d       (real_square + imag_square),
+    .q       (power)
+  );
 
 endmodule

@@ -5,6 +5,7 @@ module lane_array
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [2:0]            part_id,
   input  logic                  hold,
   input  logic                  item_valid,
@@ -129,6 +130,7 @@ module lane_array
 
     lane u_lane (
       .clk                 (clk),
+      .scan_en             (scan_en),
       .load_magnitude      (!hold && item_valid),
       .load_partial        (!hold && valid[MAGNITUDE]),
       .load_product        (!hold && valid[PARTIAL]),
@@ -151,43 +153,44 @@ module lane_array
 
   // add the lanes, one adder a stage
   logic [32:0] pair_sum [LANES/2];
+  logic [33:0] lane_sum_next;
   logic [33:0] lane_sum;
 
-  always_ff @(posedge clk) begin
-    if (!hold && valid[LANE_POWER]) begin
-      for (int i = 0; i < LANES / 2; i++) begin
-        pair_sum[i] <= 33'(lane_power[2*i]) + 33'(lane_power[2*i+1]);
-      end
-    end
+  for (genvar i = 0; i < LANES / 2; i++) begin : g_pair_sum
+    gated_register #(.WIDTH(33)) u_pair_sum (
+      .clk     (clk),
+      .enable  (!hold && valid[LANE_POWER]),
+      .scan_en (scan_en),
+      .d       (33'(lane_power[2*i]) + 33'(lane_power[2*i+1])),
+      .q       (pair_sum[i])
+    );
   end
 
   if (LANES == 4) begin : g_sum_four
-    always_ff @(posedge clk) begin
-      if (!hold && valid[PAIR_SUM]) begin
-        lane_sum <= 34'(pair_sum[0]) + 34'(pair_sum[1]);
-      end
-    end
+    assign lane_sum_next = 34'(pair_sum[0]) + 34'(pair_sum[1]);
   end else begin : g_sum_two
-    always_ff @(posedge clk) begin
-      if (!hold && valid[PAIR_SUM]) begin
-        lane_sum <= 34'(pair_sum[0]);
-      end
-    end
+    assign lane_sum_next = 34'(pair_sum[0]);
   end
+
+  gated_register #(.WIDTH(34)) u_lane_sum (
+    .clk     (clk),
+    .enable  (!hold && valid[PAIR_SUM]),
+    .scan_en (scan_en),
+    .d       (lane_sum_next),
+    .q       (lane_sum)
+  );
 
   // accumulate both rows of the tone
   logic [35:0] accumulator [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_accumulator
-    always_ff @(posedge clk) begin
-      if (!hold && valid[LANE_SUM] && (tag_row[LANE_SUM] == r)) begin
-        if (tag_row_first[LANE_SUM]) begin
-          accumulator[r] <= 36'(lane_sum);
-        end else begin
-          accumulator[r] <= accumulator[r] + 36'(lane_sum);
-        end
-      end
-    end
+    gated_register #(.WIDTH(36)) u_accumulator (
+      .clk     (clk),
+      .enable  (!hold && valid[LANE_SUM] && (tag_row[LANE_SUM] == r)),
+      .scan_en (scan_en),
+      .d       (tag_row_first[LANE_SUM] ? 36'(lane_sum) : accumulator[r] + 36'(lane_sum)),
+      .q       (accumulator[r])
+    );
   end
 
   // round each row power up to units of 16
@@ -201,11 +204,13 @@ module lane_array
 
   assign row_done = !hold && valid[ACCUMULATED] && tag_row_last[ACCUMULATED];
 
-  always_ff @(posedge clk) begin
-    if (row_done && !tag_row[ACCUMULATED]) begin
-      first_power <= row_power[0];
-    end
-  end
+  gated_register #(.WIDTH(32)) u_first_power (
+    .clk     (clk),
+    .enable  (row_done && !tag_row[ACCUMULATED]),
+    .scan_en (scan_en),
+    .d       (row_power[0]),
+    .q       (first_power)
+  );
 
   // hold the tone's powers until the partition's slot
   logic        waiting;
@@ -229,31 +234,49 @@ module lane_array
   always_ff @(posedge clk) begin
     if (row_done && tag_row[ACCUMULATED]) begin
       countdown <= part_id;
-      waiting_tone <= tag_tone[ACCUMULATED];
     end else if (!hold && waiting && (countdown != '0)) begin
       countdown <= countdown - 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done && tag_row[ACCUMULATED]) begin
-      waiting_data <= {row_power[1], first_power};
-    end
-  end
+  gated_register #(.WIDTH(5)) u_waiting_tone (
+    .clk     (clk),
+    .enable  (row_done && tag_row[ACCUMULATED]),
+    .scan_en (scan_en),
+    .d       (tag_tone[ACCUMULATED]),
+    .q       (waiting_tone)
+  );
+
+  gated_register #(.WIDTH(64)) u_waiting_data (
+    .clk     (clk),
+    .enable  (row_done && tag_row[ACCUMULATED]),
+    .scan_en (scan_en),
+    .d       ({row_power[1], first_power}),
+    .q       (waiting_data)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pn_valid <= 1'b0;
       pn_part <= '0;
       pn_tone <= '0;
-      pn_data <= '0;
     end else begin
       pn_valid <= send;
       pn_part <= send ? part_id : '0;
       pn_tone <= send ? waiting_tone : '0;
-      pn_data <= send ? waiting_data : '0;
     end
   end
+
+  // Open the gate in the slot and while the word is not zero. A zero word
+  // would only be cleared again, so the register matches a plain one with a
+  // reset from any start state.
+  gated_register #(.WIDTH(64)) u_pn_data (
+    .clk     (clk),
+    .enable  (send || (pn_data != '0)),
+    .scan_en (scan_en),
+    .d       ((!rst_n || !send) ? '0 : waiting_data),
+    .q       (pn_data)
+  );
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (row_done && tag_row[ACCUMULATED]) |-> !waiting || send)

@@ -2,6 +2,7 @@
 
 module multiplier (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load_partial,
   input  logic        load_product,
   input  logic [15:0] a,
@@ -9,17 +10,24 @@ module multiplier (
   output logic [31:0] product
 );
 
-  logic [19:0] partial [4];
-  logic [31:0] sum;
+  logic [3:0][19:0] partial_next;
+  logic [3:0][19:0] partial;
+  logic [31:0]      sum;
 
   // multiply by each nibble of b
-  always_ff @(posedge clk) begin
-    if (load_partial) begin
-      for (int n = 0; n < 4; n++) begin
-        partial[n] <= 20'(a) * 20'(b[4*n +: 4]);
-      end
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      partial_next[n] = 20'(a) * 20'(b[4*n +: 4]);
     end
   end
+
+  gated_register #(.WIDTH(80)) u_partial (
+    .clk     (clk),
+    .enable  (load_partial),
+    .scan_en (scan_en),
+    .d       (partial_next),
+    .q       (partial)
+  );
 
   // add the shifted partial products
   assign sum = 32'(partial[0])
@@ -27,10 +35,12 @@ module multiplier (
              + (32'(partial[2]) << 8)
              + (32'(partial[3]) << 12);
 
-  always_ff @(posedge clk) begin
-    if (load_product) begin
-      product <= sum;
-    end
-  end
+  gated_register #(.WIDTH(32)) u_product (
+    .clk     (clk),
+    .enable  (load_product),
+    .scan_en (scan_en),
+    .d       (sum),
+    .q       (product)
+  );
 
 endmodule

@@ -317,11 +317,13 @@ module pass_engine
   );
 
   // scale reads happen in non-held cycles only, so a read followed by a held cycle parks its word
-  always_ff @(posedge clk) begin
-    if (hold && scale_read_last) begin
-      scale_skid <= scale_data;
-    end
-  end
+  gated_register #(.WIDTH(64)) u_scale_skid (
+    .clk     (clk),
+    .enable  (hold && scale_read_last),
+    .scan_en (scan_en),
+    .d       (scale_data),
+    .q       (scale_skid)
+  );
 
   // no broadcast word may land in a tone that the emit pass is half way through reading
   logic       emit_tone_open;
@@ -409,10 +411,12 @@ module pass_engine
     .q       (item_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (!hold && b_scale_read) begin
-      item_scale <= scale_read_last ? scale_data : scale_skid;
-    end
-  end
+  gated_register #(.WIDTH(64)) u_item_scale (
+    .clk     (clk),
+    .enable  (!hold && b_scale_read),
+    .scan_en (scan_en),
+    .d       (scale_read_last ? scale_data : scale_skid),
+    .q       (item_scale)
+  );
 
 endmodule

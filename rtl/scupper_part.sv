@@ -113,6 +113,7 @@ module scupper_part
   fill_meter u_meter (
     .clk         (clk),
     .rst_n       (meter_rst_n),
+    .scan_en     (scan_en),
     .part_id     (part_q),
     .drop        (drop),
     .second_row  (second_row),
@@ -182,6 +183,7 @@ module scupper_part
   lane_array u_lanes (
     .clk            (clk),
     .rst_n          (lanes_rst_n),
+    .scan_en        (scan_en),
     .part_id        (part_q),
     .hold           (hold),
     .item_valid     (item_valid),

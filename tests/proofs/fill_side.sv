@@ -103,6 +103,7 @@ module fill_side
   fill_meter u_meter (
     .clk         (clk),
     .rst_n       (meter_rst_n),
+    .scan_en     (scan_en),
     .part_id     (part_q),
     .drop        (drop),
     .second_row  (second_row),
