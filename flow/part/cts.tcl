@@ -38,6 +38,23 @@ clock_tree_synthesis -buf_list $part_clock_buffers -root_buf $part_clock_root_bu
   -max_skew $part_clock_max_skew
 report_cts -out_file $part_reports/4_1_cts_tree.rpt
 
+# Return 1 when a tree buffer reaches the clock port through buffers alone.
+# A memory hung on a branch behind a clock gate would lose its clock
+# whenever that gate is shut.
+proc on_free_clock {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
 # Hang each memory on the tree at the net whose arrival comes closest to the
 # set lead before the registers' mean, so that it is clocked early. The early
 # clock gives the memory inputs their hold time and costs the read paths
@@ -54,7 +71,7 @@ foreach pin [all_registers -clock_pins] {
 set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $part_memory_clock_lead}]
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]] || ![on_free_clock $inst]} {
     continue
   }
   set output [$inst findITerm Y]

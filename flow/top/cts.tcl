@@ -86,6 +86,7 @@ if {[llength $memory_pins] != $top_memory_count} {
 # kept small, because the egress entries spread over the east column and
 # long leaf wires there slowed the clock edges beyond the slew limit.
 clock_tree_synthesis -buf_list $top_clock_buffers -root_buf $top_clock_root_buffer \
+  -sink_clustering_buffer $top_clock_leaf_buffers \
   -max_skew $top_clock_max_skew -max_sink_slew $top_clock_max_sink_slew \
   -sink_clustering_size $top_clock_cluster_size -sink_clustering_max_diameter $top_clock_cluster_diameter
 report_cts -out_file $top_reports/4_1_cts_tree.rpt
@@ -93,10 +94,27 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
+# Return 1 when a tree buffer reaches the clock port through buffers alone.
+# A memory hung on a branch behind a clock gate would lose its clock
+# whenever that gate is shut.
+proc on_free_clock {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
 # candidate nets of the tree, with their arrivals
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]] || ![on_free_clock $inst]} {
     continue
   }
   set output [$inst findITerm Y]

@@ -107,6 +107,7 @@ set top_seed 1
 # clock tree
 set top_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set top_clock_root_buffer BUFx12f_ASAP7_75t_L
+set top_clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set top_clock_wire_layer M5
 set top_clock_min_layer M4
 set top_clock_max_skew 30
