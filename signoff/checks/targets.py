@@ -9,6 +9,8 @@ import sys
 PARTITIONS = 8
 SLVT_SHARE_MAX = 0.32
 UTILIZATION_START = 0.53
+# cell area of the partition's floorplan at RTL freeze, releases 1.0 to 1.2
+FROZEN_CELL_AREA_UM2 = 4031.37
 CHANNEL_MAX_UM = 10.0
 IR_DROP_TOTAL_PCT = 3.0
 RAILS = ("VDD", "VSS")
@@ -130,17 +132,24 @@ def main():
         check(name, share <= SLVT_SHARE_MAX,
               f"{slvt} of {cells} cells, {100 * share:.1f}%, at most {100 * SLVT_SHARE_MAX:.0f}%")
 
-    # The width is rounded up to its step, so the outline passes when it holds
-    # the cells at or below the starting utilization and one step less would not.
+    # The width was rounded up to its step at RTL freeze, so that the outline
+    # held the cells of the freeze at or below the starting utilization and
+    # one step less would not. The outline has been frozen since, so a later
+    # netlist must fit it at or below the starting utilization, and the
+    # outline must still be the one that the freeze's cells gave.
     x0, y0, x1, y1 = floorplan["die"]
     width, height = x1 - x0, y1 - y0
     free = width * height - floorplan["macro_area"]
     narrower_free = (width - arguments.width_step) * height - floorplan["macro_area"]
     utilization = floorplan["cell_area"] / free
-    narrower = floorplan["cell_area"] / narrower_free
-    check("part_utilization", utilization <= UTILIZATION_START < narrower,
+    check("part_utilization", utilization <= UTILIZATION_START,
           f"{100 * utilization:.2f}% of {width:.3f} x {height:.3f} um less {floorplan['macro_area']:.1f} um2 of macros, "
-          f"{100 * narrower:.2f}% one {arguments.width_step} um step narrower, start {100 * UTILIZATION_START:.0f}%")
+          f"start {100 * UTILIZATION_START:.0f}%")
+    frozen = FROZEN_CELL_AREA_UM2 / free
+    frozen_narrower = FROZEN_CELL_AREA_UM2 / narrower_free
+    check("part_outline", frozen <= UTILIZATION_START < frozen_narrower,
+          f"the freeze's {FROZEN_CELL_AREA_UM2:.1f} um2 of cells fill {100 * frozen:.2f}% of it and "
+          f"{100 * frozen_narrower:.2f}% one {arguments.width_step} um step narrower, start {100 * UTILIZATION_START:.0f}%")
     x0, y0, x1, y1 = part["die"]
     final_free = (x1 - x0) * (y1 - y0) - part["macro_area"]
     print(f"checks: note the routed partition fills {100 * part['cell_area'] / final_free:.1f}% of the same area")
