@@ -9,7 +9,8 @@ import sys
 PARTITIONS = 8
 SLVT_SHARE_MAX = 0.32
 UTILIZATION_START = 0.53
-# cell area of the partition's floorplan at RTL freeze, releases 1.0 to 1.2
+# cell area of the partition's floorplan in release 1.2, the last netlist before
+# the power recovery of release 1.3
 FROZEN_CELL_AREA_UM2 = 4031.37
 CHANNEL_MAX_UM = 10.0
 IR_DROP_TOTAL_PCT = 3.0
