@@ -1,18 +1,21 @@
 Scupper-VPC Design Review
 =========================
 
-The architecture was reviewed before any design work, from the requirements and the plan
-alone. Each finding is a concrete case worked through the plan that shows a fault. The plan was
-changed for every finding, and *Scupper-VPC Specification* holds the changed rules. Findings 11
-and 12 come from the same kind of review of the symbol sync rules, and findings 13 to 18 from
-the review of release 1.2's status packet and of the ECO stage that took it into the layout.
+The architecture was reviewed before any design work, from the requirements and the plan alone.
+Each finding is a concrete case worked through the plan that shows a fault. The plan was changed
+for every finding, and *Scupper-VPC Specification* holds the changed rules. Findings 11 and 12
+come from the same kind of review of the symbol sync rules, and findings 13 to 18 from the review
+of release 1.2's status packet and of the ECO stage that took it into the layout. Findings 19 and
+20 come from the power measurement of release 1.2's layouts, and finding 21 from the ECO stage's
+check of its own patch.
 
 Each row names the test or run that covers the finding and its result in the closing run
-(``runs/08_closing_run.rst``). Testbench runs are those of the top-level testbench
-(``tb/scupper_tb.sv``), selected by ``+test=NAME``, and run in the ``bench`` check of each sign-off
-run. Every testbench run compares every emitted row with the reference model and checks it
-against its mask. RTL assertions are armed in every testbench run. No row has a test still
-missing.
+(``runs/08_closing_run.rst``), or, from finding 13 on, in the release run that made the change
+(``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``). Testbench runs are those of the
+top-level testbench (``tb/scupper_tb.sv``), selected by ``+test=NAME``, and run in the ``bench`` check
+of each sign-off run. Every testbench run compares every emitted row with the reference model and
+checks it against its mask. RTL assertions are armed in every testbench run. No row has a test
+still missing.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +187,7 @@ missing.
        taken over. A missed change is left to the sign-off ``equiv`` check against the new
        netlist, which fails the ECO's layout.
      - ``equiv`` and ``rtl`` of the ECO's sign-off run
-     - passes; rare changes stay open
+     - passes; finding 21 stops rare changes before layout
    * - 17
      - The stage counted only the nets that it gave to the router, while the router also rewired
        5 untouched base nets. The last report kept the repair's partition margins, so setup read
@@ -202,4 +205,38 @@ missing.
      - A taken-over net counts by its driver alone. ``make eco-final`` fails when the committed
        ``[frozen]`` list differs from the stage's report.
      - ECO stage report; ``frozen.ok`` step of ``make eco-final``
+     - passes
+   * - 19
+     - On the workload the partition drew 23.70 mW against the release's 21.3 mW. Its 2,668
+       registers with enables in the fill meter and the lanes were flops clocked in every cycle
+       behind a hold multiplexer, about 1.4 uW each, while the fill meter loads in about 11% of
+       the cycles.
+     - medium
+     - Every wide data register that loads under an enable is clocked through
+       ``gated_register``: 65 gates more, 74 in all, for 2,813 registers. The output words
+       ``fn_data`` and ``pn_data`` keep their reset, because their gates open on a report and
+       while the word is not zero. Sign bits, tags and counters keep the free clock.
+     - sign-off ``power`` goal of the partition, ``equiv``, ``rtl``, ``gatesim``, partition
+       bench, coverage and mutants
+     - 20.69 mW, passes
+   * - 20
+     - The spine's own cells drew 27.4 mW against 24.4 mW. The update engine's 2,039 registers
+       with enables drew 3.0 mW, clocked in every cycle, while its valid bits are set in about
+       47% of the cycles. The hub's write queue and norm capture lost 0.5 mW the same way.
+     - medium
+     - The data registers of the update engine, of the inverse square root lanes, of the norm
+       capture and of the write queue are clocked through clock gates, one for each load
+       condition: 50 gates for 2,401 registers. Registers with a reset are unchanged.
+     - sign-off ``power`` goal of the top, ``equiv``, ``rtl``, ``gatesim``, top bench, coverage
+       and mutants
+     - spine 23.92 mW, passes
+   * - 21
+     - The ECO stage left a change that its 2,048 patterns did not show to the sign-off ``equiv``
+       check after layout, so such a change reached the routed top unpatched.
+     - medium
+     - Before any layout work the stage writes the base's netlist with the patch applied and
+       proves it equal to the new netlist with the equivalence checker. A difference or an
+       undecided result stops the stage.
+     - ``make faults`` case ``eco_equivalence`` (a last-block compare changed from 63 to 62 stops
+       the stage), ``make eco-test``
      - passes

@@ -98,7 +98,9 @@ Smaller differences:
 * At the top the estimate puts 0.19 mW of switching on the partitions' output pins, where
   sign-off puts none.
 * The top's figure on both sides leaves out the eight partitions' own power, because their
-  timing views carry none.
+  timing views carry none and these ``--only power`` runs had no partition sign-off run beside
+  them. A whole sign-off run of the top adds each partition at its own run's ``power_mw``
+  (``levels``), as release 1.3's run record shows.
 
 What follows
 ------------
