@@ -1,8 +1,8 @@
-f76604b341ed36708412d993781ece1e  build/part/1_synth.v
-ec228c1692432891bc21d72aa994ea90  build/part/6_final.def
+17e7c506c1cc7b6f9a1d041ebefcd611  build/part/1_synth.v
+0586cb84eebdbccbe088841ebcae2e1e  build/part/6_final.def
 48de26df48dcb4378c27ce7138f3d8df  build/part/scupper_part.lef
-0fd02b6266018bea7254944fae45779f  build/part/scupper_part_slow.lib
-8e23ae152365cd0c3c35bd7690232760  build/part/scupper_part_fast.lib
-7e3f34b8ca73e7a41e833f9218cd05ef  build/part/scupper_part_typical.lib
-0d973cbd37e5fe3a623d6a12610220c1  build/top/1_synth.v
-d22231aef99117a451bb82acdb9d5e78  build/top/6_final.def
+114e3ce3baee2169eeb636a6c5d6d31d  build/part/scupper_part_slow.lib
+06858838b7759b8671895558a399866e  build/part/scupper_part_fast.lib
+49c233f2ac8ff6226f490273b5e974f0  build/part/scupper_part_typical.lib
+0261b22896a867f16185f3b026069738  build/top/1_synth.v
+c899c8c1b1e8e077e9b3f792d66402a7  build/top/6_final.def
