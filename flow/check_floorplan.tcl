@@ -56,10 +56,20 @@ if {[dict exists $figures width_um] && [dict exists $figures cell_area_um2] && [
   set cells [dict get $figures cell_area_um2]
   set macros [dict get $figures macro_area_um2]
   set outline_width [dict get $figures width_um]
-  set start [expr {$cells / ($outline_width * $part_height - $macros)}]
-  set narrower [expr {$cells / (($outline_width - $part_width_step) * $part_height - $macros)}]
-  check starting_utilization [expr {$start <= $part_utilization && $narrower > $part_utilization}] \
-    [format "%.3f at %.3f um, %.3f one step narrower, target %.2f" $start $outline_width $narrower $part_utilization]
+  set free [expr {$outline_width * $part_height - $macros}]
+  set narrower_free [expr {($outline_width - $part_width_step) * $part_height - $macros}]
+  set start [expr {$cells / $free}]
+  check starting_utilization [expr {$start <= $part_utilization}] \
+    [format "%.3f at %.3f um, target %.2f" $start $outline_width $part_utilization]
+
+  # The outline is frozen, so it must still be the one that the frozen
+  # netlist's cells gave: at or below the target, and over it one step
+  # narrower.
+  set frozen [expr {$part_frozen_cell_area / $free}]
+  set frozen_narrower [expr {$part_frozen_cell_area / $narrower_free}]
+  check frozen_outline [expr {$frozen <= $part_utilization && $frozen_narrower > $part_utilization}] \
+    [format "frozen cells %.1f um2 at %.3f, %.3f one step narrower, target %.2f" \
+      $part_frozen_cell_area $frozen $frozen_narrower $part_utilization]
   check outline_matches_floorplan [expr {abs($outline_width * $dbu - $width) <= $epsilon}] \
     "database width [um $width] um, floorplan width $outline_width um"
 } else {

@@ -185,7 +185,8 @@ checks-targets:
 	@$(PYTHON) $(CHECKS_SCRIPTS)/targets.py --part-floorplan $(CHECKS_DIR)/part_floorplan.figures \
 	  --part $(CHECKS_DIR)/part.figures --top $(CHECKS_DIR)/top.figures \
 	  --part-report $(CHECKS_PART_REPORT) --top-report $(CHECKS_TOP_REPORT) \
-	  --width-step $$(echo 'source flow/part/settings.tcl; puts $$part_width_step' | tclsh)
+	  --width-step $$(echo 'source flow/part/settings.tcl; puts $$part_width_step' | tclsh) \
+	  --frozen-cell-area $$(echo 'source flow/part/settings.tcl; puts $$part_frozen_cell_area' | tclsh)
 
 checks-clean:
 	rm -rf $(CHECKS_DIR)

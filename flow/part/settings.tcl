@@ -9,6 +9,11 @@ set part_utilization 0.53
 # from the netlist and reports where the two part.
 set part_frozen_width 114.048
 
+# Cell area of the floorplan in release 1.2, the last netlist before the
+# power recovery. The checks judge the frozen outline with it, since later
+# netlists fill the outline less.
+set part_frozen_cell_area 4031.37
+
 # macros
 set part_bank_master fakeram_256x128
 set part_scale_master fakeram7_128x64

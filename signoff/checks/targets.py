@@ -9,9 +9,6 @@ import sys
 PARTITIONS = 8
 SLVT_SHARE_MAX = 0.32
 UTILIZATION_START = 0.53
-# cell area of the partition's floorplan in release 1.2, the last netlist before
-# the power recovery of release 1.3
-FROZEN_CELL_AREA_UM2 = 4031.37
 CHANNEL_MAX_UM = 10.0
 IR_DROP_TOTAL_PCT = 3.0
 RAILS = ("VDD", "VSS")
@@ -103,6 +100,8 @@ def main():
     parser.add_argument("--part", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--width-step", type=float, required=True)
+    parser.add_argument("--frozen-cell-area", type=float, required=True,
+                        help="cell area of the floorplan whose outline was frozen, um2")
     parser.add_argument("--part-report", required=True)
     parser.add_argument("--top-report", required=True)
     arguments = parser.parse_args()
@@ -146,10 +145,10 @@ def main():
     check("part_utilization", utilization <= UTILIZATION_START,
           f"{100 * utilization:.2f}% of {width:.3f} x {height:.3f} um less {floorplan['macro_area']:.1f} um2 of macros, "
           f"start {100 * UTILIZATION_START:.0f}%")
-    frozen = FROZEN_CELL_AREA_UM2 / free
-    frozen_narrower = FROZEN_CELL_AREA_UM2 / narrower_free
+    frozen = arguments.frozen_cell_area / free
+    frozen_narrower = arguments.frozen_cell_area / narrower_free
     check("part_outline", frozen <= UTILIZATION_START < frozen_narrower,
-          f"the freeze's {FROZEN_CELL_AREA_UM2:.1f} um2 of cells fill {100 * frozen:.2f}% of it and "
+          f"the freeze's {arguments.frozen_cell_area:.1f} um2 of cells fill {100 * frozen:.2f}% of it and "
           f"{100 * frozen_narrower:.2f}% one {arguments.width_step} um step narrower, start {100 * UTILIZATION_START:.0f}%")
     x0, y0, x1, y1 = part["die"]
     final_free = (x1 - x0) * (y1 - y0) - part["macro_area"]
