@@ -8,9 +8,9 @@ notes give you what you need to place the top in a chip and to place the partiti
 derivative. The behaviour at the ports is specified in *Scupper-VPC Interface*, and the
 floorplan, clocking and budgets are derived in *Scupper-VPC Specification*.
 
-Every figure here was measured on the routed layouts of the release run (commit 3043452,
-``build/part`` and ``build/top``), and the command given with it regenerates it from the current
-layouts.
+Every figure here was measured on the routed layouts of release 1.3's recorded run (commit
+4d0c964, ``build/part`` and ``build/top``), and the command given with it regenerates it from the
+current layouts.
 
 Outline and pins
 ----------------
@@ -96,40 +96,41 @@ analysis takes 2 mW for each 256x128 and 64x256 SRAM, 1.5 mW for the 256x64 and 
 =======  ===============  ================  ==============  ====================================
 rail     partition        top               sum, limit 3%   worst place at the top
 =======  ===============  ================  ==============  ====================================
-``VDD``  0.485% (3.4 mV)  1.641% (11.5 mV)  2.126%          east edge, by the ``out_*`` port
-                                                            buffers (556.1, 156.9 um)
-``VSS``  0.475% (3.3 mV)  1.336% (9.4 mV)   1.811%          ``u_part3`` (174.5, 48.1 um)
+``VDD``  0.485% (3.4 mV)  1.594% (11.2 mV)  2.079%          the hub's master scale SRAM,
+                                                            ``u_hub.u_scale`` (548.0, 214.9 um)
+``VSS``  0.475% (3.3 mV)  1.221% (8.6 mV)   1.696%          east edge, by the ``out_*`` port
+                                                            buffers (555.8, 157.1 um)
 =======  ===============  ================  ==============  ====================================
 
 Each level's drop comes from the ``ir`` check of that level's sign-off run, and
 ``make checks-targets`` adds the two levels' drops per rail from the levels' sign-off reports. The
 partition's worst point is at its scale memory. The top's worst point on ``VDD`` lies about
-31 um east of the last bump column, so your bumps should cover the east edge at least as well.
+23 um east of the last bump column, so your bumps should cover the east edge at least as well.
 
 Clock
 -----
 
 There is one clock, ``clk``, in both modes, with no generated clocks. Each level builds its own
 tree, and the top balances its tree to the partitions' register arrivals. The SRAMs are clocked
-early on purpose, about 41 ps before the registers in the partition at SS.
+early on purpose, about 42 ps before the registers in the partition at SS.
 
 The table gives the insertion delay from the ``clk`` pin to the registers, midway between the
 early and late arrival, as ``make checks-port-clocks`` measures it on each level with extracted
-parasitics. It leaves out the delay of the constraints' driving cell on ``clk`` (4.4 ps at SS
-and 2.5 ps at FF at the top).
+parasitics. It leaves out the delay of the constraints' driving cell on ``clk`` (4.8 ps at SS
+and 2.7 ps at FF at the top).
 
 ==========================  ===========================  ===========================
 registers                   SS, min / mean / max (ps)    FF, min / mean / max (ps)
 ==========================  ===========================  ===========================
-top, spine                  387.9 / 417.7 / 469.4        244.8 / 260.4 / 292.5
-top, each partition's mean  442.0 to 450.2               270.5 to 277.6
-top, SRAMs                  337.0 / 398.8 / 410.5        213.5 / 248.4 / 256.8
-partition alone             159.1 / 163.5 / 168.6        90.4 / 95.3 / 99.7
+top, spine                  403.6 / 419.7 / 443.4        249.8 / 263.5 / 285.0
+top, each partition's mean  434.2 to 447.7               266.8 to 274.9
+top, SRAMs                  353.5 / 397.0 / 406.4        222.6 / 244.1 / 249.4
+partition alone             156.5 / 162.5 / 171.3        89.6 / 95.3 / 103.0
 ==========================  ===========================  ===========================
 
 The top's port budgets (425 ps on inputs, 470 ps on outputs) count from the mean arrival at the
 spine's registers. You must therefore clock the neighbouring registers that talk to Scupper-VPC
-as if their edge came 417.7 ps after the edge at the ``clk`` pin at SS and 260.4 ps after it at
+as if their edge came 419.7 ps after the edge at the ``clk`` pin at SS and 263.5 ps after it at
 FF. The registers behind the ports sit close to that mean, as the next table shows. The offset
 is the mean of a group less the spine's mean, and the distance is the largest gap between one
 register of the group and the spine's mean.
@@ -137,14 +138,14 @@ register of the group and the spine's mean.
 ===============  =====  =========  ===============  ===============  ================
 port group       ports  registers  offset, SS (ps)  offset, FF (ps)  distance, SS (ps)
 ===============  =====  =========  ===============  ===============  ================
-``in_*`` inputs  516    1,033      -1.2             -3.0             12.7
-``out_ready``    1      9          +22.3            +7.3             27.7
-``rst_n``        1      2          +6.8             +1.7             6.8
-``scan_in``      8      8          +29.8            +14.7            31.7
-``in_ready``     1      1          +7.6             +2.5             7.6
-``out_*``        514    514        +24.7            +11.5            35.9
-``err_sync``     1      1          +5.7             +1.9             5.7
-``scan_out``     8      8          +25.6            +13.6            35.2
+``in_*`` inputs  516    1,033      -5.0             -5.6             11.4
+``out_ready``    1      9          +15.9            +4.9             16.5
+``rst_n``        1      2          +6.8             +2.6             6.8
+``scan_in``      8      8          +24.6            +9.8             25.6
+``in_ready``     1      1          +7.5             +3.3             7.5
+``out_*``        514    514        -1.1             +1.8             16.5
+``err_sync``     1      1          +5.3             +1.6             5.3
+``scan_out``     8      8          +5.5             +4.7             21.5
 ===============  =====  =========  ===============  ===============  ================
 
 The full tables and the partition's own port groups are in
@@ -167,9 +168,10 @@ built, the procedure returns ``-clock clk`` alone.
 Which registers are counted depends on the session. The sign-off timing of the top reads each
 partition as a macro with its timing view, and macros are left out of the mean, so the reference is
 a spine register. The flat check (``make checks-flat-timing``) counts the registers of both levels,
-so its reference is a partition register that the clock reaches 22 to 27 ps later, and its port
-slacks differ from the sign-off's by as much. That check runs without the layout database, where
-the helper cannot tell the SRAMs from registers, so their 27 clock pins are counted too.
+so its reference is a partition register, which the clock reached 22 to 27 ps later in releases
+1.1 and 1.2, and its port slacks differ from the sign-off's by as much. That check runs without the
+layout database, where the helper cannot tell the SRAMs from registers, so their 27 clock pins are
+counted too.
 
 The table gives the reference at SS on the routed tops of release 1.1 (``build/top``) and release
 1.2 (``build/eco/top``), each with its own parasitics. One session times the top alone with the
@@ -184,6 +186,10 @@ top alone  1.2      8,987      422.058   ``u_ingress.skid_data[272]``         45
 flat       1.1      61,118     446.847   ``u_part6/u_meter.pair_sum[1][30]``  478.5   415.2
 flat       1.2      61,118     446.849   ``u_part6/u_intake.u_data.q[116]``   480.1   413.6
 =========  =======  =========  ========  ===================================  ======  ======
+
+In release 1.3's recorded run (commit 4d0c964), the sign-off timing of the top alone at SS counts
+from ``u_egress.g_entry[4].data_q[135]``, with a late arrival of 457.9 ps and an early one of
+394.5 ps.
 
 Around the mean the registers lie so close together that the choice among them turns on the last
 digits of the extraction. Registers with the same mean arrival still differ in the spread between
@@ -265,13 +271,14 @@ at 100 MHz (10 ns).
 =======  =========================  ====================  ====================
 chains   partition chain (flops)    spine segment         top chain (flops)
 =======  =========================  ====================  ====================
-0 to 6   814                        1,123                 7,635
-7        815                        1,124                 7,644
+0        814                        1,122                 7,634
+1 to 6   814                        1,123                 7,635
+7        815                        1,123                 7,643
 =======  =========================  ====================  ====================
 
 The lengths come from the chain reports of the placement stage (``build/part/reports/chains.rpt``
 and ``build/top/reports/chains.rpt``), and ``make checks-scan`` shifts a pattern through every
-chain of both levels. A full load at 100 MHz takes 7,644 cycles, or 76.4 us.
+chain of both levels. A full load at 100 MHz takes 7,643 cycles, or 76.4 us.
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable, which opens all clock
 gates in the shift mode. Both modes hold ``scan_en`` constant, so the sign-off timing does not
@@ -295,7 +302,8 @@ added to this loop, such as a bus station, adds one row and needs one more entry
 The testbench's headroom run (``+test=headroom``) lowers ``out_ready`` at each of the 16 line
 slots of a tone in the emit pass. With the FIFO checker bound into the egress station, it filled
 6 of 6 entries and checked 4,096 rows out of the station in order and unchanged (``make egress``
-at commit 3043452). ``make egress`` runs every testbench run with that checker.
+in the release 1.3 run, commit 4d0c964). ``make egress`` runs every testbench run with that
+checker.
 
 Placing the partition again
 ---------------------------
@@ -387,22 +395,23 @@ change that no pattern shows (the symbol's last block compared with 62 instead o
 the stage to stop at the equivalence check. Its ECO chain and base cases read the layout of
 ``make eco-test``, so you run that first.
 
-These figures come from ``make eco-test THREADS=4`` on the base built from commit 288471c.
+These figures come from ``make eco-test THREADS=4`` on release 1.3's base, the layouts of the
+recorded run at commit 4d0c964 (run record ``runs/12_release_1_3.rst``).
 
 =================================  ===========================================
 figure                             test patch
 =================================  ===========================================
-cone ends changed                  1 of 14,771 (``u_decoder.err_sync``, D pin)
-cells added, removed               4, 2
+cone ends changed                  1 of 14,819 (``u_decoder.err_sync``, D pin)
+cells added, removed               4, 4
 cells resized, moved               0, 0
-fill cells taken out               16
-nets rerouted (stage, sign-off)    36, 46
-setup slack at SS, before, after   16.8 ps, 16.8 ps
-hold slack at FF, before, after    8.4 ps, 8.4 ps
-equivalence check                  equal, 22 s
-stage run time (layout steps)      31 s
-sign-off ``equiv``, ``frozen``     PASS (48 s), PASS (142 s)
-whole ``make eco-test``            274 s
+fill cells taken out               17
+nets rerouted (stage, sign-off)    19, 23
+setup slack at SS, before, after   43.8 ps, 43.8 ps
+hold slack at FF, before, after    8.9 ps, 8.9 ps
+equivalence check                  equal, 27 s
+stage run time (layout steps)      34 s
+sign-off ``equiv``, ``frozen``     PASS (53 s), PASS (161 s)
+whole ``make eco-test``            304 s
 =================================  ===========================================
 
 Run the whole flow instead when a change adds or removes registers (the scan chains and the

@@ -528,9 +528,9 @@ One set serves all eight placements and both orientations for three reasons.
 * The budgets count from each partition's own mean clock arrival, so the insertion delay of the
   top's tree to each instance drops out. Only the offset between the spine's station flop and
   the partition's mean falls on the spine's side. The top's tree is balanced to the partitions,
-  whose means lie 24 to 33 ps after the spine's mean at SS in the release layout (*Scupper-VPC
-  Integration Notes*, section Clock), and the bus plan counts that offset into the spine's
-  segments.
+  whose means lie 14.5 to 28.0 ps after the spine's mean at SS in the layouts of the release
+  1.3 run (*Scupper-VPC Integration Notes*, section Clock), and the bus plan counts that offset
+  into the spine's segments.
 * South partitions are placed MX, which mirrors in y only. The pins stay on the spine-facing edge
   at the same x, and the partition's own cells and wires are the same in both rows, so its side of
   every budget is identical in all eight instances.
@@ -542,21 +542,21 @@ Flat timing proves each bus. ``make checks-flat-timing`` reads the netlists and 
 parasitics of both levels, with the partition's parasitics on each instance, and times the
 functional and shift modes at SS and FF. The bus plan check splits the slack at every partition
 pin at these budgets, and every segment on both sides must be at least 0 ps. *Scupper-VPC Bus
-Plan* lists every segment at every placement. On the routed layouts of the release run (commit
-3043452) the spine's side keeps at least 45.9 ps of setup at SS, on ``ro_*`` from the far pair
-(``u_part0``), and 13.8 ps of hold at FF, on ``fn_*`` at the nearest pair to the hub
-(``u_part6``). The partition's side keeps at least 13.6 ps of setup and 12.0 ps of hold, both
-on ``ro_*``.
+Plan* lists every segment at every placement. On the routed layouts of release 1.3's recorded
+run (commit 4d0c964) the spine's side keeps at least 92.8 ps of setup at SS, on ``fn_*`` from the
+far pair (``u_part1``), and 3.7 ps of hold at FF, on ``fn_*`` at the nearest pair to the hub
+(``u_part6``). The partition's side keeps at least 14.1 ps of setup, on ``ri_*``, and 11.9 ps of
+hold, on ``ro_*``.
 
 ======  ====================================  ====================================
 bus     spine's side, setup / hold (ps)       partition's side, setup / hold (ps)
 ======  ====================================  ====================================
-``ri``  +51.5 / +18.7                         +37.8 / +18.2
-``sb``  +76.3 / +25.6                         +48.4 / +23.8
-``sq``  +187.8 / +24.1                        +54.5 / +32.2
-``ro``  +45.9 / +14.9                         +13.6 / +12.0
-``pn``  +90.5 / +26.8                         +27.6 / +19.0
-``fn``  +56.4 / +13.8                         +33.9 / +18.3
+``ri``  +120.3 / +15.8                        +14.1 / +23.3
+``sb``  +115.4 / +29.1                        +20.0 / +18.8
+``sq``  +154.2 / +37.4                        +40.9 / +27.2
+``ro``  +101.6 / +12.7                        +30.8 / +11.9
+``pn``  +137.9 / +8.8                         +23.9 / +15.0
+``fn``  +92.8 / +3.7                          +23.4 / +14.3
 ======  ====================================  ====================================
 
 The top's own budgets are 425 ps on every input and 470 ps on every output, against the mean
@@ -702,8 +702,8 @@ PASS_LATENCY, EMIT_LATENCY,        TC + 15,   31, 24, 30            RTL package,
 EMIT_SCALE_READ_LAST               TC + 8,
                                    TC + 14
 ``LANES``                          4          2                     first synthesis (run 1)
-partition cells, synthesized       24,000     26,549                release run
-spine cells, synthesized           21,000     29,026                release run
+partition cells, synthesized       24,000     23,136                release 1.3 run
+spine cells, synthesized           21,000     25,672                release 1.3 run
 partition outline                  105.408    114.048 x 95.04 um    frozen with the RTL
                                    x 95.04
 ``block_cycles``, 2 lanes          2,110      2,104                 testbench workload (run 7)
@@ -711,10 +711,10 @@ partition outline                  105.408    114.048 x 95.04 um    frozen with 
 partition bus port budgets         550, 600   in 0 to 650 ps,       flat routed timing, bus plan
                                               out 0 to 690 ps
 bus latency, every bus             1 cycle    1 cycle               bus plan, own check
-worst bus segment slack            none       setup +13.6 ps,       bus plan, release run
-                                              hold +12.0 ps
-partition power, workload          none       23.8 mW               release run
-partition static IR drop           1.0%       0.49%                 release run
+worst bus segment slack            none       setup +14.1 ps,       bus plan, release 1.3 run
+                                              hold +3.7 ps
+partition power, workload          none       20.7 mW               release 1.3 run
+partition static IR drop           1.0%       0.49%                 release 1.3 run
 =================================  =========  ====================  ==================================
 
 RTL freeze
@@ -724,3 +724,8 @@ The RTL is frozen at commit 607b52a (``LANES`` = 2). The partition outline is fr
 114.048 x 95.04 um (10,839 um2), the width that 53% starting utilization of the area left by the
 macros gives for the synthesized cell area (52.7%, against 53.8% one width step narrower). Later
 RTL changes need a reason from a report, a review or a failing test.
+
+In release 1.3's recorded run (commit 4d0c964) the clock gating took the partition's cell area at
+floorplan from 4,031 to 3,716 um2, so the frozen outline now starts at 48.5% utilization, while the
+floorplan check still judges the outline with release 1.2's cells (52.57%, against 53.72% one
+width step narrower).

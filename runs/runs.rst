@@ -221,3 +221,37 @@ area without macros. The record beside each row gives the paths, the cause and t
      - n/a
      - n/a
      - ``11_power_estimate.rst``
+   * - 21
+     - both levels, ``make signoff`` with ``--record`` on the gated RTL with hold repair by delay
+       cells (e0dd979)
+     - sign-off (PASS both, partition 20.69 mW, spine 24.42 mW), own check ``part_utilization``
+       failed
+     - +35.2 (partition), +28.0 (top)
+     - 0
+     - +5.8 (partition), +8.7 (top)
+     - 0
+     - 0
+     - 4,646 (partition), 6,895 (spine)
+     - ``12_release_1_3.rst``
+   * - 22
+     - both levels, ``make signoff`` with ``--record``, top clock tree leaves on BUFx4 and BUFx8
+       (4d0c964)
+     - sign-off (PASS both, partition 20.69 mW, top 193.92 mW), own checks pass
+     - +35.2 (partition), +50.4 (top)
+     - 0
+     - +5.8 (partition), +9.1 (top)
+     - 0
+     - 0
+     - 4,646 (partition), 6,940 (spine)
+     - ``12_release_1_3.rst``
+   * - 23
+     - both levels, ``make signoff`` with the release bars from a clean checkout (59a687c)
+     - sign-off (PASS both with the release bars), own checks pass, hand-off views built and
+       checked
+     - +35.2 (partition), +50.4 (top)
+     - 0
+     - +5.8 (partition), +9.1 (top)
+     - 0
+     - 0
+     - 4,646 (partition), 6,940 (spine)
+     - ``12_release_1_3.rst``
