@@ -37,7 +37,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     read_rtl -blackbox $box
   }
 }
-read_rtl -top $top {*}$rtl_files
+# Defines of the variant, such as the package's lane count, as NAME=VALUE words.
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_args -define $define
+  }
+}
+read_rtl -top $top {*}$define_args {*}$rtl_files
 link_design $top
 
 # constraints

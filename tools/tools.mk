@@ -21,7 +21,7 @@ layout_stage = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > $
 # equivalence reference: $(call equivalence_reference,top,libraries,output,sources,log,black boxes)
 # The scan outputs are left out because the RTL ties them low and the
 # layout drives them from the chains. Hardened blocks are compared at their pins.
-equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+equivalence_reference = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreach define,$(SYNTH_DEFINES),-D$(define)) \
   $(foreach box,$(6),--blackbox $(box)) \
   --remove-port scan_out -o $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 
