@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
+include flow/variant.mk
 include flow/part.mk
 include flow/top.mk
 include flow/eco.mk
@@ -14,7 +15,7 @@ include signoff/checks.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 
-.PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top \
+.PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top ci-derivative \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -27,26 +28,28 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # design sources, as the sign-off configuration lists them
-DESIGN_JSON ?= design.json
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 SIM_MODELS = $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_L.sv
 
+# the variant's lane count in every simulation of its sources
+SIM_DEFINES = $(call lane_define,$(LANES))
+
 # four-state run: no control output unknown after reset
 xprop:
 	@echo "xprop: four-state run from unknown inputs"
-	@$(call four_state_sim,xprop_tb,$(SIM_MODELS) $(RTL_FILES) tb/xprop_tb.sv,build/xprop)
+	@$(call four_state_sim,xprop_tb,$(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) tb/xprop_tb.sv,$(BUILD)/xprop)
 
 # every bench run with the egress FIFO checker bound into the station
 EGRESS_PLUSARGS = $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" | tr ' ' ',')
-EGRESS_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/egress_checks.sv
+EGRESS_SOURCES = $(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/egress_checks.sv
 egress:
 	@echo "egress: $(words $(EGRESS_PLUSARGS)) bench runs with the FIFO checker"
 	@failed=0; for run in $(EGRESS_PLUSARGS); do \
 	  plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9\n' '_' | sed 's/^_*//'); \
 	  echo "egress: $$plusargs"; \
-	  { $(call four_state_sim,scupper_tb,$(EGRESS_SOURCES),build/egress/$$name,$$plusargs); } \
-	  && grep -h "^egress checks: [1-9]" build/egress/$$name/sim.log \
+	  { $(call four_state_sim,scupper_tb,$(EGRESS_SOURCES),$(BUILD)/egress/$$name,$$plusargs); } \
+	  && grep -h "^egress checks: [1-9]" $(BUILD)/egress/$$name/sim.log \
 	  || { echo "egress: FAIL $$plusargs"; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "egress: PASS every run" || { echo "egress: FAIL $$failed runs"; exit 1; }
 
@@ -57,8 +60,8 @@ LANES_OTHER ?= 4
 LANES_TOP_RUNS = test=workload test=headroom test=backpressure,seed=1
 LANES_TOP_SOURCES = $(SIM_MODELS) $(RTL_FILES) tb/scupper_tb_pkg.sv tb/scupper_tb.sv
 LANES_PART_RUNS = test=workload test=hold,seed=3 test=late_starts
-PART_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/scupper_part.json'))['files']))")
-PART_BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/scupper_part.json'))['bench']['files']))")
+PART_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PART_DESIGN_JSON)'))['files']))")
+PART_BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PART_DESIGN_JSON)'))['bench']['files']))")
 LANES_PART_SOURCES = $(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES)
 lanes: lanes-top lanes-part
 
@@ -92,36 +95,42 @@ faults:
 function: function-top function-part
 
 function-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml --only lock,design,bench --out build/signoff_function_top
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function_top
 
 function-part:
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml --only lock,design,bench --out build/signoff_function_part
+	$(SIGNOFF) run -j $(THREADS) $(PART_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function_part
 
 # coverage and mutants, from RTL freeze on
 mutants: mutants-top mutants-part
 
 mutants-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml --only coverage,mutants --out build/signoff_mutants_top
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) --only coverage,mutants --out $(BUILD)/signoff_mutants_top
 
 mutants-part:
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml --only coverage,mutants --out build/signoff_mutants_part
+	$(SIGNOFF) run -j $(THREADS) $(PART_CONFIG) --only coverage,mutants --out $(BUILD)/signoff_mutants_part
 
 # continuous integration subset
 ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top
+ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top ci-derivative
 	@echo "ci: every check passed"
+
+# the four-lane derivative's subset: benches, coverage and mutants through
+# sign-off, the partition through placement with its checks, and the early
+# sign-off of both levels
+ci-derivative:
+	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) LANES=4 function mutants part-legal part-check part-equivalence part-early top-synth top-early
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper_part.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper_part
+	$(SIGNOFF) run -j $(THREADS) $(PART_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(VARIANT)_part
 
 # The top's levels check reads the partition's run, so the partition runs
 # first.
 signoff-top: signoff-part top-final
-	$(SIGNOFF) run -j $(THREADS) signoff/scupper.toml $(SIGNOFF_FLAGS) --out build/signoff/scupper
+	$(SIGNOFF) run -j $(THREADS) $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(VARIANT)
 
 # Every level from a clean tree. Each part runs even when an earlier one fails,
 # and make exits non-zero if any did. The own checks run in a make of their
@@ -129,6 +138,12 @@ signoff-top: signoff-part top-final
 signoff:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(ECO_DIR)
 	status=0; $(MAKE) -k signoff-top || status=1; \
-	  $(MAKE) -k checks xprop egress DESIGN_JSON=design.json || status=1; exit $$status
+	  $(MAKE) -k checks xprop egress || status=1; exit $$status
+
+# Any target with the suffix -l4 builds the four-lane derivative, such as
+# make signoff-l4 or make handoff-l4. The folders that this make exports are
+# taken out of the environment, so that the derivative's make sets its own.
+%-l4:
+	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) $* LANES=4
 
 clean: part-clean top-clean eco-clean

@@ -7,7 +7,7 @@
 
 include tools/tools.mk
 
-ECO_DIR ?= build/eco
+ECO_DIR ?= $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_TOP_DIR ?= $(ECO_DIR)/top
 ECO_LOGS = $(ECO_TOP_DIR)/logs
@@ -26,7 +26,7 @@ ECO_BASE_FILES = $(PART_DIR)/1_synth.v $(PART_DIR)/6_final.def $(TOP_PART_LEF) $
 # the stage's own test on the base
 ECO_TEST_PATCH = tests/cases/eco_status_raise.patch
 ECO_TEST_CONFIG = tests/cases/eco_status_raise.toml
-ECO_TEST_DIR = build/eco_test
+ECO_TEST_DIR = $(BUILD)/eco_test
 
 export ECO_DIR
 
@@ -190,7 +190,7 @@ $(ECO_TOP_DIR)/frozen.ok: $(ECO_TOP_DIR)/6_final.odb $(ECO_CONFIG) flow/eco/froz
 eco-test:
 	@$(MAKE) --no-print-directory eco-final ECO_PATCHES=$(ECO_TEST_PATCH) ECO_DIR=$(ECO_TEST_DIR) \
 	  ECO_TOP_DIR=$(ECO_TEST_DIR)/top ECO_CONFIG=$(ECO_TEST_CONFIG)
-	$(SIGNOFF) run -j $(THREADS) $(ECO_TEST_CONFIG) --only equiv,frozen --out build/signoff_eco_test
+	$(SIGNOFF) run -j $(THREADS) $(ECO_TEST_CONFIG) --only equiv,frozen --out $(BUILD)/signoff_eco_test
 
 endif
 

@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
 TOP_VIEW_DIR ?= $(HANDOFF_DIR)_views
 TOP_VIEW_LOGS = $(TOP_VIEW_DIR)/logs

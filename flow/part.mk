@@ -2,14 +2,14 @@
 
 include tools/tools.mk
 
-PART_DIR ?= build/part
+PART_DIR ?= $(BUILD)/part
 PART_LOGS = $(PART_DIR)/logs
 PART_REPORTS = $(PART_DIR)/reports
 PART_FUNC_SDC = constraints/scupper_part_func.sdc
 PART_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/sram_bank.sv \
   rtl/sram_scale.sv rtl/multiplier.sv rtl/signed_square.sv rtl/lane.sv rtl/lane_array.sv \
   rtl/row_intake.sv rtl/fill_meter.sv rtl/pass_engine.sv rtl/row_output.sv rtl/scupper_part.sv
-PART_SESSION = flow/kit.tcl flow/part/settings.tcl flow/part/setup.tcl $(PART_FUNC_SDC)
+PART_SESSION = flow/kit.tcl flow/part/settings.tcl $(PART_VARIANT_SETTINGS) flow/part/setup.tcl $(PART_FUNC_SDC)
 PART_LIBERTY = $(shell tclsh flow/kit_files.tcl slow_libs scupper_part)
 
 export PART_DIR
@@ -48,7 +48,7 @@ $(PART_DIR)/stamps/5_2_route: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_rep
 $(PART_DIR)/stamps/6_final: STAMP_INPUTS = $(PART_SESSION) flow/part/final.tcl $(PART_DIR)/5_2_route.odb
 $(PART_DIR)/stamps/gds: STAMP_INPUTS = flow/kit.tcl flow/kit_files.tcl flow/stream_gds.py $(PART_DIR)/6_final.def
 $(PART_DIR)/stamps/picture: STAMP_INPUTS = flow/kit.tcl flow/part/picture.tcl $(PART_DIR)/6_final.def
-$(PART_DIR)/stamps/abstract: STAMP_INPUTS = flow/kit.tcl flow/part/settings.tcl flow/part/abstract.tcl $(PART_DIR)/6_final.odb
+$(PART_DIR)/stamps/abstract: STAMP_INPUTS = flow/kit.tcl flow/part/settings.tcl $(PART_VARIANT_SETTINGS) flow/part/abstract.tcl $(PART_DIR)/6_final.odb
 
 $(PART_DIR)/stamps/2_1_floorplan: $(PART_DIR)/1_synth.v
 $(PART_DIR)/stamps/2_2_grid: $(PART_DIR)/2_1_floorplan.odb
@@ -169,7 +169,7 @@ part-equivalence: $(PART_DIR)/3_2_legal.odb
 
 # constraints and taps against the sign-off limits
 part-early: $(PART_DIR)/3_2_legal.odb
-	signoff run -j $(THREADS) signoff/scupper_part.toml --early $(PART_DIR)/3_2_legal.def --out build/signoff_early_part
+	signoff run -j $(THREADS) $(PART_CONFIG) --early $(PART_DIR)/3_2_legal.def --out $(BUILD)/signoff_early_part
 
 part-clean:
 	rm -rf $(PART_DIR)

@@ -23,7 +23,7 @@ PART_MACRO_LEFS = $(shell echo 'source flow/kit.tcl; puts [kit_macro_lefs scuppe
 part-power: $(PART_POWER_REPORT)_groups.rpt
 	@cat $<
 
-$(PART_DIR)/stamps/power_run: STAMP_INPUTS = designs/scupper_part.json $(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES)
+$(PART_DIR)/stamps/power_run: STAMP_INPUTS = $(PART_DESIGN_JSON) $(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES)
 $(PART_DIR)/stamps/power_activity: STAMP_INPUTS = flow/power_activity.py signoff/checks/netlist.py $(PART_POWER)/workload.saif \
   $(PART_DIR)/1_synth/registers.tsv $(PART_DIR)/1_synth.v
 $(PART_DIR)/stamps/$(PART_POWER_NAME): STAMP_INPUTS = flow/kit.tcl flow/power_estimate.tcl flow/power_groups.py \
@@ -34,7 +34,7 @@ $(PART_DIR)/stamps/$(PART_POWER_NAME): $(PART_POWER)/activity.tcl $(PART_DIR)/$(
 
 $(PART_POWER)/workload.saif: $(PART_DIR)/stamps/power_run
 	@echo "part: bench run $(POWER_RUN) for activity"
-	@$(call activity_sim,scupper_part_tb,$(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES),$(PART_POWER),$(POWER_RUN),scupper_part_tb.dut,$@)
+	@$(call activity_sim,scupper_part_tb,$(SIM_DEFINES) $(SIM_MODELS) $(PART_RTL_FILES) $(PART_BENCH_FILES),$(PART_POWER),$(POWER_RUN),scupper_part_tb.dut,$@)
 
 $(PART_POWER)/activity.tcl: $(PART_DIR)/stamps/power_activity $(PART_POWER)/workload.saif $(PART_DIR)/1_synth.v
 	@$(PYTHON) flow/power_activity.py $(PART_POWER)/workload.saif $(PART_DIR)/1_synth/registers.tsv $(PART_DIR)/1_synth.v \
@@ -64,7 +64,7 @@ TOP_MACRO_LEFS = $(shell echo 'source flow/kit.tcl; puts [kit_macro_lefs scupper
 top-power: $(TOP_POWER_REPORT)_groups.rpt
 	@cat $<
 
-$(TOP_DIR)/stamps/power_run: STAMP_INPUTS = design.json $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+$(TOP_DIR)/stamps/power_run: STAMP_INPUTS = $(DESIGN_JSON) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 $(TOP_DIR)/stamps/power_activity: STAMP_INPUTS = flow/power_activity.py signoff/checks/netlist.py $(TOP_POWER)/workload.saif \
   $(TOP_DIR)/1_synth/registers.tsv $(TOP_DIR)/1_synth.v $(TOP_PART_LEF)
 $(TOP_DIR)/stamps/$(TOP_POWER_NAME): STAMP_INPUTS = flow/kit.tcl flow/power_estimate.tcl flow/power_groups.py \
@@ -75,7 +75,7 @@ $(TOP_DIR)/stamps/$(TOP_POWER_NAME): $(TOP_POWER)/activity.tcl $(TOP_DIR)/$(TOP_
 
 $(TOP_POWER)/workload.saif: $(TOP_DIR)/stamps/power_run
 	@echo "top: bench run $(POWER_RUN) for activity"
-	@$(call activity_sim,scupper_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(TOP_POWER),$(POWER_RUN),scupper_tb.dut,$@)
+	@$(call activity_sim,scupper_tb,$(SIM_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$(TOP_POWER),$(POWER_RUN),scupper_tb.dut,$@)
 
 $(TOP_POWER)/activity.tcl: $(TOP_DIR)/stamps/power_activity $(TOP_POWER)/workload.saif $(TOP_DIR)/1_synth.v
 	@$(PYTHON) flow/power_activity.py $(TOP_POWER)/workload.saif $(TOP_DIR)/1_synth/registers.tsv $(TOP_DIR)/1_synth.v \

@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-TOP_DIR ?= build/top
+TOP_DIR ?= $(BUILD)/top
 TOP_LOGS = $(TOP_DIR)/logs
 TOP_FUNC_SDC = constraints/scupper_func.sdc
 TOP_SPINE_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/reset_sync.sv \
@@ -10,15 +10,15 @@ TOP_SPINE_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/r
   rtl/packet_decoder.sv rtl/inverse_sqrt.sv rtl/update_engine.sv rtl/sequencer.sv \
   rtl/hub.sv rtl/egress_station.sv rtl/scupper.sv
 TOP_BOX_RTL = rtl/scupper_part.sv
-TOP_SESSION = flow/kit.tcl flow/top/settings.tcl flow/top/setup.tcl $(TOP_FUNC_SDC) \
+TOP_SESSION = flow/kit.tcl flow/top/settings.tcl $(TOP_VARIANT_SETTINGS) flow/top/setup.tcl $(TOP_FUNC_SDC) \
   $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_TOOL_SETTINGS)
 TOP_REPORTS = $(TOP_DIR)/reports
 
 # partition views from the partition build
-TOP_PART_LEF ?= build/part/scupper_part.lef
-TOP_PART_LIB ?= build/part/scupper_part_slow.lib
-TOP_PART_FAST_LIB ?= build/part/scupper_part_fast.lib
-TOP_PART_GDS ?= build/part/6_final.gds
+TOP_PART_LEF ?= $(PART_DIR)/scupper_part.lef
+TOP_PART_LIB ?= $(PART_DIR)/scupper_part_slow.lib
+TOP_PART_FAST_LIB ?= $(PART_DIR)/scupper_part_fast.lib
+TOP_PART_GDS ?= $(PART_DIR)/6_final.gds
 
 # settings in the layout tool's own commands
 TOP_TOOL_SETTINGS ?= tools/layout_top.tcl
@@ -188,7 +188,7 @@ top-equivalence: $(TOP_DIR)/3_2_legal.odb
 
 # constraints against the sign-off limits, on the synthesized netlist
 top-early: $(TOP_DIR)/1_synth.v
-	signoff run -j $(THREADS) signoff/scupper.toml --early $(TOP_DIR)/1_synth.v --out build/signoff_early_top
+	signoff run -j $(THREADS) $(TOP_CONFIG) --early $(TOP_DIR)/1_synth.v --out $(BUILD)/signoff_early_top
 
 # Draw the placed top from its DEF, since the layout tool draws no pictures.
 $(TOP_DIR)/3_2_legal.png: $(TOP_DIR)/stamps/picture $(TOP_DIR)/3_2_legal.odb

@@ -2,10 +2,10 @@
 
 include tools/tools.mk
 
-PART_DIR ?= build/part
-TOP_DIR ?= build/top
+PART_DIR ?= $(BUILD)/part
+TOP_DIR ?= $(BUILD)/top
 CHECKS_TOP_DIR ?= $(TOP_DIR)
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 PYTHON ?= python3
 CHECKS_SCRIPTS = signoff/checks
 
@@ -112,7 +112,7 @@ $(CHECKS_FLAT_RUNS): checks-flat-%: $(CHECKS_DIR)/flat-%.segments
 # Bus plan from the netlists, the layouts and the flat timing of both modes.
 # The shift mode's timing gives the scan enable's window slack.
 CHECKS_BUS_RUN ?= the routed layouts of commit $(shell git rev-parse --short HEAD)
-CHECKS_BUS_TABLE = doc/bus_plan_table.rst
+CHECKS_BUS_TABLE = doc/$(subst scupper,bus_plan_table,$(VARIANT)).rst
 CHECKS_BUS_SEGMENTS = $(foreach run,func-slow func-fast shift-slow shift-fast,$(CHECKS_DIR)/flat-$(run).segments)
 CHECKS_BUS_PLAN = $(PYTHON) $(CHECKS_SCRIPTS)/bus_plan.py --netlist $(CHECKS_TOP_NETLIST) $(CHECKS_PART_NETLIST) \
   --lef $(CHECKS_TOP_LEFS) --part-lef $(PART_DIR)/scupper_part.lef --part-def $(PART_DIR)/6_final.def \
@@ -170,8 +170,8 @@ checks-port-clocks: $(foreach run,$(CHECKS_PORT_CLOCK_RUNS),$(CHECKS_DIR)/port-c
 	@echo "checks: PASS port clocks at both levels and corners"
 
 # threshold mix, partition utilization, channels and the summed IR drop
-CHECKS_PART_REPORT ?= build/signoff/scupper_part/report.json
-CHECKS_TOP_REPORT ?= build/signoff/scupper/report.json
+CHECKS_PART_REPORT ?= $(SIGNOFF_DIR)/$(VARIANT)_part/report.json
+CHECKS_TOP_REPORT ?= $(SIGNOFF_DIR)/$(VARIANT)/report.json
 CHECKS_TOP_DEF = $(if $(wildcard $(CHECKS_TOP_DIR)/6_final.def),$(CHECKS_TOP_DIR)/6_final.def,$(TOP_DIR)/3_2_legal.def)
 checks-targets:
 	@mkdir -p $(CHECKS_DIR)

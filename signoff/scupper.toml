@@ -1,4 +1,4 @@
-include = ["signoff/scupper.limits.toml", "signoff/scupper_common.toml"]
+include = ["signoff/scupper.limits.toml", "signoff/scupper_common.toml", "signoff/scupper_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -13,3 +13,9 @@ max = 199.3
 synth = "build/top/1_synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
+
+[[macro]]
+name = "scupper_part"
+lef = "build/part/scupper_part.lef"
+gds = "build/part/6_final.gds"
+lib = { slow = "build/part/scupper_part_slow.lib", fast = "build/part/scupper_part_fast.lib", typical = "build/part/scupper_part_typical.lib" }

@@ -43,8 +43,14 @@ foreach inst [$block getInsts] {
 set free_area [expr {$cell_area / $part_utilization}]
 set steps [expr {int(ceil(($free_area + $macro_area) / $part_height / $part_width_step))}]
 set derived_width [expr {$steps * $part_width_step}]
-set width $part_frozen_width
 set height $part_height
+if {$part_frozen_width > 0} {
+  set width $part_frozen_width
+} else {
+  # A trial outline, before the netlist is frozen, takes the derived width.
+  set width $derived_width
+  puts [format "flow: note: no frozen outline, trial width %.3f um from the netlist" $width]
+}
 if {abs($derived_width - $width) > 0.001} {
   puts [format "flow: note: the netlist's area gives a width of %.3f um, the frozen outline is %.3f um" \
     $derived_width $width]

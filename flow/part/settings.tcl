@@ -87,3 +87,8 @@ set part_fill_cells {}
 foreach flavor {L R SL} {
   lappend part_fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# The four-lane derivative's own settings follow the common ones.
+if {[info exists ::env(LANES)] && $::env(LANES) == 4} {
+  source flow/part/settings_l4.tcl
+}

@@ -161,3 +161,8 @@ set top_fill_cells {}
 foreach flavor {L R SL} {
   lappend top_fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# The four-lane derivative's own settings follow the common ones.
+if {[info exists ::env(LANES)] && $::env(LANES) == 4} {
+  source flow/top/settings_l4.tcl
+}
