@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/bumps.mk
 include signoff/checks.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
