@@ -349,11 +349,13 @@ DEF, abstract and three timing views and the top's netlist and DEF equal the che
 ``eco/base.md5`` byte for byte. Once a release's layouts are final, you record them with
 ``make eco-base-sums``.
 
-The ECO has a sign-off configuration of its own, which ``ECO_CONFIG`` names (the top's
-``signoff/scupper.toml`` by default). It has the same limits, targets for the size of the change
-and a ``[frozen]`` table that starts at the base's DEF. The stage writes that table into
-``build/eco/top/frozen.toml``, and the configuration must either include that file or hold an
-equal copy.
+The ECO has a sign-off configuration of its own, which you name with ``ECO_CONFIG``. It has the
+top's limits, targets for the size of the change and a ``[frozen]`` table that starts at the
+base's DEF. The stage writes that table into ``build/eco/top/frozen.toml``, and the configuration
+must either include that file or hold an equal copy. There is no default, because the top's own
+configuration has no ``[frozen]`` table and its sign-off would not judge what the ECO must leave
+alone. ``make eco-final`` checks the configuration before any step and stops when ``ECO_CONFIG``
+is empty or names a configuration that neither includes the table nor holds a copy.
 
 ``make eco-final`` runs these steps:
 

@@ -12,7 +12,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_TOP_DIR ?= $(ECO_DIR)/top
 ECO_LOGS = $(ECO_TOP_DIR)/logs
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_CONFIG ?= signoff/scupper.toml
+ECO_CONFIG ?=
 ECO_BASE_SUMS = eco/base.md5
 ECO_SPINE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SPINE_RTL))
 ECO_BOX_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_BOX_RTL))
@@ -46,7 +46,15 @@ else
 
 eco-patch: $(ECO_TOP_DIR)/patch.txt
 eco-equivalence: $(ECO_TOP_DIR)/equivalence.ok
-eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png $(ECO_TOP_DIR)/chains.ok $(ECO_TOP_DIR)/frozen.ok
+
+# Check the sign-off configuration before any step. Without a [frozen]
+# table, sign-off would not judge what the ECO must leave alone.
+eco-final:
+	@test -n "$(ECO_CONFIG)" \
+	  || { echo "eco: FAIL ECO_CONFIG names no sign-off configuration; the ECO needs its own, with a [frozen] table"; exit 1; }
+	@$(PYTHON) flow/eco/frozen_table.py --ready $(ECO_CONFIG) --out $(ECO_TOP_DIR)/frozen.toml
+	@$(MAKE) --no-print-directory $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.png $(ECO_TOP_DIR)/chains.ok \
+	  $(ECO_TOP_DIR)/frozen.ok
 
 endif
 

@@ -22,6 +22,29 @@ def frozen_table(report_path, start):
     return "\n".join(lines) + "\n"
 
 
+def includes(text, table_path):
+    names = tomllib.loads(text).get("include", [])
+    if isinstance(names, str):
+        names = [names]
+    return table_path is not None and table_path in names
+
+
+def ready(config_path, table_path):
+    """Return whether a configuration can take this run's table, before the stage starts."""
+    try:
+        text = open(config_path).read()
+        frozen = HEAD in text or includes(text, table_path)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        print(f"frozen table: FAIL cannot read {config_path}: {error}")
+        return False
+    if not frozen:
+        print(f"frozen table: FAIL {config_path} has no [frozen] table written from the ECO's report and does not "
+              f"include {table_path}, so its sign-off would not judge what the ECO must leave alone")
+        return False
+    print(f"frozen table: {config_path} will take this run's [frozen] table")
+    return True
+
+
 def check(config_path, table, table_path, report_path, start):
     """Return whether a configuration holds the table after its head line, or includes the written table."""
     text = open(config_path).read()
@@ -33,10 +56,7 @@ def check(config_path, table, table_path, report_path, start):
             return False
         print(f"frozen table: PASS {config_path} lists the cells that the ECO removed")
         return True
-    includes = tomllib.loads(text).get("include", [])
-    if isinstance(includes, str):
-        includes = [includes]
-    if table_path is None or table_path not in includes:
+    if not includes(text, table_path):
         print(f"frozen table: FAIL {config_path} has no generated table and does not include {table_path}")
         return False
     print(f"frozen table: PASS {config_path} includes {table_path}, written from this run's report")
@@ -45,11 +65,16 @@ def check(config_path, table, table_path, report_path, start):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report")
-    parser.add_argument("start")
+    parser.add_argument("report", nargs="?")
+    parser.add_argument("start", nargs="?")
     parser.add_argument("--out", help="file to write the table to, instead of the standard output")
     parser.add_argument("--check", help="configuration that must hold the report's table or include the written one")
+    parser.add_argument("--ready", help="configuration to check before the stage, with --out naming the table")
     arguments = parser.parse_args()
+    if arguments.ready:
+        return 0 if ready(arguments.ready, arguments.out) else 1
+    if arguments.start is None:
+        parser.error("the report and the start database are needed")
     table = frozen_table(arguments.report, arguments.start)
     if arguments.out:
         with open(arguments.out, "w") as handle:
