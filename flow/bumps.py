@@ -170,7 +170,7 @@ def straps(net, wires):
     return joined
 
 
-def feed_points(rail_straps, first, units):
+def feed_points(rail_straps, first_x, first_y, units):
     """Return the sorted feed points, the bumps that land and those that feed no strap."""
     pitch = PITCH * units
     half_pad = PAD * units // 2
@@ -180,9 +180,9 @@ def feed_points(rail_straps, first, units):
     points = set()
     landed = []
     missed = []
-    centre_x = first * units
+    centre_x = round(first_x * units)
     while centre_x <= reach_x:
-        centre_y = first * units
+        centre_y = first_y * units
         while centre_y <= reach_y:
             # A strap is fed only where all five points lie on it, so a pad
             # that hangs off a strap's end feeds nothing there.
@@ -211,6 +211,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="top DEF with the power grid")
     parser.add_argument("-o", "--output", required=True, help="bump sources to write")
+    parser.add_argument("--vdd-x", type=float, default=FIRST_CENTRE["VDD"],
+                        help="x of the first VDD bump column in um; the VSS columns follow half a pitch east")
     options = parser.parse_args()
 
     # read the grid
@@ -233,10 +235,11 @@ def main():
     # land each rail's bumps
     sections = []
     for rail, first in FIRST_CENTRE.items():
+        first_x = options.vdd_x + first - FIRST_CENTRE["VDD"]
         rail_straps = straps(rail, wires.get(rail, []))
         if not rail_straps:
             fail(f"{options.def_file}: {rail} has no {LAYER} straps")
-        points, landed, missed = feed_points(rail_straps, first, units)
+        points, landed, missed = feed_points(rail_straps, first_x, first, units)
         if not points:
             fail(f"{rail}: no bump lands on its {len(rail_straps)} {LAYER} straps")
         inside = [(x, y) for x, y in missed if die[0] <= x <= die[2] and die[1] <= y <= die[3]]
@@ -252,7 +255,7 @@ def main():
     # write beside the target, then move into place
     partial = options.output + ".partial"
     with open(partial, "w") as output:
-        output.write(HEADER + "[power]\n" + "".join(sections))
+        output.write(HEADER + f"# The first VDD column is at x = {options.vdd_x:g} um.\n[power]\n" + "".join(sections))
     os.replace(partial, options.output)
     print(f"bumps: wrote {options.output}")
 

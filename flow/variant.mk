@@ -14,12 +14,17 @@ BUILD = build
 DESIGN_JSON ?= design.json
 PART_VARIANT_SETTINGS =
 TOP_VARIANT_SETTINGS =
+BUMP_VDD_X = 25
 else ifeq ($(LANES),4)
 VARIANT = scupper_l4
 BUILD = build/l4
 DESIGN_JSON ?= designs/scupper_l4.json
 PART_VARIANT_SETTINGS = flow/part/settings_l4.tcl
 TOP_VARIANT_SETTINGS = flow/top/settings_l4.tcl
+# The bump array is centred on the 618.6 um die, with VDD columns 9.3 um in
+# from both edges. From x = 25 um the east edge lay 44 um past the last VDD
+# column, and the output buffers there dropped 2.6%.
+BUMP_VDD_X = 9.312
 else
 $(error LANES is $(LANES); the variants are LANES=2 and LANES=4)
 endif
