@@ -35,6 +35,19 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 keep_partition_margins
 repair_hold_with_delay_cells $top_hold_margin
+# The hold repair judges the slew of its own delay cells on estimated wires,
+# and on the four-lane top one of them drove an egress register's input at
+# 0.3218 ns against the 0.32 ns limit once extracted. Repair slew on what it
+# added, with the delay cells free so that one can grow within its kind, and
+# then hold again at the ends that this left short of the margin alone.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $kit_hold_cells]
+repair_design -slew_margin $top_route_slew_margin
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+keep_partition_margins
+repair_timing -hold -hold_margin $top_hold_margin -hold_missed_only
+set_dont_use [get_lib_cells $kit_hold_cells]
 global_connect
 detailed_placement
 check_placement -verbose
