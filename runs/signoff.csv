@@ -14,6 +14,34 @@ scupper,setup_slack_ns,0.050444
 scupper,synth_cells,25672
 scupper,timed_endpoints,47694
 scupper,wire_length_um,1.21816e+06
+scupper_l4,bench_block_cycles,1328
+scupper_l4,bench_lanes,4
+scupper_l4,block_cycles_times_lanes,5312
+scupper_l4,cell_area_um2,7047.99
+scupper_l4,core_area_um2,154835
+scupper_l4,die_area_um2,154835
+scupper_l4,excepted_endpoints,0
+scupper_l4,exceptions,2
+scupper_l4,hold_slack_ns,0.006998
+scupper_l4,period_ns,0.941
+scupper_l4,power_mw,223.029
+scupper_l4,setup_slack_ns,0.024232
+scupper_l4,synth_cells,25709
+scupper_l4,timed_endpoints,47694
+scupper_l4,wire_length_um,1.30496e+06
+scupper_l4_part,bench_cycles,5959
+scupper_l4_part,cell_area_um2,5887.77
+scupper_l4_part,core_area_um2,12282.2
+scupper_l4_part,die_area_um2,12317.2
+scupper_l4_part,excepted_endpoints,0
+scupper_l4_part,exceptions,2
+scupper_l4_part,hold_slack_ns,0.004788
+scupper_l4_part,period_ns,0.941
+scupper_l4_part,power_mw,23.4234
+scupper_l4_part,setup_slack_ns,0.030453
+scupper_l4_part,synth_cells,30155
+scupper_l4_part,timed_endpoints,32888
+scupper_l4_part,wire_length_um,191103
 scupper_part,bench_cycles,9063
 scupper_part,cell_area_um2,4646.24
 scupper_part,core_area_um2,10808.3
