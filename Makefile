@@ -16,7 +16,7 @@ include signoff/checks.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 
-.PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-part ci-top ci-derivative \
+.PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-block ci-part ci-top ci-derivative \
   signoff signoff-part signoff-top handoff clean
 
 all: part-final part-abstract part-views top-final
@@ -115,7 +115,17 @@ ci-part: part-legal part-check part-equivalence part-early part-final part-abstr
 
 ci-top: top-synth top-early
 
-ci: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top ci-derivative
+ci-block: model xprop egress lanes proofs proofs-faults mutants-planted function mutants ci-part ci-top
+
+# The variants build in folders of their own, so the derivative's subset
+# runs beside the block's, and its log follows the block's.
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) ci-derivative > $(BUILD)/ci-derivative.log 2>&1 & derivative=$$!; \
+	  status=0; $(MAKE) ci-block || status=1; \
+	  wait $$derivative || status=1; \
+	  echo "ci: the four-lane derivative's subset"; cat $(BUILD)/ci-derivative.log; \
+	  if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi
 	@echo "ci: every check passed"
 
 # the four-lane derivative's subset: benches, coverage and mutants through
