@@ -108,8 +108,17 @@ $(eval $(call handoff_file,scupper,scupper_func.sdc,constraints/scupper_func.sdc
 $(eval $(call handoff_file,scupper,scupper_shift.sdc,constraints/scupper_shift.sdc,scan shift constraints))
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,scupper,$(mode),$(corner)))))
 
+ifeq ($(LANES),4)
+HANDOFF_VARIANT = the four-lane derivative
+else
+HANDOFF_VARIANT = the block at two lanes
+endif
+
 define HANDOFF_README
 Scupper-VPC hand-off views
+
+These are the views of $(HANDOFF_VARIANT), whose sign-off levels
+are $(VARIANT)_part and $(VARIANT).
 
 The folder scupper_part holds the partition, which the top places eight
 times (u_part0 to u_part7), and the folder scupper holds the top level.
