@@ -71,7 +71,7 @@
  "flow": {
   "config": "flow/part.mk",
   "sdc": [
-   "constraints/scupper_part_func.sdc"
+   "constraints/scupper_l4_part_func.sdc"
   ]
  },
  "goal": null,

@@ -81,23 +81,44 @@ routed length per layer.
 
 Segment slack comes from flat timing of both levels' routed netlists and extracted parasitics,
 with setup at SS and hold at FF, in the functional mode. The flat slack at each partition pin is
-split at the partition's port budget (*Scupper-VPC Specification*, section Port budgets), which
-counts from the mean clock arrival at the partition's registers. For an input, the spine's
-segment must deliver the data no later than that mean plus the input budget, and the partition's
-segment gets the rest of the cycle. For an output, the partition's segment must deliver the data
-one period, less the output budget and the clock uncertainty, after that mean, and the spine's
-segment gets the rest. The two segments of a pin always add up to its flat slack. The wire that
-crosses the pin is charged to the spine, because the split is taken at the first cell inside the
-partition for an input and at the last one for an output. Segments that lie wholly in the spine,
-from a top pin or between spine registers, carry the flat slack of their own paths, and the
-segment at the reset pin is the recovery and removal check of the synchronizer.
+split at the pin, by the partition's port budgets (*Scupper-VPC Specification*, section Port
+budgets). The partition's side is timed as its own sign-off times it. A ``-max`` budget counts
+from the late clock arrival at the register that the sign-off command's constraint helper names,
+a ``-min`` budget from its early arrival, and the port has the driver and load that the
+constraints give it. In the block's partition that register's late arrival lies 15.2 ps after
+the partition's mean at SS, and its early arrival 9.8 ps before it at FF.
 
-The check reads the budgets from the partition's functional constraints in your checkout, so
-these must be the constraints that the partition layout was built with. The ``ri_*``, ``sb_*``
-and ``sq_*`` inputs have 650 ps there and the ``ro_*``, ``pn_*`` and ``fn_*`` outputs 690 ps,
-as *Scupper-VPC Specification*, section Port budgets, derives. Note that a negative spine
-segment means that the spine takes more than the budget at that placement, even where the whole
-path meets timing. Such a pin is not covered by the partition's own sign-off.
+The port clock check's partition sessions write the partition's time at the first cell inside
+every bus pin, in ps from the clock at its ``clk`` pin. For an input this is the latest arrival
+(setup) or earliest arrival (hold) that its budgets allow there, and for an output the earliest
+(setup) or latest (hold) time that they require there. The bus plan places these times on each
+instance at the clock arrival at its ``clk`` pin in flat timing. The early arrival is taken for
+input setup and output hold and the late one otherwise, because the partition's own registers
+then use that edge. The spine's segment is what the flat time at that cell leaves of the
+partition's time, and the partition's segment is the rest of the flat slack, so the two segments
+of a pin add up to its flat slack.
+
+Three things follow from this split.
+
+* The wire between the pin and the first cell inside is timed in both sessions alike, so it stays
+  on the partition's side and the split falls at the pin. A real load other than the
+  constraints' 10 fF moves only the partition's segment.
+* The top's clock tree up to each partition's ``clk`` pin, with the spread between its early and
+  late arrival, falls on the spine's side. At the partitions' pins this spread is 22.3 to
+  23.7 ps at FF and 36.4 to 38.7 ps at SS on the block's top, and 24.5 to 26.2 ps and 38.1 to
+  40.9 ps on the derivative's. In the partition's own session it is under 1 ps, the derate on
+  the constraints' driving cell.
+* ``make checks-port-clocks`` judges the same spine segments, at both corners, and gives the same
+  figures to within 0.1 ps.
+
+Segments that lie wholly in the spine, from a top pin or between spine registers, carry the flat
+slack of their own paths, and the segment at the reset pin is the recovery and removal check of
+the synchronizer.
+
+The partition sessions read the variant's partition constraints in your checkout, so these must
+be the constraints that the partition layout was built with. Note that a negative spine segment
+means that the spine takes more than its share at that placement, even where the whole path
+meets timing. Such a pin is not covered by the partition's own sign-off.
 
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
@@ -134,7 +155,8 @@ The check runs as part of ``make checks``, or alone as::
    make checks-bus-plan
 
 It needs the routed layouts of both levels and runs the flat timing of both modes at both
-corners, four sessions of a few minutes each. It fails on a missing or unparsed input, on a
+corners, four sessions of a few minutes each, and the port clock check's two partition sessions.
+For the four-lane derivative, add ``LANES=4``. It fails on a missing or unparsed input, on a
 latency above one cycle or unequal across the placements, on more than 4 cycles between the top
 pins and a partition, on a reset tree too deep for the specification's minimum reset length, on
 any untimed segment or negative slack, on a register without a clock edge, and on a scan flop or
@@ -152,3 +174,12 @@ Measured plan
 -------------
 
 .. include:: bus_plan_table.rst
+
+Measured plan of the four-lane derivative
+-----------------------------------------
+
+The derivative's buses, stations and routing rules are those of the block. Its partitions are
+129.6 um wide instead of 114.048 um, so every pair lies further from the east column.
+``make bus-plan-doc LANES=4`` writes this part.
+
+.. include:: bus_plan_table_l4.rst

@@ -59,18 +59,21 @@ endef
 # Standalone constraints: $(call handoff_sdc,level,mode,corner). Each is
 # written from the flow's constraints in a timing session on the copied
 # netlist and parasitics, with the top on the partition's view of its corner.
+# The partition's functional constraints are the variant's own.
 HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+handoff_flow_sdc = $(if $(filter scupper_part_func,$(1)_$(2)),$(PART_FUNC_SDC),constraints/$(1)_$(2).sdc)
 handoff_timing_inputs = $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef \
   $(if $(filter scupper,$(1)),$(HANDOFF_DIR)/scupper_part/scupper_part_$(2).lib)
 
 define handoff_sdc
-$(TOP_VIEW_DIR)/stamps/sdc_$(1)_$(2)_$(3): STAMP_INPUTS = flow/kit.tcl flow/handoff_sdc.tcl constraints/$(1)_$(2).sdc \
+$(TOP_VIEW_DIR)/stamps/sdc_$(1)_$(2)_$(3): STAMP_INPUTS = flow/kit.tcl flow/handoff_sdc.tcl $(call handoff_flow_sdc,$(1),$(2)) \
   $(HANDOFF_SDC_HELPER) $(call handoff_timing_inputs,$(1),$(3))
 $(TOP_VIEW_DIR)/stamps/sdc_$(1)_$(2)_$(3): $(call handoff_timing_inputs,$(1),$(3))
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(TOP_VIEW_DIR)/stamps/sdc_$(1)_$(2)_$(3) $(call handoff_timing_inputs,$(1),$(3))
 	@echo "handoff: $(1) $(2) constraints at the $(3) corner"
 	@rm -f $$@
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_FLOW_SDC=$(call handoff_flow_sdc,$(1),$(2)) \
 	  sta -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(TOP_VIEW_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 \
 	  || { grep -h "^handoff: FAIL\|^Error" $(TOP_VIEW_LOGS)/sdc_$(1)_$(2)_$(3).log | tail -5; exit 1; }
 	@grep -h "^handoff: reference\|^handoff: wrote" $(TOP_VIEW_LOGS)/sdc_$(1)_$(2)_$(3).log
@@ -91,7 +94,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,scupper_part,scup
   $(if $(filter typical,$(corner)),,typical memory timing derated 10%))))
 $(eval $(call handoff_file,scupper_part,scupper_part.v,$(PART_DIR)/6_final.odb,final netlist without fill and tap cells,,$(PART_DIR)/6_final.v))
 $(eval $(call handoff_file,scupper_part,scupper_part.spef,$(PART_DIR)/6_final.odb,parasitics for every corner,,$(PART_DIR)/6_final.spef))
-$(eval $(call handoff_file,scupper_part,scupper_part_func.sdc,constraints/scupper_part_func.sdc,functional mode constraints))
+$(eval $(call handoff_file,scupper_part,scupper_part_func.sdc,$(PART_FUNC_SDC),functional mode constraints))
 $(eval $(call handoff_file,scupper_part,scupper_part_shift.sdc,constraints/scupper_part_shift.sdc,scan shift constraints))
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,scupper_part,$(mode),$(corner)))))
 
@@ -187,7 +190,7 @@ HANDOFF_SDC_CHECKS = $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_CHECK_DIR)/
 handoff_sdc_word = $(word $(2),$(handoff_sdc_check_$(1)))
 
 $(TOP_VIEW_DIR)/stamps/sdc_check_%: STAMP_INPUTS = flow/kit.tcl flow/check_handoff_sdc.tcl $(HANDOFF_SDC_HELPER) \
-  $(foreach run,$(patsubst sdc_check_%,%,$*),constraints/$(call handoff_sdc_word,$(run),1)_$(call handoff_sdc_word,$(run),2).sdc \
+  $(foreach run,$(patsubst sdc_check_%,%,$*),$(call handoff_flow_sdc,$(call handoff_sdc_word,$(run),1),$(call handoff_sdc_word,$(run),2)) \
   $(HANDOFF_DIR)/$(call handoff_sdc_word,$(run),1)/$(run).sdc \
   $(call handoff_timing_inputs,$(call handoff_sdc_word,$(run),1),$(call handoff_sdc_word,$(run),3)))
 $(foreach run,$(HANDOFF_SDC_RUNS),$(eval $(TOP_VIEW_DIR)/stamps/sdc_check_$(run) $(HANDOFF_SDC_CHECK_DIR)/$(run).txt: \
@@ -199,7 +202,7 @@ $(HANDOFF_SDC_CHECK_DIR)/%.txt: $(TOP_VIEW_DIR)/stamps/sdc_check_%
 	@echo "handoff: comparing $(handoff_sdc_check_$*) with the flow's constraints"
 	@HANDOFF_LEVEL=$(call handoff_sdc_word,$*,1) HANDOFF_MODE=$(call handoff_sdc_word,$*,2) \
 	  HANDOFF_CORNER=$(call handoff_sdc_word,$*,3) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_FLOW_SDC=constraints/$(call handoff_sdc_word,$*,1)_$(call handoff_sdc_word,$*,2).sdc \
+	  HANDOFF_FLOW_SDC=$(call handoff_flow_sdc,$(call handoff_sdc_word,$*,1),$(call handoff_sdc_word,$*,2)) \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(call handoff_sdc_word,$*,1)/$*.sdc \
 	  sta -no_splash -threads $(THREADS) -exit flow/check_handoff_sdc.tcl > $(TOP_VIEW_LOGS)/sdc_check_$*.log 2>&1; \
 	  status=$$?; row=$$(grep -h "^check: row " $(TOP_VIEW_LOGS)/sdc_check_$*.log | cut -c12-); \

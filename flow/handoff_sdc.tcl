@@ -18,7 +18,7 @@ set corner_names {slow {SS, 0.63 V, 100 C} fast {FF, 0.77 V, 0 C} typical {TT, 0
 if {![dict exists $corner_names $corner] || ![info exists kit_${corner}_libs]} {
   give_up "no libraries for the $corner corner"
 }
-set flow_sdc constraints/${level}_$mode.sdc
+set flow_sdc $::env(HANDOFF_FLOW_SDC)
 set netlist $handoff_dir/$level/$level.v
 set parasitics $handoff_dir/$level/$level.spef
 set libraries [concat [set kit_${corner}_libs] [kit_macro_libs $level]]

@@ -5,7 +5,8 @@ include tools/tools.mk
 PART_DIR ?= $(BUILD)/part
 PART_LOGS = $(PART_DIR)/logs
 PART_REPORTS = $(PART_DIR)/reports
-PART_FUNC_SDC = constraints/scupper_part_func.sdc
+# Each variant has constraints of its own, which hold its port budgets.
+PART_FUNC_SDC = constraints/$(VARIANT)_part_func.sdc
 PART_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/sram_bank.sv \
   rtl/sram_scale.sv rtl/multiplier.sv rtl/signed_square.sv rtl/lane.sv rtl/lane_array.sv \
   rtl/row_intake.sv rtl/fill_meter.sv rtl/pass_engine.sv rtl/row_output.sv rtl/scupper_part.sv

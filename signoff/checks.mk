@@ -28,6 +28,10 @@ endif
 CHECKS_PART_NETLIST = $(PART_DIR)/6_final.v
 CHECKS_PART_SPEF = $(PART_DIR)/6_final.spef
 
+# the variant's functional constraints, whose port budgets the checks judge
+CHECKS_PART_SDC ?= $(PART_FUNC_SDC)
+CHECKS_TOP_SDC ?= $(TOP_FUNC_SDC)
+
 CHECKS_PART_LEFS = $(shell tclsh flow/kit_files.tcl lefs scupper_part)
 CHECKS_TOP_LEFS = $(shell tclsh flow/kit_files.tcl lefs scupper) \
   $(filter %fakeram_256x128.lef,$(CHECKS_PART_LEFS)) $(PART_DIR)/scupper_part.lef
@@ -110,25 +114,27 @@ $(CHECKS_FLAT_RUNS): checks-flat-%: $(CHECKS_DIR)/flat-%.segments
 	@exit $$(cat $(CHECKS_DIR)/flat-$*.status)
 
 # Bus plan from the netlists, the layouts and the flat timing of both modes.
-# The shift mode's timing gives the scan enable's window slack.
+# The shift mode's timing gives the scan enable's window slack, and the
+# partition's own times at its budgets split each bus at the port.
 CHECKS_BUS_RUN ?= the routed layouts of commit $(shell git rev-parse --short HEAD)
 CHECKS_BUS_TABLE = doc/$(subst scupper,bus_plan_table,$(VARIANT)).rst
 CHECKS_BUS_SEGMENTS = $(foreach run,func-slow func-fast shift-slow shift-fast,$(CHECKS_DIR)/flat-$(run).segments)
+CHECKS_BUS_PINS = $(CHECKS_DIR)/port-clocks-part-slow.txt $(CHECKS_DIR)/port-clocks-part-fast.txt
 CHECKS_BUS_PLAN = $(PYTHON) $(CHECKS_SCRIPTS)/bus_plan.py --netlist $(CHECKS_TOP_NETLIST) $(CHECKS_PART_NETLIST) \
   --lef $(CHECKS_TOP_LEFS) --part-lef $(PART_DIR)/scupper_part.lef --part-def $(PART_DIR)/6_final.def \
   --setup $(CHECKS_DIR)/flat-func-slow.segments --hold $(CHECKS_DIR)/flat-func-fast.segments \
   --shift-setup $(CHECKS_DIR)/flat-shift-slow.segments --shift-hold $(CHECKS_DIR)/flat-shift-fast.segments \
-  --budgets constraints/scupper_part_func.sdc \
+  --pins-setup $(CHECKS_DIR)/port-clocks-part-slow.pins --pins-hold $(CHECKS_DIR)/port-clocks-part-fast.pins \
   --source "$(CHECKS_SOURCE)" --run "$(CHECKS_BUS_RUN)" --output $(CHECKS_DIR)/bus_plan.rst $(CHECKS_BUS_LAYERS)
 
-checks-bus-plan: $(CHECKS_BUS_SEGMENTS)
+checks-bus-plan: $(CHECKS_BUS_SEGMENTS) $(CHECKS_BUS_PINS)
 	@echo "checks: bus plan on the $(CHECKS_SOURCE)"
 	@$(CHECKS_BUS_PLAN)
 
 # Copy the measured tables into the bus plan document, with the verdict and
 # findings of a failing plan, and keep the check's exit status.
 .PHONY: bus-plan-doc
-bus-plan-doc: $(CHECKS_BUS_SEGMENTS)
+bus-plan-doc: $(CHECKS_BUS_SEGMENTS) $(CHECKS_BUS_PINS)
 	@echo "checks: bus plan document from $(CHECKS_BUS_RUN)"
 	@$(CHECKS_BUS_PLAN); status=$$?; \
 	  if [ -s $(CHECKS_DIR)/bus_plan.rst ]; then \
@@ -136,16 +142,18 @@ bus-plan-doc: $(CHECKS_BUS_SEGMENTS)
 	  exit $$status
 
 # Measure the clock arrival at the port registers of each level and corner
-# in its own session. The top compares its partition bus pins with the
-# partition's own times, so it runs after the partition at each corner.
+# in its own session, and judge each side's share of every bus. The top
+# compares its partition bus pins with the partition's own times, so it
+# runs after the partition at each corner.
 CHECKS_PORT_CLOCK_RUNS = part-slow part-fast top-slow top-fast
-CHECKS_PORT_CLOCK_PART_INPUTS = $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) $(CHECKS_SCRIPTS)/port_clocks.tcl
+CHECKS_PORT_CLOCK_PART_INPUTS = $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) $(CHECKS_PART_SDC) \
+  $(CHECKS_SCRIPTS)/port_clocks.tcl
 
 $(CHECKS_DIR)/port-clocks-part-%.txt: $(CHECKS_PORT_CLOCK_PART_INPUTS)
 	$(call port_clocks,part,$*)
 
 $(CHECKS_DIR)/port-clocks-top-%.txt: $(CHECKS_DIR)/port-clocks-part-%.txt $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) \
-  $(CHECKS_PORT_CLOCK_PART_INPUTS)
+  $(CHECKS_TOP_SDC) $(CHECKS_PORT_CLOCK_PART_INPUTS)
 	$(call port_clocks,top,$*)
 
 # one session: $(call port_clocks,level,corner)
@@ -154,6 +162,7 @@ define port_clocks
 @rm -f $@
 @echo "checks: port clocks $(1)-$(2)"
 @CHECKS_LEVEL=$(1) CHECKS_CORNER=$(2) CHECKS_TOP_STAGE=$(CHECKS_TOP_STAGE_NAME) \
+  CHECKS_SDC=$(if $(filter part,$(1)),$(CHECKS_PART_SDC),$(CHECKS_TOP_SDC)) \
   CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) \
   CHECKS_PART_NETLIST=$(CHECKS_PART_NETLIST) CHECKS_PART_SPEF=$(CHECKS_PART_SPEF) \
   sta -no_splash -threads $(THREADS) -exit $(CHECKS_SCRIPTS)/port_clocks.tcl > $(CHECKS_DIR)/port-clocks-$(1)-$(2).log 2>&1 \
@@ -167,7 +176,7 @@ checks-port-clocks: $(foreach run,$(CHECKS_PORT_CLOCK_RUNS),$(CHECKS_DIR)/port-c
 	@for run in $(CHECKS_PORT_CLOCK_RUNS); do \
 	  grep -q "^checks: PASS" $(CHECKS_DIR)/port-clocks-$$run.log \
 	  || { echo "checks: FAIL port clocks $$run has no verdict"; exit 1; }; done
-	@echo "checks: PASS port clocks at both levels and corners"
+	@echo "checks: PASS port clocks at both levels and corners, every bus share within its budget"
 
 # threshold mix, partition utilization, channels and the summed IR drop
 CHECKS_PART_REPORT ?= $(SIGNOFF_DIR)/$(VARIANT)_part/report.json

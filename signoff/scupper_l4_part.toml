@@ -8,7 +8,7 @@ gds = "build/l4/part/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/scupper_part_func.sdc"]
+sdc = ["constraints/scupper_l4_part_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,7 +1,6 @@
 """Spine bus plan"""
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -152,7 +151,8 @@ def number(value):
 
 def read_timing(path, mode, corner):
     """Return the records of one flat timing session."""
-    timing = {"boundary": {}, "port": {}, "register": {}, "enable": {}, "enables": {}, "reference": {}, "clocked": None}
+    timing = {"boundary": {}, "port": {}, "register": {}, "enable": {}, "enables": {}, "reference": {}, "clock": {},
+              "clocked": None}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -160,7 +160,8 @@ def read_timing(path, mode, corner):
         fail(f"cannot read {path}: {error}")
     if not lines or lines[0].split() != ["timing", mode, corner]:
         fail(f"{path} does not start with 'timing {mode} {corner}'")
-    shapes = {"boundary": 10, "port": 5, "register": 4, "enable": 11, "enables": 12, "reference": 4, "clocked": 3}
+    shapes = {"boundary": 12, "port": 5, "register": 4, "enable": 11, "enables": 12, "reference": 4, "clock": 4,
+              "clocked": 3}
     try:
         for line in lines[1:]:
             words = line.split()
@@ -188,6 +189,8 @@ def read_timing(path, mode, corner):
                                                       early_first, early_last)
             elif record == "clocked":
                 timing["clocked"] = (int(words[1]), int(words[2]))
+            elif record == "clock":
+                timing["clock"][words[1]] = (float(words[2]), float(words[3]))
             else:
                 timing["reference"][words[1]] = float(words[2])
     except (TypeError, ValueError):
@@ -197,49 +200,27 @@ def read_timing(path, mode, corner):
     return timing
 
 
-def read_budgets(path):
-    """Return the period, uncertainties and port delays of a partition constraint file."""
-    budgets = {"delays": []}
+def read_pins(path):
+    """Return {(port, leaf): (direction, setup, hold)}: the partition's own times at its budgets, from its mean."""
+    pins = {}
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     for line in lines:
-        line = line.split("#", 1)[0].strip()
         words = line.split()
         if not words:
             continue
-        if words[0] == "create_clock":
-            found = re.search(r"-period\s+([\d.]+)", line)
-            if not found:
-                fail(f"unparsed clock '{line}' in {path}")
-            budgets["period"] = float(found.group(1))
-        elif words[0] == "set_clock_uncertainty":
-            found = re.search(r"-(setup|hold)\s+([\d.]+)", line)
-            if not found:
-                fail(f"unparsed uncertainty '{line}' in {path}")
-            budgets[found.group(1)] = float(found.group(2))
-        elif words[0] in ("set_input_delay", "set_output_delay"):
-            found = re.search(r"-(max|min)\s+(-?[\d.]+)\s+\[get_ports\s+\{?([^\]}]+)\}?\]$", line)
-            if not found:
-                fail(f"unparsed delay '{line}' in {path}")
-            side = "input" if words[0] == "set_input_delay" else "output"
-            budgets["delays"].append((side, found.group(1), float(found.group(2)), found.group(3).split()))
-    for key in ("period", "setup", "hold"):
-        if key not in budgets:
-            fail(f"no {key} in {path}")
-    return budgets
-
-
-def budget(budgets, side, limit, port):
-    value = None
-    for entry_side, entry_limit, delay, patterns in budgets["delays"]:
-        if entry_side == side and entry_limit == limit and any(fnmatch.fnmatchcase(port, item) for item in patterns):
-            value = delay
-    if value is None:
-        fail(f"no {side} delay -{limit} for the partition port {port}")
-    return value
+        try:
+            if len(words) != 5:
+                raise ValueError
+            pins[(words[0], words[1])] = (words[2], float(words[3]), float(words[4]))
+        except ValueError:
+            fail(f"unparsed line '{line.strip()}' in {path}")
+    if not pins:
+        fail(f"no partition times in {path}")
+    return pins
 
 
 def read_def(path, nets, components, size):
@@ -543,43 +524,43 @@ def trace_scan(top, part):
     return plan
 
 
-def boundary_slack(plan, timing_setup, timing_hold, budgets):
-    """Split the flat slack at each partition pin into the spine's segment and the partition's, per placement."""
+def boundary_slack(plan, timing_setup, timing_hold, pins_setup, pins_hold):
+    """Split the flat slack at each partition port into the spine's segment and the partition's, per placement."""
     prefix = plan.bus.prefix
     for instance in INSTANCES:
         figures = {}
-        for check, timing in (("setup", timing_setup), ("hold", timing_hold)):
+        for check, timing, pins in (("setup", timing_setup, pins_setup), ("hold", timing_hold, pins_hold)):
             records = timing["boundary"].get((prefix, instance), [])
-            if instance not in timing["reference"]:
-                fail(f"no clock reference for {instance} in the {check} timing")
-            reference = timing["reference"][instance]
+            if instance not in timing["clock"]:
+                fail(f"no clock arrival at {instance}/clk in the {check} timing")
+            edges = timing["clock"][instance]
             seen = {record[0] for record in records}
             missing = [bit for bit in plan.bits if bit not in seen]
             if missing:
                 fail(f"{prefix} {instance}: no {check} timing for {len(missing)} pins, first {missing[0]}")
             spine_values = []
             inside_values = []
-            for bit, leaf, direction, slack_max, slack_min, arrival_max, arrival_min in records:
-                port = re.sub(r"\[\d+\]$", "", bit)
+            for bit, leaf, direction, slack_max, slack_min, arrival_max, arrival_min, required_max, required_min in records:
                 slack = slack_max if check == "setup" else slack_min
-                arrival = arrival_max if check == "setup" else arrival_min
-                if slack is None or arrival is None:
+                if direction == "input":
+                    time = arrival_max if check == "setup" else arrival_min
+                else:
+                    time = required_max if check == "setup" else required_min
+                if slack is None or time is None:
                     plan.problems.add(f"{instance}/{bit}: no {check} path at {leaf}")
                     continue
-                limit = "max" if check == "setup" else "min"
-                if direction == "input":
-                    delay = budget(budgets, "input", limit, port)
-                    spine = reference + delay - arrival if check == "setup" else arrival - reference - delay
-                    inside = slack - spine
-                else:
-                    delay = budget(budgets, "output", limit, port)
-                    if check == "setup":
-                        inside = reference + budgets["period"] - delay - budgets["setup"] - arrival
-                    else:
-                        inside = arrival - (reference - delay + budgets["hold"])
-                    spine = slack - inside
+                key = (bit, leaf[len(instance) + 1:])
+                if key not in pins or pins[key][0] != direction:
+                    fail(f"no partition {check} time for {direction} {bit} at {key[1]}")
+                # The partition's own time at the leaf counts the wire from the port as the flat time does,
+                # so the split falls at the port. Both count from the clock at the partition's clk pin, early
+                # where the spine's side is late, so the top's tree falls on the spine's side.
+                late = (direction == "input") == (check == "setup")
+                budget = pins[key][1 if check == "setup" else 2]
+                flat = time - edges[0 if late else 1]
+                spine = budget - flat if late else flat - budget
                 spine_values.append((spine, bit))
-                inside_values.append((inside, bit))
+                inside_values.append((slack - spine, bit))
             figures[check] = (min(spine_values, default=None), min(inside_values, default=None))
         plan.slack[instance] = figures
 
@@ -702,7 +683,8 @@ def main():
     parser.add_argument("--hold", required=True, help="flat timing of the functional mode at FF")
     parser.add_argument("--shift-setup", required=True, help="flat timing of the shift mode at SS")
     parser.add_argument("--shift-hold", required=True, help="flat timing of the shift mode at FF")
-    parser.add_argument("--budgets", required=True, help="the partition's functional constraints")
+    parser.add_argument("--pins-setup", required=True, help="the partition's own times at its budgets at SS")
+    parser.add_argument("--pins-hold", required=True, help="the partition's own times at its budgets at FF")
     parser.add_argument("--part-def", required=True, help="routed partition layout")
     parser.add_argument("--def", dest="def_file", help="routed top layout")
     parser.add_argument("--part-lef", required=True, help="the partition's abstract, for its size")
@@ -712,7 +694,7 @@ def main():
     arguments = parser.parse_args()
     if os.path.exists(arguments.output):
         os.remove(arguments.output)
-    inputs = arguments.netlist + arguments.lef + [arguments.budgets, arguments.part_def, arguments.part_lef]
+    inputs = arguments.netlist + arguments.lef + [arguments.part_def, arguments.part_lef]
     inputs += [arguments.def_file] if arguments.def_file else []
     for path in inputs:
         if not os.path.isfile(path):
@@ -730,10 +712,14 @@ def main():
                 fail(f"{path} is older than {netlist}, so its timing belongs to another layout")
         sessions[key] = read_timing(path, mode, corner)
         print(f"bus: read {path}")
-    budgets = read_budgets(arguments.budgets)
-    print(f"bus: input budget {budget(budgets, 'input', 'max', 'ri_valid')} ps for ri, "
-          f"{budget(budgets, 'input', 'max', 'sb_valid')} ps for sb, {budget(budgets, 'input', 'max', 'sq_start')} ps "
-          f"for sq, output budget {budget(budgets, 'output', 'max', 'ro_valid')} ps from {arguments.budgets}")
+    pins = {}
+    for key, path in (("setup", arguments.pins_setup), ("hold", arguments.pins_hold)):
+        if not os.path.isfile(path):
+            fail(f"missing input {path}")
+        if os.path.getmtime(path) < os.path.getmtime(arguments.netlist[1]):
+            fail(f"{path} is older than {arguments.netlist[1]}, so its times belong to another partition layout")
+        pins[key] = read_pins(path)
+        print(f"bus: read {len(pins[key])} partition {key} times at its budgets from {path}")
 
     # netlists
     try:
@@ -777,7 +763,7 @@ def main():
     # segment slack
     failures = []
     for plan in plans[:-1]:
-        boundary_slack(plan, sessions["setup"], sessions["hold"], budgets)
+        boundary_slack(plan, sessions["setup"], sessions["hold"], pins["setup"], pins["hold"])
     scan_rows, window, offsets, scan_slack, enable_ends = scan_window(plans[-1], sessions["shift_setup"],
                                                                       sessions["shift_hold"])
     setup_timing = sessions["setup"]
@@ -997,7 +983,7 @@ def main():
         "Segments at the partition pins",
         "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~",
         "",
-        "Worst slack in ps at each placement, split at the pin against the partition's port budget.",
+        "Worst slack in ps at each placement, split at the partition's port against its port budget.",
         "",
         rst_table(["bus", "segment", "check", *headers], segment_rows),
         "Segments in the spine",

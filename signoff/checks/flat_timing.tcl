@@ -150,6 +150,28 @@ proc pin_arrivals {pin} {
   return [list [timing_value $late] [timing_value $early]]
 }
 
+# Return the earliest required time at a pin for setup and the latest for
+# hold, each edge with its own arrival and slack.
+proc pin_required {pin} {
+  set setup {}
+  set hold {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if {[timing_value $arrival] ne "none" && [timing_value $slack] ne "none"} {
+      lappend setup [expr {$arrival + $slack}]
+    }
+    set arrival [get_property $pin arrival_min_$edge]
+    set slack [get_property $pin slack_min_$edge]
+    if {[timing_value $arrival] ne "none" && [timing_value $slack] ne "none"} {
+      lappend hold [expr {$arrival - $slack}]
+    }
+  }
+  set setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "none"}]
+  set hold [expr {[llength $hold] ? [tcl::mathfunc::max {*}$hold] : "none"}]
+  return [list [timing_value $setup] [timing_value $hold]]
+}
+
 # Write one line for each cell pin that a partition pin of the bus meets
 # inside the partition: the first loads of an input, the driver of an output.
 proc write_boundary {channel bus instance pattern} {
@@ -168,12 +190,13 @@ proc write_boundary {channel bus instance pattern} {
       }
     }
     if {[llength $leaves] == 0} {
-      puts $channel "boundary $bus $instance $bit - $direction none none none none"
+      puts $channel "boundary $bus $instance $bit - $direction none none none none none none"
       continue
     }
     foreach leaf $leaves {
       puts $channel "boundary $bus $instance $bit [get_full_name $leaf] $direction\
-        [timing_value [get_property $leaf slack_max]] [timing_value [get_property $leaf slack_min]] [pin_arrivals $leaf]"
+        [timing_value [get_property $leaf slack_max]] [timing_value [get_property $leaf slack_min]] [pin_arrivals $leaf]\
+        [pin_required $leaf]"
       incr count
     }
   }
@@ -199,8 +222,8 @@ puts "checks: $name: $clocked of $registers registers clocked"
 puts $segments "clocked $clocked $registers"
 incr records
 
-# mean clock arrival at the registers of each partition instance, midway
-# between early and late, which the partition's port budgets count from
+# mean clock arrival at the registers of the spine and of each partition
+# instance, midway between early and late
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set full [get_full_name $pin]
@@ -223,6 +246,25 @@ dict for {owner values} $arrivals {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set means $owner $mean
   puts $segments "reference $owner [format %.1f $mean] [llength $values]"
+  incr records
+}
+
+# early and late clock arrival at each partition's clk pin, which the bus
+# plan splits the buses from
+for {set index 0} {$index < $partitions} {incr index} {
+  set early {}
+  set late {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_part$index/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $early] == 0} {
+    give_up "no loads on u_part$index/clk"
+  }
+  puts $segments [format "clock u_part%d %.3f %.3f" $index [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
   incr records
 }
 

@@ -23,13 +23,13 @@ set corner_name [dict get {slow SS fast FF} $corner]
 set inputs {}
 if {$level eq "top"} {
   set design scupper
-  set variables {CHECKS_TOP_NETLIST CHECKS_TOP_SPEF CHECKS_PART_NETLIST CHECKS_PART_SPEF}
+  set variables {CHECKS_TOP_NETLIST CHECKS_TOP_SPEF CHECKS_PART_NETLIST CHECKS_PART_SPEF CHECKS_SDC}
   if {$::env(CHECKS_TOP_STAGE) ne "6_final"} {
     give_up "the top is not routed ($::env(CHECKS_TOP_STAGE))"
   }
 } else {
   set design scupper_part
-  set variables {CHECKS_PART_NETLIST CHECKS_PART_SPEF}
+  set variables {CHECKS_PART_NETLIST CHECKS_PART_SPEF CHECKS_SDC}
 }
 foreach variable $variables {
   set path $::env($variable)
@@ -75,9 +75,9 @@ foreach {path spef} $spefs {
   }
 }
 
-# functional constraints with the clock tree propagated
+# the variant's functional constraints with the clock tree propagated
 set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
+read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
 
 # The partition's banks have a typical view only, and the top's constraints
@@ -145,6 +145,27 @@ if {[llength $root_times] == 0} {
 }
 set root [expr {[tcl::mathop::+ {*}$root_times] / [llength $root_times]}]
 
+# Return the early and late clock arrival at the loads of a clock net.
+proc clock_edges {net_name} {
+  set early {}
+  set late {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $early] == 0} {
+    give_up "no loads on the clock net $net_name"
+  }
+  foreach time [concat $early $late] {
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      give_up "no clock arrival on $net_name"
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+}
+
 # Collect the insertion delay of every register from the clk pin, memories apart.
 set memories [concat $kit_macros(scupper) $kit_macros(scupper_part)]
 set clocks {}
@@ -199,8 +220,7 @@ if {[dict size $memory_clocks] > 0} {
   lappend rows [row memories - [dict values $memory_clocks]]
 }
 
-# Give each partition's own mean at the top, which its budgets count from.
-set partition_means {}
+# each partition's registers at the top
 if {$level eq "top"} {
   for {set index 0} {$index < $partitions} {incr index} {
     set cells [lsearch -all -inline $partition_cells u_part$index/*]
@@ -208,20 +228,21 @@ if {$level eq "top"} {
       give_up "no registers in u_part$index"
     }
     set times [lmap cell $cells { dict get $clocks $cell }]
-    dict set partition_means u_part$index [mean_of $times]
     lappend rows [row "u_part$index registers" - $times]
   }
 }
 
 # Return the time at a leaf pin that a port budget bounds: the latest
-# arrival at an input and the earliest required time at an output at SS,
-# the earliest arrival and the latest hold requirement at FF.
-proc boundary {leaf direction} {
+# arrival at an input and the earliest required time at an output for
+# setup, the earliest arrival and the latest required time for hold. Each
+# edge keeps its own arrival and slack.
+proc boundary {leaf direction check} {
   if {$direction eq "input"} {
-    return [expr {$::corner eq "slow" ? [worst $leaf arrival_max max] : [worst $leaf arrival_min min]}]
+    return [expr {$check eq "setup" ? [worst $leaf arrival_max max] : [worst $leaf arrival_min min]}]
   }
+  set times {}
   foreach edge {rise fall} {
-    if {$::corner eq "slow"} {
+    if {$check eq "setup"} {
       lappend times [expr {[get_property $leaf arrival_max_$edge] + [get_property $leaf slack_max_$edge]}]
     } else {
       lappend times [expr {[get_property $leaf arrival_min_$edge] - [get_property $leaf slack_min_$edge]}]
@@ -229,10 +250,10 @@ proc boundary {leaf direction} {
   }
   foreach time $times {
     if {abs($time) > 1e6} {
-      give_up "no required time at [get_full_name $leaf]"
+      give_up "no $check required time at [get_full_name $leaf]"
     }
   }
-  return [tcl::mathfunc::[expr {$::corner eq "slow" ? "min" : "max"}] {*}$times]
+  return [tcl::mathfunc::[expr {$check eq "setup" ? "min" : "max"}] {*}$times]
 }
 
 # Return a name without its instance prefix.
@@ -267,39 +288,63 @@ proc bus_leaves {prefix bus} {
   return $found
 }
 
-# Input times are worst when late at SS and early at FF, outputs the other way.
-proc late {direction} {
-  return [expr {($direction eq "input") == ($::corner eq "slow")}]
+# The spine's share is late where it delivers an input (setup) or needs an
+# output held (hold), and early otherwise.
+proc late {direction check} {
+  return [expr {($direction eq "input") == ($check eq "setup")}]
 }
 
-# Alone, write the partition's own time at every bus leaf pin from its mean.
-# At the top, compare each instance's flat time with it. The margin is what
-# the spine leaves unused of the budget, and is negative where it takes more.
+# Return the partition's clock arrival that a check counts from: the early
+# one where the spine's share is late, since the partition's registers then
+# take their early edge, and the late one otherwise.
+proc anchor {edges direction check} {
+  return [lindex $edges [expr {[late $direction $check] ? 0 : 1}]]
+}
+
+# The split is taken at the partition's port. Alone, the partition writes
+# its own time at every bus leaf pin under its own constraints: the
+# helper's reference register, its budgets and the driver and load that
+# they assume. Between the leaf and the port, both sessions then time the
+# same wire. At the top, each instance's flat time at the same leaf is
+# compared with it. Both count from the clock's arrival at the partition's
+# clk pin, so the top's tree, its early and late spread included, falls on
+# the spine's side. The margin is what the spine leaves of its share,
+# negative where it takes more. The partition's own share is the slack of
+# its paths behind each bus at its budgets.
 set boundary_rows {}
+set failures {}
+set checks {setup hold}
 if {$level eq "part"} {
+  set edges [clock_edges clk]
   set pins_file [open $out_dir/port-clocks-part-$corner.pins.partial w]
   foreach bus $buses {
     foreach entry [bus_leaves "" $bus] {
       lassign $entry port relative direction leaf
-      puts $pins_file [format "%s %s %s %.3f" $port $relative $direction [expr {[boundary $leaf $direction] - $root - $reference}]]
+      set times [lmap check $checks {
+        format %.3f [expr {[boundary $leaf $direction $check] - [anchor $edges $direction $check]}]
+      }]
+      puts $pins_file "$port $relative $direction [join $times]"
     }
   }
   close $pins_file
   file rename -force $out_dir/port-clocks-part-$corner.pins.partial $budget_file
 
-  # Give the worst slack of the partition's own paths behind each bus, which
-  # is what is left when the spine takes its whole budget.
-  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  # worst slack of the partition's own paths behind each bus
   foreach bus $buses {
     set ports [get_ports ${bus}_*]
     set direction [get_property [lindex $ports 0] direction]
-    set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $ports -path_delay $side \
-      -group_path_count 1]
-    if {[llength $paths] == 0} {
-      give_up "no timed path through ${bus}_*"
+    foreach check $checks {
+      set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $ports \
+        -path_delay [dict get {setup max hold min} $check] -group_path_count 1]
+      if {[llength $paths] == 0} {
+        give_up "no $check path through ${bus}_*"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend boundary_rows [format "%-4s %-6s %5d %-5s %7.1f" $bus $direction [llength $ports] $check $slack]
+      if {$slack < 0} {
+        lappend failures [format "the partition takes %.1f ps more than its %s share behind %s_*" [expr {-$slack}] $check $bus]
+      }
     }
-    lappend boundary_rows [format "%-4s %-6s %5d %-5s %7.1f" $bus $direction [llength $ports] \
-      [expr {$side eq "max" ? "setup" : "hold"}] [get_property [lindex $paths 0] slack]]
   }
 } else {
   set budgets {}
@@ -308,34 +353,40 @@ if {$level eq "part"} {
     if {[llength $line] == 0} {
       continue
     }
-    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
       give_up "unparsed line '$line' in $budget_file"
     }
-    dict set budgets [lindex $line 0],[lindex $line 1] [lindex $line 3]
+    dict set budgets [lindex $line 0],[lindex $line 1] [lrange $line 3 4]
   }
   close $handle
   foreach bus $buses {
     for {set index 0} {$index < $partitions} {incr index} {
       set instance u_part$index
-      set partition_mean [dict get $partition_means $instance]
-      set worst ""
+      set edges [clock_edges $instance/clk]
+      set worst {setup {} hold {}}
       set count 0
       foreach entry [bus_leaves $instance $bus] {
         lassign $entry port relative direction leaf
         if {![dict exists $budgets $port,$relative]} {
           give_up "$budget_file has no time for $instance/$port at $relative"
         }
-        set budget [dict get $budgets $port,$relative]
-        set flat [expr {[boundary $leaf $direction] - $root - $partition_mean}]
-        set margin [expr {[late $direction] ? $budget - $flat : $flat - $budget}]
-        if {$worst eq "" || $margin < [lindex $worst 0]} {
-          set worst [list $margin $flat $budget $direction]
+        foreach check $checks budget [dict get $budgets $port,$relative] {
+          set flat [expr {[boundary $leaf $direction $check] - [anchor $edges $direction $check]}]
+          set margin [expr {[late $direction $check] ? $budget - $flat : $flat - $budget}]
+          if {[dict get $worst $check] eq "" || $margin < [lindex [dict get $worst $check] 0]} {
+            dict set worst $check [list $margin $flat $budget $port]
+          }
         }
         incr count
       }
-      lassign $worst margin flat budget direction
-      set kind [expr {$direction eq "input" ? "arrival" : "required"}]
-      lappend boundary_rows [format "%-4s %-9s %5d %-9s %7.1f %7.1f %+7.1f" $bus $instance $count $kind $flat $budget $margin]
+      foreach check $checks {
+        lassign [dict get $worst $check] margin flat budget port
+        lappend boundary_rows [format "%-4s %-9s %5d %-5s %7.1f %7.1f %+7.1f" $bus $instance $count $check $flat $budget $margin]
+        if {$margin < 0} {
+          lappend failures [format "the spine takes %.1f ps more than its %s share at %s/%s" [expr {-$margin}] $check \
+            $instance $port]
+        }
+      }
     }
   }
 }
@@ -442,10 +493,12 @@ puts $result ""
 puts $result $enable_row
 puts $result ""
 if {$level eq "top"} {
-  puts $result "Partition bus pins against the partition's own time at its budgets, in ps from each instance's mean"
-  puts $result [format "%-4s %-9s %5s %-9s %7s %7s %7s" bus partition pins time flat budget margin]
+  puts $result "Spine's share at the partition ports: the flat time at the leaf pins against the partition's own time"
+  puts $result "there at its budgets, in ps from the clock at the instance's clk pin, early for input setup and output"
+  puts $result "hold, late otherwise. The margin is the worst of the bus."
+  puts $result [format "%-4s %-9s %5s %-5s %7s %7s %7s" bus partition pins check flat budget margin]
 } else {
-  puts $result "Worst slack of the partition's own paths behind each bus, at its budgets"
+  puts $result "Partition's share: worst slack of its own paths behind each bus, at its budgets"
   puts $result [format "%-4s %-6s %5s %-5s %7s" bus side ports check slack]
 }
 foreach line $boundary_rows {
@@ -456,4 +509,13 @@ foreach line [concat $rows [list $enable_row] $boundary_rows] {
   puts "checks: $name $line"
 }
 file rename -force $out_dir/$name.txt.partial $out_dir/$name.txt
-puts "checks: PASS $name: [dict size $groups] port groups of $design measured"
+
+# verdict on the shares at every port and placement
+foreach failure [lrange $failures 0 19] {
+  puts "checks: FAIL $name: $failure"
+}
+if {[llength $failures] > 0} {
+  puts "checks: FAIL $name: [llength $failures] bus shares over budget"
+  exit 1
+}
+puts "checks: PASS $name: [dict size $groups] port groups of $design measured, every bus within its share"

@@ -28,16 +28,21 @@ print(f"faults: u_part5 sq_start behind a register on {pin.group(1)}")
 EOF
 differs "$TOP_DIR/6_final.v" "$FAULTS/bus_plan_stage/6_final.v"
 
-# Copy the good case's timing. In one copy, one fill power pin of u_part3
-# gets a setup slack of -50 ps. In another, the shift session at SS clocks
-# 100 registers fewer, as when the clock gates' test enables are held. In
-# the last, the scan enables of u_part2 get a hold slack of -5 ps.
+# Copy the good case's timing and the partition's own times. In one copy,
+# the spine requires one fill power pin of u_part3 so early that its setup
+# slack is -50 ps. In another, the shift session at SS clocks 100 registers
+# fewer, as when the clock gates' test enables are held. In the last, the
+# scan enables of u_part2 get a hold slack of -5 ps.
 for name in bus_plan_stage bus_plan_slack bus_plan_gated bus_plan_window; do
   for run in func-slow func-fast shift-slow shift-fast; do
     cp "$FAULTS/bus_plan_good/flat-$run.segments" "$FAULTS/$name/"
   done
+  for corner in slow fast; do
+    cp "$FAULTS/bus_plan_good/port-clocks-part-$corner.txt" "$FAULTS/bus_plan_good/port-clocks-part-$corner.pins" \
+      "$FAULTS/$name/"
+  done
 done
-awk '$1 == "boundary" && $2 == "fn" && $3 == "u_part3" && $4 == "fn_data[9]" { $7 = "-50.0" } { print }' \
+awk '$1 == "boundary" && $2 == "fn" && $3 == "u_part3" && $4 == "fn_data[9]" { $11 = $11 - $7 - 50; $7 = "-50.0" } { print }' \
   "$FAULTS/bus_plan_good/flat-func-slow.segments" > "$FAULTS/bus_plan_slack/flat-func-slow.segments"
 differs "$FAULTS/bus_plan_good/flat-func-slow.segments" "$FAULTS/bus_plan_slack/flat-func-slow.segments"
 awk '$1 == "clocked" { $2 = $2 - 100 } { print }' \
@@ -51,6 +56,9 @@ differs "$FAULTS/bus_plan_good/flat-shift-fast.segments" "$FAULTS/bus_plan_windo
 keep_timing() {
   for run in func-slow func-fast shift-slow shift-fast; do
     printf -- "-o %s " "$FAULTS/$1/flat-$run.segments"
+  done
+  for corner in slow fast; do
+    printf -- "-o %s " "$FAULTS/$1/port-clocks-part-$corner.txt"
   done
 }
 
