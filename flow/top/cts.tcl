@@ -310,7 +310,7 @@ report_stage 4_0_tree
 # repair at both corners
 keep_partition_margins
 repair_timing -setup -setup_margin $top_setup_margin
-repair_hold_with_delay_cells $top_hold_margin
+repair_top_hold
 
 # legalize
 global_connect

@@ -42,7 +42,7 @@ global_route -start_incremental
 repair_design -slew_margin $top_slew_margin
 keep_partition_margins
 repair_timing -setup -setup_margin $top_setup_margin
-repair_hold_with_delay_cells $top_hold_margin
+repair_top_hold
 
 # Repair slew again on the buffers that the timing repairs put in, and on
 # the scan enable's tree. The repair passes over a net held by case

@@ -34,7 +34,7 @@ repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 keep_partition_margins
-repair_hold_with_delay_cells $top_hold_margin
+repair_top_hold
 # The hold repair judges the slew of its own delay cells on estimated wires,
 # and on the four-lane top one of them drove an egress register's input at
 # 0.3218 ns against the 0.32 ns limit once extracted. Repair slew on what it
@@ -46,8 +46,7 @@ repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 keep_partition_margins
-repair_timing -hold -hold_margin $top_hold_margin -hold_missed_only
-set_dont_use [get_lib_cells $kit_hold_cells]
+repair_top_hold -hold_missed_only
 global_connect
 detailed_placement
 check_placement -verbose

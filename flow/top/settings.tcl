@@ -139,10 +139,19 @@ set top_hold_margin 5
 # therefore keep the partitions' own margin behind those pins in hand, about
 # 40 ps for hold and 50 ps for setup. The views' clock-to-output arcs also
 # read up to 40 ps faster than flat timing, which the return buses get on
-# top. Those keep over 10 ps of hold on the spine's side without a margin.
+# top for setup.
 set top_partition_hold_uncertainty 50
 set top_partition_setup_uncertainty 80
 set top_return_setup_uncertainty 120
+
+# The hold repair also keeps the partitions' own hold margin behind their
+# output pins in hand at the registers that capture the return buses. At
+# FF that margin is 41 ps at the worst pin of either variant. Without
+# it the near pairs' returns took up to 19 ps of the partitions' share at FF
+# and 27 ps at SS. The value covers the margin with room, so most pins get
+# more delay than they need. The setup repair never sees it, because that
+# repair mends hold as well and would put the delay after the OR merge.
+set top_return_hold_uncertainty 75
 
 # Extracted slews came out up to 14% over the global route's estimate on
 # nets that run the length of the spine, so repair keeps 20% in hand.

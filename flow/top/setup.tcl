@@ -140,6 +140,80 @@ proc keep_partition_margins {} {
   puts "flow: repair keeps partition margins at [llength $pins] partition and [llength $captures] register clock pins"
 }
 
+# Return the nets of the OR merge that carry the return buses of more than
+# one partition, found from each partition's output pins.
+proc shared_merge_nets {} {
+  set reached [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "scupper_part"} {
+      continue
+    }
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(ro|pn|fn)_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      dict lappend reached [$net getName] [$inst getName]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set shared {}
+  dict for {name partitions} $reached {
+    set net [$block findNet $name]
+    if {[llength $partitions] > 1 && ![$net isDoNotTouch]} {
+      lappend shared $net
+    }
+  }
+  return $shared
+}
+
+# Repair hold with the return margin at the capture registers and the
+# shared nets of the OR merge held as they are. Hold delay for a near
+# pair's return bus then goes on that partition's own branch, since a delay
+# after the merge is paid by all eight placements, and the far pairs' setup
+# has no room for it. The margin is taken off again afterwards, because the
+# setup repair also mends hold and would put its delay after the merge.
+# Any arguments go on to the repair, such as -hold_missed_only.
+proc repair_top_hold {args} {
+  set shared [shared_merge_nets]
+  set captures [partition_capture_clocks]
+  if {[llength $shared] == 0 || [llength $captures] == 0} {
+    stage_fail "no shared nets in the OR merge of the return buses or no registers behind it"
+  }
+  set_clock_uncertainty -hold $::top_return_hold_uncertainty $captures
+  foreach net $shared {
+    $net setDoNotTouch 1
+  }
+  unset_dont_use [get_lib_cells $::kit_hold_cells]
+  repair_timing -hold -hold_margin $::top_hold_margin {*}$args
+  set_dont_use [get_lib_cells $::kit_hold_cells]
+  foreach net $shared {
+    $net setDoNotTouch 0
+  }
+  unset_clock_uncertainty -hold $captures
+  puts "flow: hold repair kept [llength $shared] shared nets of the OR merge as they were and $::top_return_hold_uncertainty ps at [llength $captures] return registers"
+}
+
 # Write a stage's database and DEF.
 proc save_stage {name} {
   write_db $::top_dir/$name.odb
