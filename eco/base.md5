@@ -5,4 +5,4 @@
 06858838b7759b8671895558a399866e  build/part/scupper_part_fast.lib
 49c233f2ac8ff6226f490273b5e974f0  build/part/scupper_part_typical.lib
 0261b22896a867f16185f3b026069738  build/top/1_synth.v
-c899c8c1b1e8e077e9b3f792d66402a7  build/top/6_final.def
+3d68519a6ab2247ed4eb4f68f5bc8528  build/top/6_final.def
