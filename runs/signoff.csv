@@ -2,33 +2,33 @@ name,figure,value
 scupper,bench_block_cycles,2104
 scupper,bench_lanes,2
 scupper,block_cycles_times_lanes,4208
-scupper,cell_area_um2,6939.57
+scupper,cell_area_um2,7423.74
 scupper,core_area_um2,139265
 scupper,die_area_um2,139265
 scupper,excepted_endpoints,0
 scupper,exceptions,2
-scupper,hold_slack_ns,0.009094
+scupper,hold_slack_ns,0.008819
 scupper,period_ns,0.941
-scupper,power_mw,193.918
-scupper,setup_slack_ns,0.050444
+scupper,power_mw,194
+scupper,setup_slack_ns,0.038443
 scupper,synth_cells,25672
 scupper,timed_endpoints,47694
-scupper,wire_length_um,1.21816e+06
+scupper,wire_length_um,1.22647e+06
 scupper_l4,bench_block_cycles,1328
 scupper_l4,bench_lanes,4
 scupper_l4,block_cycles_times_lanes,5312
-scupper_l4,cell_area_um2,7047.99
+scupper_l4,cell_area_um2,7548.9
 scupper_l4,core_area_um2,154835
 scupper_l4,die_area_um2,154835
 scupper_l4,excepted_endpoints,0
 scupper_l4,exceptions,2
-scupper_l4,hold_slack_ns,0.006998
+scupper_l4,hold_slack_ns,0.009166
 scupper_l4,period_ns,0.941
-scupper_l4,power_mw,223.029
-scupper_l4,setup_slack_ns,0.024232
+scupper_l4,power_mw,223.193
+scupper_l4,setup_slack_ns,0.032203
 scupper_l4,synth_cells,25709
 scupper_l4,timed_endpoints,47694
-scupper_l4,wire_length_um,1.30496e+06
+scupper_l4,wire_length_um,1.31331e+06
 scupper_l4_part,bench_cycles,5959
 scupper_l4_part,cell_area_um2,5887.77
 scupper_l4_part,core_area_um2,12282.2
