@@ -255,3 +255,90 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 4,646 (partition), 6,940 (spine)
      - ``12_release_1_3.rst``
+   * - 24
+     - four-lane derivative, first synthesis and the partition on its trial outline
+       (129.6 x 95.04 um)
+     - placement
+     - -5.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,771.5 (partition at the floorplan)
+     - ``13_four_lane_derivative.rst``
+   * - 25
+     - derivative partition on its frozen outline, sign-off with ``--record`` (sources of 8ab2dd1)
+     - sign-off (PASS)
+     - +30.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 5,887.8
+     - ``13_four_lane_derivative.rst``
+   * - 26
+     - derivative top on the block's M8 and M9 mesh, first sign-off, then three bump origins
+       with ``--only ir``
+     - sign-off (FAIL ``ir``, 2.56% to 1.89% on ``VDD``)
+     - not kept
+     - n/a
+     - not kept
+     - 0
+     - 0
+     - n/a
+     - ``13_four_lane_derivative.rst``
+   * - 27
+     - derivative top with 2.0 um M8 and M9 straps on a 6.048 um pitch, sign-off with
+       ``--record`` (bc26a60)
+     - sign-off (FAIL ``electrical``, 2 pins over the slew limit)
+     - +24.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 7,048.0 (spine)
+     - ``13_four_lane_derivative.rst``
+   * - 28
+     - derivative top with the route stage's second slew repair, ``--only
+       electrical,slack,corners`` (6797680)
+     - sign-off (PARTIAL, 3 of 3 passed)
+     - +24.2
+     - 0
+     - +7.0
+     - 0
+     - n/a
+     - n/a
+     - ``13_four_lane_derivative.rst``
+   * - 29
+     - both tops with the return hold margin, ``--only slack,electrical,corners``, before commit
+       488be04
+     - sign-off (PARTIAL, 3 of 3 passed at each top)
+     - +38.4 (block), +32.2 (derivative)
+     - 0
+     - +8.8 (block), +9.2 (derivative)
+     - 0
+     - n/a
+     - n/a
+     - ``13_four_lane_derivative.rst``
+   * - 30
+     - both tops with the return hold margin, ``--record`` (488be04), then both partitions again
+       and ``--record --only power,levels`` at each top
+     - sign-off (FAIL ``levels`` at first, then PASS)
+     - +38.4 (block), +32.2 (derivative)
+     - 0
+     - +8.8 (block), +9.2 (derivative)
+     - 0
+     - 0
+     - 7,423.7 (block spine), 7,548.9 (derivative spine)
+     - ``13_four_lane_derivative.rst``
+   * - 31
+     - release 1.4 (548f3e6): ``make signoff`` and ``make signoff-l4`` with ``--release`` from a
+       clean clone, then both hand-offs
+     - sign-off (SIGNOFF PASS at all four levels)
+     - +38.4 (block), +32.2 (derivative)
+     - 0
+     - +8.8 (block), +9.2 (derivative)
+     - 0
+     - 0
+     - 7,423.7 (block spine), 7,548.9 (derivative spine)
+     - ``13_four_lane_derivative.rst``
