@@ -7,15 +7,16 @@ for every finding, and *Scupper-VPC Specification* holds the changed rules. Find
 come from the same kind of review of the symbol sync rules, and findings 13 to 18 from the review
 of release 1.2's status packet and of the ECO stage that took it into the layout. Findings 19 and
 20 come from the power measurement of release 1.2's layouts, and finding 21 from the ECO stage's
-check of its own patch.
+check of its own patch. Findings 22 to 25 come from the review of release 1.3 and from the
+four-lane derivative's layouts.
 
 Each row names the test or run that covers the finding and its result in the closing run
 (``runs/08_closing_run.rst``), or, from finding 13 on, in the release run that made the change
-(``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``). Testbench runs are those of the
-top-level testbench (``tb/scupper_tb.sv``), selected by ``+test=NAME``, and run in the ``bench`` check
-of each sign-off run. Every testbench run compares every emitted row with the reference model and
-checks it against its mask. RTL assertions are armed in every testbench run. No row has a test
-still missing.
+(``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``, ``runs/13_four_lane_derivative.rst``).
+Testbench runs are those of the top-level testbench (``tb/scupper_tb.sv``), selected by
+``+test=NAME``, and run in the ``bench`` check of each sign-off run. Every testbench run compares
+every emitted row with the reference model and checks it against its mask. RTL assertions are armed
+in every testbench run. No row has a test still missing.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,43 @@ still missing.
      - ``make faults`` case ``eco_equivalence`` (a last-block compare changed from 63 to 62 stops
        the stage), ``make eco-test``
      - passes
+   * - 22
+     - The bus plan placed the partition's output hold requirement at the mean clock arrival of
+       its registers and split at the output driver, while the partition is signed off from the
+       constraint helper's reference register, whose early arrival is 9.8 ps before that mean at
+       FF. Split at the port, the spine took up to 19.0 ps more than its hold share at
+       ``u_part6``, because the top's hold repair saw the partitions' real output times.
+     - medium
+     - Both the bus plan and the port clock check split at the port from each instance's
+       ``clk`` pin arrival, and the port clock check fails where either side takes more than
+       its share. The top's hold repair keeps 75 ps at the return buses' capture registers,
+       with the OR merge's shared nets held.
+     - ``make checks-port-clocks``, ``make checks-bus-plan``, ``make faults`` cases
+       ``port_clocks_spine`` and ``port_clocks_share``
+     - spine hold share at least +41.8 ps at the near pairs, passes
+   * - 23
+     - On the four-lane derivative's top the ``out_*`` port buffers at the east edge dropped
+       2.56% on ``VDD`` against 2.0%, 44 um east of the last ``VDD`` bump column, and no bump
+       origin brought both rails under the limit on the block's mesh.
+     - medium
+     - The derivative's M8 and M9 straps are 2.0 um wide on a 6.048 um pitch, and its bump
+       array is centred on the die.
+     - sign-off ``ir`` of ``scupper_l4``
+     - 1.71% (``VDD``), 1.80% (``VSS``) in the release 1.4 run, passes
+   * - 24
+     - The top's route stage repaired hold after slew, and one of its delay cells drove an
+       egress register at 0.3218 ns against the 0.32 ns limit in the derivative.
+     - low
+     - The route stage repairs slew again on the hold repair's cells, then hold at the ends
+       that this left short.
+     - sign-off ``electrical`` of ``scupper_l4``
+     - passes; the block's layout is unchanged by it
+   * - 25
+     - The ECO stage's default sign-off configuration froze nothing, so a default run would not
+       have judged an ECO against its routed base.
+     - low
+     - ``ECO_CONFIG`` has no default, and ``make eco-final`` stops unless the configuration has
+       or includes a ``[frozen]`` table.
+     - ``make eco-test``, and ``make eco-final`` without a configuration or with one that
+       freezes nothing
+     - stops as intended; the test passes

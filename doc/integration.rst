@@ -8,9 +8,9 @@ notes give you what you need to place the top in a chip and to place the partiti
 derivative. The behaviour at the ports is specified in *Scupper-VPC Interface*, and the
 floorplan, clocking and budgets are derived in *Scupper-VPC Specification*.
 
-Every figure here was measured on the routed layouts of release 1.3's recorded run (commit
-4d0c964, ``build/part`` and ``build/top``), and the command given with it regenerates it from the
-current layouts.
+Every figure here was measured on the routed layouts of the release 1.4 run (commit 548f3e6,
+``build/part`` and ``build/top``) unless the text names another run, and the command given with
+it regenerates it from the current layouts.
 
 Outline and pins
 ----------------
@@ -122,15 +122,15 @@ and 2.7 ps at FF at the top).
 ==========================  ===========================  ===========================
 registers                   SS, min / mean / max (ps)    FF, min / mean / max (ps)
 ==========================  ===========================  ===========================
-top, spine                  403.6 / 419.7 / 443.4        249.8 / 263.5 / 285.0
-top, each partition's mean  434.2 to 447.7               266.8 to 274.9
-top, SRAMs                  353.5 / 397.0 / 406.4        222.6 / 244.1 / 249.4
+top, spine                  403.0 / 419.1 / 443.5        249.2 / 263.2 / 280.1
+top, each partition's mean  433.9 to 447.3               266.6 to 274.7
+top, SRAMs                  353.1 / 396.9 / 406.0        222.4 / 244.1 / 249.3
 partition alone             156.5 / 162.5 / 171.3        89.6 / 95.3 / 103.0
 ==========================  ===========================  ===========================
 
 The top's port budgets (425 ps on inputs, 470 ps on outputs) count from the mean arrival at the
 spine's registers. You must therefore clock the neighbouring registers that talk to Scupper-VPC
-as if their edge came 419.7 ps after the edge at the ``clk`` pin at SS and 263.5 ps after it at
+as if their edge came 419.1 ps after the edge at the ``clk`` pin at SS and 263.2 ps after it at
 FF. The registers behind the ports sit close to that mean, as the next table shows. The offset
 is the mean of a group less the spine's mean, and the distance is the largest gap between one
 register of the group and the spine's mean.
@@ -138,14 +138,14 @@ register of the group and the spine's mean.
 ===============  =====  =========  ===============  ===============  ================
 port group       ports  registers  offset, SS (ps)  offset, FF (ps)  distance, SS (ps)
 ===============  =====  =========  ===============  ===============  ================
-``in_*`` inputs  516    1,033      -5.0             -5.6             11.4
-``out_ready``    1      9          +15.9            +4.9             16.5
-``rst_n``        1      2          +6.8             +2.6             6.8
-``scan_in``      8      8          +24.6            +9.8             25.6
-``in_ready``     1      1          +7.5             +3.3             7.5
-``out_*``        514    514        -1.1             +1.8             16.5
-``err_sync``     1      1          +5.3             +1.6             5.3
-``scan_out``     8      8          +5.5             +4.7             21.5
+``in_*`` inputs  516    1,033      -4.7             -5.2             11.1
+``out_ready``    1      9          +16.1            +5.0             16.8
+``rst_n``        1      2          +6.3             +2.4             6.4
+``scan_in``      8      8          +25.1            +10.2            26.2
+``in_ready``     1      1          +6.9             +3.0             6.9
+``out_*``        514    514        -1.4             +1.6             16.8
+``err_sync``     1      1          +6.4             +2.4             6.4
+``scan_out``     8      8          +2.8             +2.8             21.5
 ===============  =====  =========  ===============  ===============  ================
 
 The full tables and the partition's own port groups are in
@@ -329,6 +329,61 @@ derivative, keep these rules, which the top's floorplan check enforces here:
 Flat timing proves the partition's port budgets for the runs of this spine
 (*Scupper-VPC Bus Plan*). A derivative with a longer run from a station to its farthest pair must
 be timed flat again (``make checks-bus-plan``).
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (``make handoff-l4``, views in ``build/l4/handoff``) is built from the
+same RTL with four lanes in each partition. Its cells keep the names ``scupper_part`` and
+``scupper``, and its files the names of the table under Hand-off views, so a chip takes one
+variant or the other, never both. The derivative's sign-off levels are ``scupper_l4_part`` and
+``scupper_l4``. It differs from the block only in these items.
+
+=====================  ===========================  ===========================
+item                   block (two lanes)            derivative (four lanes)
+=====================  ===========================  ===========================
+partition outline      114.048 x 95.04 um           129.6 x 95.04 um
+partition pin spacing  0.087 um                     0.099 um
+top outline            556.416 x 250.290 um         618.624 x 250.290 um
+top signal pins        west edge, and east edge at  the same y, with the east
+                       x = 556.416 um               edge at x = 618.624 um
+M8 and M9 mesh         1.6 um on a 12.096 um pitch  2.0 um on a 6.048 um pitch
+first bump column      ``VDD`` at x = 25 um         ``VDD`` at x = 9.312 um
+block of rows          2,104 cycles                 1,328 cycles
+bus latency            1 cycle on every bus         1 cycle on every bus
+spine's mean clock     419.1 ps at SS, 263.2 ps     458.2 ps at SS, 289.6 ps
+arrival                at FF                        at FF
+partition's mean       162.5 ps at SS, 95.3 ps at   178.1 ps at SS, 106.0 ps
+clock arrival, alone   FF                           at FF
+=====================  ===========================  ===========================
+
+The pin order, the layers, the partition's power pins, its placement rules and the clock are
+the block's. The bumps keep the block's 50 um pitch and the 25 um offset of ``VSS``, and the
+array is centred on the wider die, so that a ``VDD`` column lies 9.3 um inside each edge
+(``signoff/scupper_l4_bumps.toml``, written by ``make bumps-l4``). Note that the derivative's
+port buffers at the east edge switch more often than the block's, which is why its mesh is
+denser. If your bump map covers the east edge less well, run the top's IR analysis again.
+
+Note that the derivative's top clocks its spine about 39 ps later at SS than the block's, so
+the neighbouring registers must be clocked as if their edge came 458.2 ps after the edge at the
+``clk`` pin at SS and 289.6 ps after it at FF. Its port groups lie at most 39.6 ps from that mean
+(``out_*`` at SS), against 26.2 ps in the block (``build/l4/checks/port-clocks-top-slow.txt``).
+
+The power and drop below come from each variant's release 1.4 sign-off runs (commit 548f3e6) on
+its own workload. No power target is set for the derivative.
+
+========================  ================  =================
+figure                    block             derivative
+========================  ================  =================
+partition power           20.69 mW          23.42 mW
+top power                 194.00 mW         223.19 mW
+partition drop, VDD/VSS   0.485% / 0.475%   0.462% / 0.473%
+top drop, VDD/VSS         1.595% / 1.245%   1.715% / 1.804%
+========================  ================  =================
+
+The derivative's worst drop at the top lies at the ``out_*`` port buffers on the east edge
+(618.4, 156.1 um). Its clock arrivals, port groups and bus segments are in
+``build/l4/checks`` and in *Scupper-VPC Bus Plan*, section Four-lane derivative.
 
 Late changes
 ------------

@@ -445,7 +445,8 @@ is waiting. Everything that was in flight is lost.
 Clocking
 --------
 
-There is one clock, ``clk``, in both modes, and no asynchronous clock.
+There is one clock, ``clk``, in both modes, and no asynchronous clock. The block and the
+four-lane derivative have the same clocking, constraints and trees, built by the same scripts.
 
 ==============================  =============================================
 item                            value
@@ -487,24 +488,34 @@ Port budgets
 ~~~~~~~~~~~~
 
 A bus between the spine and a partition is one cycle from a flop on one side to a flop on the
-other, and the partition's pin splits that cycle. The partition keeps the part next to its own
+other, and the partition's port splits that cycle. The partition keeps the part next to its own
 flops, and the spine gets the rest for its station flop, the run along the strip and the OR
-merge. Both levels count their budgets from the mean clock arrival of their own registers, as
-the sign-off command's constraint helper sets them.
+merge. Each level counts its budgets from the register nearest the mean clock arrival of its own
+registers, which the sign-off command's constraint helper picks. A maximum counts from that
+register's late arrival and a minimum from its early arrival.
 
-==========  ==========================================  ===========  ===============  ==========
-direction   ports                                       delay        partition keeps  spine gets
-==========  ==========================================  ===========  ===============  ==========
-inputs      ``ri_*``, ``sb_*``, ``sq_*``                0 to 650 ps  261 ps           650 ps
-inputs      ``rst_n``, ``part_id``, ``scan_en``,        0 to 600 ps  311 ps           600 ps
-            ``scan_in``
-outputs     ``ro_*``, ``pn_*``, ``fn_*``                0 to 690 ps  221 ps           690 ps
-outputs     ``scan_out``                                0 to 650 ps  261 ps           650 ps
-==========  ==========================================  ===========  ===============  ==========
+Each variant has partition constraints of its own. The four-lane derivative keeps the block's
+numbers.
+
+==========  ==========  ==================================  ===========  ===============  ==========
+variant     direction   ports                               delay        partition keeps  spine gets
+==========  ==========  ==================================  ===========  ===============  ==========
+block       inputs      ``ri_*``, ``sb_*``, ``sq_*``        0 to 650 ps  261 ps           650 ps
+block       inputs      ``rst_n``, ``part_id``,             0 to 600 ps  311 ps           600 ps
+                        ``scan_en``, ``scan_in``
+block       outputs     ``ro_*``, ``pn_*``, ``fn_*``        0 to 690 ps  221 ps           690 ps
+block       outputs     ``scan_out``                        0 to 650 ps  261 ps           650 ps
+derivative  inputs      ``ri_*``, ``sb_*``, ``sq_*``        0 to 650 ps  261 ps           650 ps
+derivative  inputs      ``rst_n``, ``part_id``,             0 to 600 ps  311 ps           600 ps
+                        ``scan_en``, ``scan_in``
+derivative  outputs     ``ro_*``, ``pn_*``, ``fn_*``        0 to 690 ps  221 ps           690 ps
+derivative  outputs     ``scan_out``                        0 to 650 ps  261 ps           650 ps
+==========  ==========  ==================================  ===========  ===============  ==========
 
 The partition's share is the period less the spine's share and the 30 ps setup uncertainty, for
 example 941 - 650 - 30 = 261 ps for the input buffer, hold buffers and setup behind a bus input.
-The plan's first set was 550 ps in and 600 ps out, and flat routed timing moved it twice.
+The plan's first set was 550 ps in and 600 ps out, and flat routed timing of the block moved it
+twice.
 
 * The spine's broadcasts reached the ``ri_*`` and ``sb_*`` pins of the far pairs up to 637 ps
   after the partition's mean clock arrival, while the partition's own paths behind those pins
@@ -513,24 +524,32 @@ The plan's first set was 550 ps in and 600 ps out, and flat routed timing moved 
   registers up to 667 ps after the partition's mean clock arrival, while the partition's own
   output paths took under 200 ps. The return buses got 690 ps.
 
+The derivative's partition was laid out and signed off with the block's budgets. On the
+four-lane layouts of commit 6797680 the broadcasts reached the far pairs' pins up to 587 ps
+after the partition's mean clock arrival, and the returns from the far pair needed up to 632 ps.
+Both lie more than 50 ps inside the block's budgets, so the derivative keeps them, and its
+partition layout built with its own constraints is the same as before (same DEF).
+
 The slow inputs (``rst_n``, the strap and scan) keep 600 ps, and ``scan_out`` 650 ps. The
-minimum of 0 ps means that an input may change at the partition's mean clock edge and an output
-right after it, so the spine's side must cover any hold need beyond that edge.
+minimum of 0 ps means that an input may change at the reference register's early clock edge and
+an output right after it, so the spine's side must cover any hold need beyond that edge.
 
 The top's layout tool times the partitions through their timing views, which carry the
 partitions' own slack behind each pin, so its repair would let the spine spend that slack. The
-top's repair therefore keeps it in hand as clock uncertainty at the partitions' clock pins and at
-the registers that capture the return buses (``flow/top/settings.tcl``). Sign-off and the flat
-timing use the plain constraints.
+top's repair therefore keeps it in hand as clock uncertainty at the partitions' clock pins, and
+for setup at the registers that capture the return buses. The hold repair alone also keeps 75 ps
+at those registers and leaves the nets of the OR merge that carry more than one partition as
+they are, so that the hold delay of a near pair goes on its own branch and the far pairs do not
+pay for it (``flow/top/settings.tcl``). Sign-off and the flat timing use the plain constraints.
 
 One set serves all eight placements and both orientations for three reasons.
 
-* The budgets count from each partition's own mean clock arrival, so the insertion delay of the
-  top's tree to each instance drops out. Only the offset between the spine's station flop and
-  the partition's mean falls on the spine's side. The top's tree is balanced to the partitions,
-  whose means lie 14.5 to 28.0 ps after the spine's mean at SS in the layouts of the release
-  1.3 run (*Scupper-VPC Integration Notes*, section Clock), and the bus plan counts that offset
-  into the spine's segments.
+* The partition's budgets count from its own clock, so the flat timing places them on each
+  instance at the clock arrival at its ``clk`` pin, and the insertion delay of the top's tree to
+  each instance drops out. The spine's side gets the offset between its station flop and that
+  pin, and the spread between the early and late arrival at the pin. The top's tree is balanced
+  to the partitions, whose register means lie 14.7 to 28.1 ps after the spine's mean at SS in the
+  block's layouts measured below.
 * South partitions are placed MX, which mirrors in y only. The pins stay on the spine-facing edge
   at the same x, and the partition's own cells and wires are the same in both rows, so its side of
   every budget is identical in all eight instances.
@@ -540,24 +559,39 @@ One set serves all eight placements and both orientations for three reasons.
 
 Flat timing proves each bus. ``make checks-flat-timing`` reads the netlists and extracted
 parasitics of both levels, with the partition's parasitics on each instance, and times the
-functional and shift modes at SS and FF. The bus plan check splits the slack at every partition
-pin at these budgets, and every segment on both sides must be at least 0 ps. *Scupper-VPC Bus
-Plan* lists every segment at every placement. On the routed layouts of release 1.3's recorded
-run (commit 4d0c964) the spine's side keeps at least 92.8 ps of setup at SS, on ``fn_*`` from the
-far pair (``u_part1``), and 3.7 ps of hold at FF, on ``fn_*`` at the nearest pair to the hub
-(``u_part6``). The partition's side keeps at least 14.1 ps of setup, on ``ri_*``, and 11.9 ps of
-hold, on ``ro_*``.
+functional and shift modes at SS and FF. The bus plan check splits the flat slack at every
+partition port into the spine's side and the partition's, as *Scupper-VPC Bus Plan*, section
+Reading the tables, describes, and every segment on both sides must be at least 0 ps.
+``make checks-port-clocks`` judges both sides at both corners as well. It fails where the spine
+takes more than its share at any placement, or where the partition's own paths behind a bus miss
+their budget.
 
-======  ====================================  ====================================
-bus     spine's side, setup / hold (ps)       partition's side, setup / hold (ps)
-======  ====================================  ====================================
-``ri``  +120.3 / +15.8                        +14.1 / +23.3
-``sb``  +115.4 / +29.1                        +20.0 / +18.8
-``sq``  +154.2 / +37.4                        +40.9 / +27.2
-``ro``  +101.6 / +12.7                        +30.8 / +11.9
-``pn``  +137.9 / +8.8                         +23.9 / +15.0
-``fn``  +92.8 / +3.7                          +23.4 / +14.3
-======  ====================================  ====================================
+On release 1.3's layouts the spine took up to 19.0 ps more than its hold share at FF, on
+``fn_*`` at ``u_part6``, because the top's hold repair saw the partitions' real output times
+and not their budgets. The bus plan had shown +3.7 ps there, because it took the partition's
+hold requirement from the mean clock arrival and not from the reference register's early
+arrival, 9.8 ps before it, and at the output driver instead of the port. The hold repair's
+margin at the return registers mends it. The table gives the worst segment of each bus over the
+eight placements in the release 1.4 run (commit 548f3e6) with the split at the port and that
+margin, with setup at SS and hold at FF, in ps.
+
+======  ===============  ===============  ===============  ===============
+bus     block, spine     block,           derivative,      derivative,
+        setup / hold     partition        spine            partition
+                         setup / hold     setup / hold     setup / hold
+======  ===============  ===============  ===============  ===============
+``ri``  +101.7 / +10.0   +20.6 / +21.3    +69.5 / +10.5    +10.3 / +20.7
+``sb``  +100.7 / +27.9   +31.1 / +17.1    +61.4 / +20.8    +47.8 / +24.6
+``sq``  +142.1 / +38.2   +49.9 / +33.3    +147.6 / +27.6   +40.4 / +35.6
+``ro``  +21.5 / +41.8    +62.3 / +34.7    +17.6 / +43.9    +58.8 / +34.0
+``pn``  +84.4 / +44.1    +67.8 / +37.5    +59.0 / +55.8    +76.9 / +35.4
+``fn``  +13.1 / +50.4    +65.4 / +36.8    +14.4 / +46.4    +73.0 / +33.2
+======  ===============  ===============  ===============  ===============
+
+The spine's tightest setup is on ``fn_*`` from the far pair (``u_part1``) in both variants, and
+its tightest hold on ``ri_*`` near the west end (``u_part3`` in the block, ``u_part1`` in the
+derivative). After the mend the near pairs' returns keep at least 41.8 ps of hold on the
+spine's side at FF (``ro_*`` at ``u_part7`` in the block).
 
 The top's own budgets are 425 ps on every input and 470 ps on every output, against the mean
 clock arrival of the spine's registers. The top keeps 941 - 425 - 30 = 486 ps from its west pins
@@ -685,6 +719,46 @@ spine's own logic. The congestion map of the first placement confirms or changes
 
 The top routes M1 to M7, and M8 and M9 carry power only.
 
+Four-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The four-lane derivative builds the same RTL and testbenches with ``SCUPPER_LANES`` set to 4 on
+outlines of its own. Its levels are ``scupper_l4_part`` and ``scupper_l4``, and any make target
+with the suffix ``-l4`` (or ``LANES=4``) builds it in ``build/l4``. Ports, buses, latencies, the
+schedule and the clocking are those of the block, with ``TONE_CYCLES`` at 8, so that a block takes
+1,328 cycles instead of 2,104.
+
+The partition's outline is frozen with the four-lane netlist, by the rule that sized the block's.
+At the floorplan its cells take 4,771.5 um2, so
+
+.. math::
+
+   W = \frac{4771.5 / 0.53 + 3170.1}{95.04} = 128.1 \text{ um},
+
+rounded up to 75 x 1.728 = 129.6 um (12,317 um2). It starts at 52.2%, against 53.1% one width step
+narrower. The height, the macros and their places, the pin groups and layers, the free M6 tracks
+(every third) and the one abstract for both rows are those of the block. The 1,283 pins lie
+0.099 um apart along the 129.6 um spine edge.
+
+The top keeps the block's floorplan with the wider partitions.
+
+=========================  ==============================================================
+dimension                  derivation
+=========================  ==============================================================
+pair pitch, 133.056 um     129.6 um partition + 3.456 um channel
+east column at 532.224 um  4 pair pitches, then the hub and egress column of about 85 um
+die, 618.624 x 250.29 um   rounded up to the grid step; the height is the block's
+=========================  ==============================================================
+
+Every bus keeps latency 1 at all eight placements, so the package's transport constants
+(``FILL_LATENCY``, ``DROP_WAIT`` and the egress station's round trip) are unchanged.
+
+The east column's port buffers and egress registers switch more often than in the block, because
+a block of rows passes in 1,328 cycles. With the block's grid (M8 and M9 straps of 1.6 um on a
+12.096 um pitch) the output buffers at the east edge dropped 2.6% on ``VDD``. The derivative's
+M8 and M9 straps are 2.0 um wide on a 6.048 um pitch, and its bump array is centred on the die in
+x, with the first ``VDD`` column at 9.312 um and the first ``VSS`` column 25 um east of it.
+
 Figures from the RTL and later runs
 -----------------------------------
 
@@ -702,8 +776,8 @@ PASS_LATENCY, EMIT_LATENCY,        TC + 15,   31, 24, 30            RTL package,
 EMIT_SCALE_READ_LAST               TC + 8,
                                    TC + 14
 ``LANES``                          4          2                     first synthesis (run 1)
-partition cells, synthesized       24,000     23,136                release 1.3 run
-spine cells, synthesized           21,000     25,672                release 1.3 run
+partition cells, synthesized       24,000     23,136                release 1.4 run
+spine cells, synthesized           21,000     25,672                release 1.4 run
 partition outline                  105.408    114.048 x 95.04 um    frozen with the RTL
                                    x 95.04
 ``block_cycles``, 2 lanes          2,110      2,104                 testbench workload (run 7)
@@ -711,10 +785,21 @@ partition outline                  105.408    114.048 x 95.04 um    frozen with 
 partition bus port budgets         550, 600   in 0 to 650 ps,       flat routed timing, bus plan
                                               out 0 to 690 ps
 bus latency, every bus             1 cycle    1 cycle               bus plan, own check
-worst bus segment slack            none       setup +14.1 ps,       bus plan, release 1.3 run
-                                              hold +3.7 ps
-partition power, workload          none       20.7 mW               release 1.3 run
-partition static IR drop           1.0%       0.49%                 release 1.3 run
+worst bus segment slack            none       setup +13.1 ps,       bus plan, release 1.4 run
+                                              hold +10.0 ps
+partition power, workload          none       20.7 mW               release 1.4 run
+partition static IR drop           1.0%       0.49%                 release 1.4 run
+derivative partition cells,        none       30,155                release 1.4 run
+synthesized
+derivative spine cells,            none       25,709                release 1.4 run
+synthesized
+derivative partition outline       53%        129.6 x 95.04 um      frozen with the derivative's
+                                   starting                         netlist
+derivative worst bus segment       none       setup +10.3 ps,       bus plan, release 1.4 run
+slack                                         hold +10.5 ps
+derivative partition power         none       23.4 mW               release 1.4 run
+derivative partition static IR     1.0%       0.47%                 release 1.4 run
+drop
 =================================  =========  ====================  ==================================
 
 RTL freeze
@@ -729,3 +814,7 @@ In release 1.3's recorded run (commit 4d0c964) the clock gating took the partiti
 floorplan from 4,031 to 3,716 um2, so the frozen outline now starts at 48.5% utilization, while the
 floorplan check still judges the outline with release 1.2's cells (52.57%, against 53.72% one
 width step narrower).
+
+The four-lane derivative's partition outline is frozen at 129.6 x 95.04 um (12,317 um2) with the
+four-lane netlist of commit 8ab2dd1, whose cells take 4,771.5 um2 at the floorplan (52.16%,
+against 53.12% one width step narrower). The floorplan check judges it with that cell area.
