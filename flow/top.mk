@@ -68,7 +68,8 @@ $(TOP_DIR)/stamps/6_final: STAMP_INPUTS = $(TOP_SESSION) flow/top/final.tcl $(TO
 $(TOP_DIR)/stamps/gds: STAMP_INPUTS = flow/kit.tcl flow/kit_files.tcl flow/stream_gds.py flow/top/merge_gds.py $(TOP_PART_GDS) $(TOP_DIR)/6_final.def
 $(TOP_DIR)/stamps/final_picture: STAMP_INPUTS = flow/kit.tcl flow/top/final_picture.tcl $(TOP_PART_LEF) $(TOP_DIR)/6_final.def
 
-$(TOP_DIR)/stamps/2_1_floorplan: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB)
+$(TOP_DIR)/stamps/2_1_floorplan: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) \
+  $(TOP_PART_FAST_LIB)
 $(TOP_DIR)/stamps/2_2_grid: $(TOP_DIR)/2_1_floorplan.odb
 $(TOP_DIR)/stamps/2_3_scan: $(TOP_DIR)/2_2_grid.odb
 $(TOP_DIR)/stamps/2_4_merge: $(TOP_DIR)/2_3_scan.odb
