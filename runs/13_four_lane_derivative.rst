@@ -369,3 +369,9 @@ rails.
 The block's files in the release clone match ``eco/base.md5`` (``md5sum -c``), so ``make faults``
 and ``make eco-test`` ran on the same layouts before the release (section Records and checks before
 the release). They were not repeated in the release clone. No ECO base is kept for the derivative.
+
+After the release, ``make top-final`` in an empty build folder stopped at the top's floorplan,
+which reads the partition's fast timing view without naming it as a prerequisite (release 1.3
+had the same fault, and ``make signoff`` builds the views first). Commit 794b8eb names it. Built
+from an empty folder at 8 threads, the partition's and the top's DEFs are the release files. A
+clean clone of that commit passed ``.ci/run`` with an empty ``HOME`` in 16 minutes 18 seconds.
