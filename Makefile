@@ -13,6 +13,7 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/bumps.mk
 include signoff/checks.mk
+include flow/trace.mk
 include tests/proofs/proofs.mk
 include tests/mutants/mutants.mk
 

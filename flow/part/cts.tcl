@@ -161,6 +161,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_0_tree
 
+# Keep the tree before repair, for the hold trace.
+save_stage 4_0_tree
+
 # repair at both corners
 repair_timing -setup -setup_margin $part_setup_margin
 repair_hold_with_delay_cells $part_hold_margin

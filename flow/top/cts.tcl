@@ -307,6 +307,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_0_tree
 
+# Keep the tree before repair, for the hold trace.
+save_stage 4_0_tree
+
 # repair at both corners
 keep_partition_margins
 repair_timing -setup -setup_margin $top_setup_margin
