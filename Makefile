@@ -20,7 +20,7 @@ include tests/mutants/mutants.mk
 .PHONY: all model cases xprop egress lanes lanes-top lanes-part faults function function-top function-part mutants mutants-top mutants-part ci ci-block ci-part ci-top ci-derivative \
   signoff signoff-part signoff-top handoff clean
 
-all: part-final part-abstract part-views top-final
+all: part-final part-abstract part-views part-contracts top-final
 
 # reference model and its cases
 model:
@@ -73,9 +73,9 @@ lanes-top:
 	@failed=0; for run in $(LANES_TOP_RUNS); do \
 	  plusargs=$$(echo +$$run | sed 's/,/ +/g'); name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
 	  echo "lanes: top $$plusargs"; \
-	  { $(call four_state_sim,scupper_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_TOP_SOURCES),build/lanes/top_$$name,$$plusargs); } \
-	  && grep -q "^scupper_tb: run .* $(LANES_OTHER) lanes$$" build/lanes/top_$$name/sim.log \
-	  || { echo "lanes: FAIL top $$plusargs"; grep -h '^scupper_tb: run' build/lanes/top_$$name/sim.log; failed=$$((failed + 1)); }; done; \
+	  { $(call four_state_sim,scupper_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_TOP_SOURCES),$(BUILD)/lanes/top_$$name,$$plusargs); } \
+	  && grep -q "^scupper_tb: run .* $(LANES_OTHER) lanes$$" $(BUILD)/lanes/top_$$name/sim.log \
+	  || { echo "lanes: FAIL top $$plusargs"; grep -h '^scupper_tb: run' $(BUILD)/lanes/top_$$name/sim.log; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "lanes: PASS top bench" || { echo "lanes: FAIL $$failed top runs"; exit 1; }
 
 lanes-part:
@@ -84,9 +84,9 @@ lanes-part:
 	@failed=0; for run in $(LANES_PART_RUNS); do \
 	  plusargs=$$(echo +$$run | sed 's/,/ +/g'); name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
 	  echo "lanes: partition $$plusargs"; \
-	  { $(call four_state_sim,scupper_part_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_PART_SOURCES),build/lanes/part_$$name,$$plusargs); } \
-	  && grep -q "^bench: LANES=$(LANES_OTHER)$$" build/lanes/part_$$name/sim.log \
-	  || { echo "lanes: FAIL partition $$plusargs"; grep -h '^bench: LANES' build/lanes/part_$$name/sim.log; failed=$$((failed + 1)); }; done; \
+	  { $(call four_state_sim,scupper_part_tb,$(call lane_define,$(LANES_OTHER)) $(LANES_PART_SOURCES),$(BUILD)/lanes/part_$$name,$$plusargs); } \
+	  && grep -q "^bench: LANES=$(LANES_OTHER)$$" $(BUILD)/lanes/part_$$name/sim.log \
+	  || { echo "lanes: FAIL partition $$plusargs"; grep -h '^bench: LANES' $(BUILD)/lanes/part_$$name/sim.log; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "lanes: PASS partition bench" || { echo "lanes: FAIL $$failed partition runs"; exit 1; }
 
 # own checks on planted faults, on copies of the routed layouts
@@ -112,7 +112,7 @@ mutants-part:
 	$(SIGNOFF) run -j $(THREADS) $(PART_CONFIG) --only coverage,mutants --out $(BUILD)/signoff_mutants_part
 
 # continuous integration subset
-ci-part: part-legal part-check part-equivalence part-early part-final part-abstract part-views
+ci-part: part-legal part-equivalence part-early part-final part-check part-abstract part-views
 
 ci-top: top-synth top-early
 
@@ -130,10 +130,10 @@ ci:
 	@echo "ci: every check passed"
 
 # the four-lane derivative's subset: benches, coverage and mutants through
-# sign-off, the partition through placement with its checks, and the early
+# sign-off, the partition through routing with its checks, and the early
 # sign-off of both levels
 ci-derivative:
-	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) LANES=4 function mutants part-legal part-check part-equivalence part-early top-synth top-early
+	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) LANES=4 function mutants part-legal part-equivalence part-early part-final part-check top-synth top-early
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views

@@ -39,18 +39,24 @@ set outside [at_mean_arrival clk]
 # need up to 667 ps to the east column, past the OR merge. The partition's
 # own output paths take under 200 ps, so the returns get 690 ps.
 
+# The minimums split the hold window at the port. The spine's registered
+# inputs reach the pins at least 30 ps after the reference register's early
+# edge, and the partition's outputs change no earlier than 10 ps after it.
+# Scan inputs come from the previous partition's chain and get 15 ps.
+
 # ingress rows, scale broadcast and sequencer commands
 set_input_delay {*}$outside -max 650 [get_ports {ri_* sb_* sq_*}]
-set_input_delay {*}$outside -min 0 [get_ports {ri_* sb_* sq_*}]
+set_input_delay {*}$outside -min 30 [get_ports {ri_* sb_* sq_*}]
 
 # reset tree, strap and scan
 set_input_delay {*}$outside -max 600 [get_ports {rst_n part_id* scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n part_id* scan_en scan_in*}]
+set_input_delay {*}$outside -min 30 [get_ports {rst_n part_id* scan_en}]
+set_input_delay {*}$outside -min 15 [get_ports scan_in*]
 
 # egress rows, pass and fill powers
 set_output_delay {*}$outside -max 690 [get_ports {ro_* pn_* fn_*}]
-set_output_delay {*}$outside -min 0 [get_ports {ro_* pn_* fn_*}]
+set_output_delay {*}$outside -min -10 [get_ports {ro_* pn_* fn_*}]
 
 # scan outputs
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -10 [get_ports scan_out*]

@@ -32,16 +32,16 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan chains
+# scan chains, with the functional mode's minimums
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -10 [get_ports scan_out*]
 
 # functional inputs
 set_input_delay {*}$outside -max 4000 [get_ports {ri_* sb_* sq_* rst_n part_id* scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {ri_* sb_* sq_* rst_n part_id* scan_en}]
+set_input_delay {*}$outside -min 30 [get_ports {ri_* sb_* sq_* rst_n part_id* scan_en}]
 
 # functional outputs
 set_output_delay {*}$outside -max 4000 [get_ports {ro_* pn_* fn_*}]
-set_output_delay {*}$outside -min 0 [get_ports {ro_* pn_* fn_*}]
+set_output_delay {*}$outside -min -10 [get_ports {ro_* pn_* fn_*}]

@@ -3,7 +3,9 @@
 source flow/kit.tcl
 source flow/part/settings.tcl
 set part_dir $::env(PART_DIR)
-set database $part_dir/3_2_legal.odb
+# The clock tree stage restitches the scan chains, so the check reads the
+# final layout.
+set database $part_dir/6_final.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -171,7 +173,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {![string match TAPCELL* [$master getName]]} {
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
   }
   foreach macro $macro_boxes {

@@ -16,7 +16,8 @@ ECO_CONFIG ?=
 ECO_BASE_SUMS = eco/base.md5
 ECO_SPINE_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SPINE_RTL))
 ECO_BOX_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_BOX_RTL))
-ECO_SESSION = $(TOP_SESSION) flow/top/stage_reports.tcl flow/eco/edit.tcl flow/eco/eco.tcl $(TOP_PART_FAST_LIB)
+ECO_SESSION = $(TOP_SESSION) flow/top/stage_reports.tcl flow/eco/edit.tcl flow/eco/eco.tcl $(TOP_PART_FAST_LIB) \
+  $(TOP_PART_CONTRACTS)
 ECO_EQ = $(ECO_TOP_DIR)/equivalence
 
 # the base's files that eco/base.md5 records
@@ -86,7 +87,7 @@ $(ECO_TOP_DIR)/stamps/values: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/base.ok
 $(ECO_TOP_DIR)/stamps/patch: $(ECO_TOP_DIR)/1_synth.v $(ECO_TOP_DIR)/base.values
 $(ECO_TOP_DIR)/stamps/patched: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt
 $(ECO_TOP_DIR)/stamps/equivalence: $(ECO_TOP_DIR)/patched.v $(ECO_TOP_DIR)/1_synth.v
-$(ECO_TOP_DIR)/stamps/6_final: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt
+$(ECO_TOP_DIR)/stamps/6_final: $(TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/patch.txt $(TOP_PART_CONTRACTS)
 
 # Copy the release's sources and apply the patches. The ECO's design file
 # names the copy.

@@ -61,7 +61,7 @@ endef
 # netlist and parasitics, with the top on the partition's view of its corner.
 # The partition's functional constraints are the variant's own.
 HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
-handoff_flow_sdc = $(if $(filter scupper_part_func,$(1)_$(2)),$(PART_FUNC_SDC),constraints/$(1)_$(2).sdc)
+handoff_flow_sdc = $(if $(filter scupper_part_func,$(1)_$(2)),$(PART_FUNC_SDC),$(if $(filter scupper_part_shift,$(1)_$(2)),$(PART_SHIFT_SDC),constraints/$(1)_$(2).sdc))
 handoff_timing_inputs = $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef \
   $(if $(filter scupper,$(1)),$(HANDOFF_DIR)/scupper_part/scupper_part_$(2).lib)
 
@@ -95,7 +95,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,scupper_part,scup
 $(eval $(call handoff_file,scupper_part,scupper_part.v,$(PART_DIR)/6_final.odb,final netlist without fill and tap cells,,$(PART_DIR)/6_final.v))
 $(eval $(call handoff_file,scupper_part,scupper_part.spef,$(PART_DIR)/6_final.odb,parasitics for every corner,,$(PART_DIR)/6_final.spef))
 $(eval $(call handoff_file,scupper_part,scupper_part_func.sdc,$(PART_FUNC_SDC),functional mode constraints))
-$(eval $(call handoff_file,scupper_part,scupper_part_shift.sdc,constraints/scupper_part_shift.sdc,scan shift constraints))
+$(eval $(call handoff_file,scupper_part,scupper_part_shift.sdc,$(PART_SHIFT_SDC),scan shift constraints))
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,scupper_part,$(mode),$(corner)))))
 
 # top views

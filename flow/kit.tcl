@@ -107,6 +107,6 @@ set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 
 proc repair_hold_with_delay_cells {margin} {
   unset_dont_use [get_lib_cells $::kit_hold_cells]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::kit_hold_cells]
 }

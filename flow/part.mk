@@ -7,19 +7,25 @@ PART_LOGS = $(PART_DIR)/logs
 PART_REPORTS = $(PART_DIR)/reports
 # Each variant has constraints of its own, which hold its port budgets.
 PART_FUNC_SDC = constraints/$(VARIANT)_part_func.sdc
+PART_SHIFT_SDC = constraints/$(VARIANT)_part_shift.sdc
 PART_RTL = rtl/scupper_pkg.sv rtl/clock_gate.sv rtl/gated_register.sv rtl/sram_bank.sv \
   rtl/sram_scale.sv rtl/multiplier.sv rtl/signed_square.sv rtl/lane.sv rtl/lane_array.sv \
   rtl/row_intake.sv rtl/fill_meter.sv rtl/pass_engine.sv rtl/row_output.sv rtl/scupper_part.sv
-PART_SESSION = flow/kit.tcl flow/part/settings.tcl $(PART_VARIANT_SETTINGS) flow/part/setup.tcl $(PART_FUNC_SDC)
+PART_SESSION = flow/kit.tcl flow/part/settings.tcl $(PART_VARIANT_SETTINGS) flow/part/setup.tcl $(PART_FUNC_SDC) \
+  $(PART_TOOL_SETTINGS)
 PART_LIBERTY = $(shell tclsh flow/kit_files.tcl slow_libs scupper_part)
 
+# settings in the layout tool's own commands
+PART_TOOL_SETTINGS ?= tools/layout_part.tcl
+
 export PART_DIR
+export PART_TOOL_SETTINGS
 export PART_SDC = $(PART_FUNC_SDC)
 export PART_NETLIST = $(PART_DIR)/1_synth.v
 export THREADS
 
 .PHONY: part-synth part-floorplan part-grid part-scan part-place part-legal part-check \
-  part-cts part-grt part-route part-final part-abstract part-views part-equivalence part-early part-clean FORCE
+  part-cts part-grt part-route part-final part-abstract part-views part-contracts part-equivalence part-early part-clean FORCE
 
 part-synth: $(PART_DIR)/1_synth.v
 part-floorplan: $(PART_DIR)/2_1_floorplan.odb
@@ -43,7 +49,7 @@ $(PART_DIR)/stamps/2_2_grid: STAMP_INPUTS = $(PART_SESSION) flow/part/grid.tcl $
 $(PART_DIR)/stamps/2_3_scan: STAMP_INPUTS = $(PART_SESSION) flow/part/scan_swap.tcl $(PART_DIR)/2_2_grid.odb
 $(PART_DIR)/stamps/3_1_place: STAMP_INPUTS = $(PART_SESSION) flow/part/place.tcl $(PART_DIR)/2_3_scan.odb
 $(PART_DIR)/stamps/3_2_legal: STAMP_INPUTS = $(PART_SESSION) flow/part/legalize.tcl $(PART_DIR)/3_1_place.odb
-$(PART_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/cts.tcl $(PART_DIR)/3_2_legal.odb
+$(PART_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/cts.tcl flow/scan_restitch.tcl flow/part/scan_restitch.tcl $(PART_DIR)/3_2_legal.odb
 $(PART_DIR)/stamps/5_1_grt: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/global_route.tcl $(PART_DIR)/4_1_cts.odb
 $(PART_DIR)/stamps/5_2_route: STAMP_INPUTS = $(PART_SESSION) flow/part/stage_reports.tcl flow/part/route.tcl $(PART_DIR)/5_1_grt.odb
 $(PART_DIR)/stamps/6_final: STAMP_INPUTS = $(PART_SESSION) flow/part/final.tcl $(PART_DIR)/5_2_route.odb
@@ -136,7 +142,7 @@ $(PART_DIR)/6_final.png: $(PART_DIR)/stamps/picture $(PART_DIR)/6_final.odb
 	@test -s $@ || { echo "part: FAIL no picture written"; exit 1; }
 
 # floorplan and scan targets
-part-check: $(PART_DIR)/3_2_legal.odb
+part-check: $(PART_DIR)/6_final.odb
 	@echo "part: floorplan and scan check"
 	@$(call layout_stage,flow/check_floorplan.tcl,$(PART_LOGS)/check_floorplan.log)
 	@grep -h "^check:" $(PART_LOGS)/check_floorplan.log
@@ -156,6 +162,27 @@ $(PART_DIR)/scupper_part_%.lib: $(PART_DIR)/stamps/view_% $(PART_DIR)/6_final.od
 
 $(PART_DIR)/stamps/view_%: STAMP_INPUTS = $(PART_SESSION) flow/part/timing_view.tcl $(PART_DIR)/6_final.odb
 $(PART_DIR)/stamps/view_slow $(PART_DIR)/stamps/view_fast $(PART_DIR)/stamps/view_typical: $(PART_DIR)/6_final.odb
+
+# Contract views for the top's repair: each corner's view with the port
+# budgets in place of the arcs behind the pins, counted from the reference
+# register's arrivals that the view's session writes beside it. The top's
+# constraints give the clock's period, uncertainty and derates.
+CONTRACT_INPUTS = flow/contract_view.py $(PART_FUNC_SDC) constraints/scupper_func.sdc
+part-contracts: $(PART_DIR)/contract/scupper_part_slow.lib $(PART_DIR)/contract/scupper_part_fast.lib
+$(PART_DIR)/contract/scupper_part_%.lib: $(PART_DIR)/stamps/contract_% $(PART_DIR)/scupper_part_%.lib
+	@echo "part: $* contract view"
+	@mkdir -p $(PART_DIR)/contract
+	@$(PYTHON) flow/contract_view.py $(PART_DIR)/scupper_part_$*.lib $(PART_DIR)/scupper_part_$*.reference \
+	  $(PART_FUNC_SDC) constraints/scupper_func.sdc $@ > $(PART_LOGS)/contract_$*.log 2>&1 \
+	  || { cat $(PART_LOGS)/contract_$*.log; exit 1; }
+	@tail -1 $(PART_LOGS)/contract_$*.log
+
+$(PART_DIR)/stamps/contract_slow: STAMP_INPUTS = $(CONTRACT_INPUTS) $(PART_DIR)/scupper_part_slow.lib \
+  $(PART_DIR)/scupper_part_slow.reference
+$(PART_DIR)/stamps/contract_fast: STAMP_INPUTS = $(CONTRACT_INPUTS) $(PART_DIR)/scupper_part_fast.lib \
+  $(PART_DIR)/scupper_part_fast.reference
+$(PART_DIR)/stamps/contract_slow: $(PART_DIR)/scupper_part_slow.lib
+$(PART_DIR)/stamps/contract_fast: $(PART_DIR)/scupper_part_fast.lib
 
 # equivalence of the placed netlist with the RTL
 PART_EQ = $(PART_DIR)/equivalence

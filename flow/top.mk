@@ -18,6 +18,9 @@ TOP_REPORTS = $(TOP_DIR)/reports
 TOP_PART_LEF ?= $(PART_DIR)/scupper_part.lef
 TOP_PART_LIB ?= $(PART_DIR)/scupper_part_slow.lib
 TOP_PART_FAST_LIB ?= $(PART_DIR)/scupper_part_fast.lib
+TOP_PART_CONTRACT_LIB ?= $(PART_DIR)/contract/scupper_part_slow.lib
+TOP_PART_CONTRACT_FAST_LIB ?= $(PART_DIR)/contract/scupper_part_fast.lib
+TOP_PART_CONTRACTS = $(TOP_PART_CONTRACT_LIB) $(TOP_PART_CONTRACT_FAST_LIB)
 TOP_PART_GDS ?= $(PART_DIR)/6_final.gds
 
 # settings in the layout tool's own commands
@@ -29,6 +32,8 @@ export TOP_NETLIST = $(TOP_DIR)/1_synth.v
 export TOP_PART_LEF
 export TOP_PART_LIB
 export TOP_PART_FAST_LIB
+export TOP_PART_CONTRACT_LIB
+export TOP_PART_CONTRACT_FAST_LIB
 export TOP_TOOL_SETTINGS
 export THREADS
 
@@ -61,9 +66,10 @@ $(TOP_DIR)/stamps/2_4_merge: STAMP_INPUTS = $(TOP_SESSION) flow/top/merge.tcl $(
 $(TOP_DIR)/stamps/3_1_place: STAMP_INPUTS = $(TOP_SESSION) flow/top/place.tcl $(TOP_DIR)/2_4_merge.odb
 $(TOP_DIR)/stamps/3_2_legal: STAMP_INPUTS = $(TOP_SESSION) flow/top/legalize.tcl $(TOP_DIR)/3_1_place.odb
 $(TOP_DIR)/stamps/picture: STAMP_INPUTS = flow/kit.tcl flow/top/picture.tcl $(TOP_PART_LEF) $(TOP_DIR)/3_2_legal.def
-$(TOP_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/cts.tcl $(TOP_DIR)/3_2_legal.odb
-$(TOP_DIR)/stamps/5_1_grt: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/global_route.tcl $(TOP_DIR)/4_1_cts.odb
-$(TOP_DIR)/stamps/5_2_route: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/route.tcl $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/4_0_tree: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) flow/top/stage_reports.tcl flow/top/cts.tcl flow/scan_restitch.tcl flow/top/scan_restitch.tcl $(TOP_DIR)/3_2_legal.odb
+$(TOP_DIR)/stamps/4_1_cts: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) $(TOP_PART_CONTRACTS) flow/top/stage_reports.tcl flow/top/cts_repair.tcl $(TOP_DIR)/4_0_tree.odb
+$(TOP_DIR)/stamps/5_1_grt: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) $(TOP_PART_CONTRACTS) flow/top/stage_reports.tcl flow/top/global_route.tcl $(TOP_DIR)/4_1_cts.odb
+$(TOP_DIR)/stamps/5_2_route: STAMP_INPUTS = $(TOP_SESSION) $(TOP_PART_FAST_LIB) $(TOP_PART_CONTRACTS) flow/top/stage_reports.tcl flow/top/route.tcl $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/stamps/6_final: STAMP_INPUTS = $(TOP_SESSION) flow/top/final.tcl $(TOP_DIR)/5_2_route.odb
 $(TOP_DIR)/stamps/gds: STAMP_INPUTS = flow/kit.tcl flow/kit_files.tcl flow/stream_gds.py flow/top/merge_gds.py $(TOP_PART_GDS) $(TOP_DIR)/6_final.def
 $(TOP_DIR)/stamps/final_picture: STAMP_INPUTS = flow/kit.tcl flow/top/final_picture.tcl $(TOP_PART_LEF) $(TOP_DIR)/6_final.def
@@ -76,9 +82,10 @@ $(TOP_DIR)/stamps/2_4_merge: $(TOP_DIR)/2_3_scan.odb
 $(TOP_DIR)/stamps/3_1_place: $(TOP_DIR)/2_4_merge.odb
 $(TOP_DIR)/stamps/3_2_legal: $(TOP_DIR)/3_1_place.odb
 $(TOP_DIR)/stamps/picture: $(TOP_DIR)/3_2_legal.odb
-$(TOP_DIR)/stamps/4_1_cts: $(TOP_DIR)/3_2_legal.odb $(TOP_PART_FAST_LIB)
-$(TOP_DIR)/stamps/5_1_grt: $(TOP_DIR)/4_1_cts.odb
-$(TOP_DIR)/stamps/5_2_route: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/4_0_tree: $(TOP_DIR)/3_2_legal.odb $(TOP_PART_FAST_LIB)
+$(TOP_DIR)/stamps/4_1_cts: $(TOP_DIR)/4_0_tree.odb $(TOP_PART_FAST_LIB) $(TOP_PART_CONTRACTS)
+$(TOP_DIR)/stamps/5_1_grt: $(TOP_DIR)/4_1_cts.odb $(TOP_PART_CONTRACTS)
+$(TOP_DIR)/stamps/5_2_route: $(TOP_DIR)/5_1_grt.odb $(TOP_PART_CONTRACTS)
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_2_route.odb
 $(TOP_DIR)/stamps/gds $(TOP_DIR)/stamps/final_picture: $(TOP_DIR)/6_final.odb
 $(TOP_DIR)/stamps/gds: $(TOP_PART_GDS)
@@ -118,10 +125,16 @@ $(TOP_DIR)/3_2_legal.odb: $(TOP_DIR)/stamps/3_2_legal $(TOP_DIR)/3_1_place.odb
 	@$(call layout_stage,flow/top/legalize.tcl,$(TOP_LOGS)/3_2_legal.log)
 	@cat $(TOP_DIR)/reports/placed_wns.rpt $(TOP_DIR)/reports/placed_tns.rpt
 
-# clock tree and repair at both corners
-$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/4_1_cts $(TOP_DIR)/3_2_legal.odb
-	@echo "top: clock tree and timing repair"
-	@$(call layout_stage,flow/top/cts.tcl,$(TOP_LOGS)/4_1_cts.log)
+# clock tree, with the partitions' own views
+$(TOP_DIR)/4_0_tree.odb: $(TOP_DIR)/stamps/4_0_tree $(TOP_DIR)/3_2_legal.odb
+	@echo "top: clock tree"
+	@$(call layout_stage,flow/top/cts.tcl,$(TOP_LOGS)/4_0_tree.log)
+	@cat $(TOP_REPORTS)/4_0_tree_figures.rpt
+
+# repair at both corners against the partitions' budgets
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/4_1_cts $(TOP_DIR)/4_0_tree.odb
+	@echo "top: timing repair after the tree"
+	@$(call layout_stage,flow/top/cts_repair.tcl,$(TOP_LOGS)/4_1_cts.log)
 	@cat $(TOP_REPORTS)/4_1_cts_figures.rpt
 
 # global route and repair, failing on overflow
@@ -169,7 +182,7 @@ $(TOP_DIR)/6_final.png $(TOP_DIR)/6_final_small.png &: $(TOP_DIR)/stamps/final_p
 	  || { echo "top: FAIL no final picture written"; exit 1; }
 
 # floorplan and scan targets
-top-check: $(TOP_DIR)/3_2_legal.odb
+top-check: $(TOP_DIR)/6_final.odb
 	@echo "top: floorplan and scan check"
 	@$(call layout_stage,flow/top/check.tcl,$(TOP_LOGS)/check.log)
 	@grep -h "^check:" $(TOP_LOGS)/check.log

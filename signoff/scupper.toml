@@ -9,6 +9,14 @@ patience = 3
 figure = "power_mw"
 max = 199.3
 
+# Release 1.5 hold repair at its cause: about 10% below release 1.4's
+# 7,423.7 um2 of cell area. At about 0.072 um2 a delay cell that is about
+# 10,000 fewer hold cells, of which the 75 ps margin at the return
+# registers accounted for about 6,700 and scan shift paths for the rest.
+[[goal]]
+figure = "cell_area_um2"
+max = 6700
+
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/6_final.def"

@@ -28,7 +28,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after placement and restitched by clock leaf once the tree is built"
 
 [[crossing]]
 scheme = "reset"

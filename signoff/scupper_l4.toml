@@ -2,6 +2,14 @@ include = ["signoff/scupper_l4.limits.toml", "signoff/scupper_common.toml", "sig
 design = "designs/scupper_l4.json"
 patience = 3
 
+# Release 1.5 hold repair at its cause: about 10% below release 1.4's
+# 7,548.9 um2 of cell area. At about 0.072 um2 a delay cell that is about
+# 10,000 fewer hold cells, of which the 75 ps margin at the return
+# registers accounted for about 6,700 and scan shift paths for the rest.
+[[goal]]
+figure = "cell_area_um2"
+max = 6800
+
 [files]
 synth = "build/l4/top/1_synth.v"
 def = "build/l4/top/6_final.def"

@@ -1,6 +1,7 @@
 # Functional ECO on the routed top
 
 set top_corners {slow fast}
+set top_contract_views 1
 source flow/top/setup.tcl
 source flow/top/stage_reports.tcl
 
@@ -39,16 +40,6 @@ proc wire_lengths {} {
     }
   }
   return $lengths
-}
-
-# Remove the repair's margins at the partition pins and return-bus
-# registers, so that the last report times as the first one did.
-proc drop_partition_margins {} {
-  set pins [partition_capture_clocks]
-  foreach cell [get_cells -filter "ref_name == scupper_part"] {
-    lappend pins [get_pins [get_full_name $cell]/clk]
-  }
-  unset_clock_uncertainty -setup -hold $pins
 }
 
 # Return {name {master x y}} of every cell but fill.
@@ -265,10 +256,11 @@ proc route_touched {} {
 }
 route_touched
 
-# Repair on extracted wires with the flow's margins, in the patch alone.
-# Every cell and net outside it is held, so that paths of the base that
-# already sit inside the repair's margins are left as they were signed off.
-# The cells that the repair adds or resizes are legalized alone.
+# Repair on extracted wires with the flow's margins, in the patch alone, with
+# the partitions read as their budgets state them. Every cell and net
+# outside the patch is held, so that paths of the base that already sit
+# inside the repair's margins are left as they were signed off. The cells
+# that the repair adds or resizes are legalized alone.
 time_extracted eco_patched
 set patch_nets $touched
 set patch_cells [dict create]
@@ -288,16 +280,14 @@ foreach net [$block getNets] {
 set before_repair [cell_places]
 global_route -start_incremental
 set touched [dict create]
-keep_partition_margins
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
+repair_timing -hold -hold_margin $top_hold_margin {*}$hold_repair_options
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-drop_partition_margins
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set repaired {}

@@ -152,6 +152,8 @@ foreach iterm $memory_pins {
 global_connect
 detailed_placement
 
+source flow/part/scan_restitch.tcl
+
 # Read the constraints again with the tree built, so that the port delays
 # count from the register nearest the mean clock arrival.
 estimate_parasitics -placement

@@ -57,6 +57,11 @@ set part_m6_offset 1.728
 # scan
 set part_chains 8
 
+# The chains are restitched by clock leaf once the tree is built. A crossing
+# between leaves costs its estimated hold skew at this many microns of
+# chain wire a ps.
+set part_scan_skew_cost 0.5
+
 # placement
 set part_density 0.62
 set part_seed 1

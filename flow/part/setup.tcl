@@ -48,6 +48,12 @@ if {[llength $part_corners] > 1} {
 }
 set_dont_use $kit_layout_dont_use
 
+# the layout tool's own settings, where the build names a file of them
+set hold_repair_options {}
+if {[info exists ::env(PART_TOOL_SETTINGS)] && $::env(PART_TOOL_SETTINGS) ne ""} {
+  source $::env(PART_TOOL_SETTINGS)
+}
+
 # Read a stage's database with its constraints and wire values.
 proc load_stage {name} {
   read_db $::part_dir/$name.odb

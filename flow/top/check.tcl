@@ -3,7 +3,9 @@
 source flow/kit.tcl
 source flow/top/settings.tcl
 set top_dir $::env(TOP_DIR)
-set database $top_dir/3_2_legal.odb
+# The clock tree stage restitches the scan chains, so the check reads the
+# final layout.
+set database $top_dir/6_final.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -251,7 +253,7 @@ foreach inst [$block getInsts] {
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   if {[$master getName] eq $kit_tap_cell} {
     dict lappend taps [$box yMin] $centre
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     lappend cells [list [$box yMin] $centre [$inst getName]]
   }
 }

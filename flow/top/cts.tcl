@@ -1,4 +1,4 @@
-# Top level clock tree and timing repair
+# Top level clock tree
 
 set top_corners {slow fast}
 source flow/top/setup.tcl
@@ -299,6 +299,8 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+source flow/top/scan_restitch.tcl
+
 # Read the constraints again with the tree built, so that the port delays
 # count from the register nearest the mean clock arrival.
 estimate_parasitics -placement
@@ -307,29 +309,4 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_0_tree
 
-# Keep the tree before repair, for the hold trace.
 save_stage 4_0_tree
-
-# repair at both corners
-keep_partition_margins
-repair_timing -setup -setup_margin $top_setup_margin
-repair_top_hold
-
-# legalize
-global_connect
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_stage 4_1_cts
-
-# memory clock arrivals
-set memory_report [open $top_reports/4_1_cts_memory_clocks.rpt w]
-foreach corner $top_corners {
-  foreach pin [memory_clock_pins] {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 1 $pin]
-    puts $memory_report "$corner $pin [string trim $text]"
-  }
-}
-close $memory_report
-
-save_stage 4_1_cts

@@ -1,6 +1,7 @@
 # Top level global route and repair
 
 set top_corners {slow fast}
+set top_contract_views 1
 source flow/top/setup.tcl
 source flow/top/stage_reports.tcl
 load_stage 4_1_cts
@@ -40,8 +41,7 @@ report_stage 5_0_grt
 # repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin $top_slew_margin
-keep_partition_margins
-repair_timing -setup -setup_margin $top_setup_margin
+repair_top_setup
 repair_top_hold
 
 # Repair slew again on the buffers that the timing repairs put in, and on

@@ -1,6 +1,7 @@
 # Top level detailed route, fill and checks
 
 set top_corners {slow fast}
+set top_contract_views 1
 source flow/top/setup.tcl
 source flow/top/stage_reports.tcl
 load_stage 5_1_grt
@@ -18,10 +19,12 @@ if {![file exists $drc_report]} {
 set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
 puts "flow: router violations $violations"
 
-# Repair slew and hold once more on the extracted wires, which came out
-# slower than the global route's estimate on a few long nets, and route
-# the changed nets again. The scan enable's case analysis is lifted for
-# the slew repair, as at the global route.
+# Repair slew, setup and hold once more on the extracted wires, which came
+# out slower than the global route's estimate on a few long nets, and route
+# the changed nets again. The scan enable's case analysis is lifted for the
+# slew repair, as at the global route. On the four-lane top the update
+# engine's paths left the global route up to 39 ps short, so setup is
+# repaired here too.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $top_dir/5_2_route_repair.spef
 read_spef $top_dir/5_2_route_repair.spef
@@ -33,7 +36,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-keep_partition_margins
+repair_top_setup
 repair_top_hold
 # The hold repair judges the slew of its own delay cells on estimated wires,
 # and on the four-lane top one of them drove an egress register's input at
@@ -45,8 +48,7 @@ unset_dont_use [get_lib_cells $kit_hold_cells]
 repair_design -slew_margin $top_route_slew_margin
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-keep_partition_margins
-repair_top_hold -hold_missed_only
+repair_top_hold
 global_connect
 detailed_placement
 check_placement -verbose

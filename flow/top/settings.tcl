@@ -100,6 +100,11 @@ set top_m89_cut_pitch 0.114
 # scan
 set top_chains 8
 
+# The chains are restitched by clock leaf once the tree is built. A crossing
+# between leaves costs its estimated hold skew at this many microns of
+# chain wire a ps.
+set top_scan_skew_cost 0.5
+
 # placement
 set top_density 0.55
 set top_seed 1
@@ -127,31 +132,11 @@ set top_partition_delay_buffer BUFx2_ASAP7_75t_L
 set top_partition_delay_limit 6
 
 # timing repair
+# The repair stages read each partition as its port budgets state it, so
+# these margins only cover the gap between the repair's wire estimates and
+# the extracted wires.
 set top_setup_margin 10
 set top_hold_margin 5
-
-# The partitions' timing views carry their own paths, so repair at the top
-# would let the spine take whatever the partitions leave of their port
-# budgets. Flat timing showed the spine's side up to 17 ps past the output
-# budget and 6 ps short of the minimum input budget at the near and far
-# pairs while the whole paths passed. During repair the checks at the
-# partition pins, and setup at the registers that capture the return buses,
-# therefore keep the partitions' own margin behind those pins in hand, about
-# 40 ps for hold and 50 ps for setup. The views' clock-to-output arcs also
-# read up to 40 ps faster than flat timing, which the return buses get on
-# top for setup.
-set top_partition_hold_uncertainty 50
-set top_partition_setup_uncertainty 80
-set top_return_setup_uncertainty 120
-
-# The hold repair also keeps the partitions' own hold margin behind their
-# output pins in hand at the registers that capture the return buses. At
-# FF that margin is 41 ps at the worst pin of either variant. Without
-# it the near pairs' returns took up to 19 ps of the partitions' share at FF
-# and 27 ps at SS. The value covers the margin with room, so most pins get
-# more delay than they need. The setup repair never sees it, because that
-# repair mends hold as well and would put the delay after the OR merge.
-set top_return_hold_uncertainty 75
 
 # Extracted slews came out up to 14% over the global route's estimate on
 # nets that run the length of the spine, so repair keeps 20% in hand.

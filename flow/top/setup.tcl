@@ -32,7 +32,18 @@ set top_part_libs [dict create slow $::env(TOP_PART_LIB)]
 if {[info exists ::env(TOP_PART_FAST_LIB)]} {
   dict set top_part_libs fast $::env(TOP_PART_FAST_LIB)
 }
-foreach corner $top_corners {
+# The repair stages also read each partition as its port budgets state it,
+# in corners of their own. A budget is never looser than the partition's own
+# paths behind its pin, so the repair meets the budgets, while the tree and
+# the stage reports, which read the slow and fast corners, keep the
+# partition's own timing.
+set top_contract_corners {}
+if {[info exists top_contract_views] && $top_contract_views} {
+  set top_contract_corners {slow_contract fast_contract}
+  dict set top_part_libs slow_contract $::env(TOP_PART_CONTRACT_LIB)
+  dict set top_part_libs fast_contract $::env(TOP_PART_CONTRACT_FAST_LIB)
+}
+foreach corner [concat $top_corners $top_contract_corners] {
   if {![dict exists $top_part_libs $corner]} {
     puts "flow: FAIL no partition timing view named for the $corner corner"
     exit 1
@@ -50,18 +61,23 @@ read_lef $::env(TOP_PART_LEF)
 
 # cell, memory and partition timing, one set a corner
 if {[llength $top_corners] > 1} {
-  define_corners {*}$top_corners
-  foreach corner $top_corners {
-    foreach lib [concat [set kit_${corner}_libs] [kit_macro_libs $top_top] [list [dict get $top_part_libs $corner]]] {
+  define_corners {*}$top_corners {*}$top_contract_corners
+  foreach corner [concat $top_corners $top_contract_corners] {
+    set kit_corner [lindex [split $corner _] 0]
+    foreach lib [concat [set kit_${kit_corner}_libs] [kit_macro_libs $top_top] [list [dict get $top_part_libs $corner]]] {
       read_liberty -corner $corner $lib
     }
   }
+} elseif {[llength $top_contract_corners] > 0} {
+  puts "flow: FAIL the partitions' budget views need both corners"
+  exit 1
 } else {
   foreach lib [concat $kit_slow_libs [kit_macro_libs $top_top] [list $::env(TOP_PART_LIB)]] {
     read_liberty $lib
   }
 }
 set_dont_use $kit_layout_dont_use
+set hold_repair_options {}
 
 # Read a stage's database with its constraints and wire values, then the
 # layout tool's own settings where the build names a file of them.
@@ -70,80 +86,17 @@ proc load_stage {name} {
   read_sdc $::env(TOP_SDC)
   source $::kit_dir/setRC.tcl
   if {[info exists ::env(TOP_TOOL_SETTINGS)] && $::env(TOP_TOOL_SETTINGS) ne ""} {
-    source $::env(TOP_TOOL_SETTINGS)
+    uplevel #0 [list source $::env(TOP_TOOL_SETTINGS)]
   }
   puts "flow: loaded $name"
 }
 
-# Return the clock pins of the registers that capture the partitions' return
-# buses, found through the OR merge.
-proc partition_capture_clocks {} {
-  set pending {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "scupper_part"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal] && [regexp {^(ro|pn|fn)_} $name] && [$iterm getNet] ne "NULL"} {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  set seen [dict create]
-  set clocks [dict create]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set clocks [$inst getName] [get_pins [$inst getName]/CLK]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict values $clocks]
-}
-
-# Give the checks at the partition pins, and at the registers that capture
-# the partitions' return buses, the margin for repair.
-proc keep_partition_margins {} {
-  set pins {}
-  foreach cell [get_cells -filter "ref_name == scupper_part"] {
-    lappend pins [get_pins [get_full_name $cell]/clk]
-  }
-  set captures [partition_capture_clocks]
-  if {[llength $pins] == 0 || [llength $captures] == 0} {
-    puts "flow: FAIL no partition clock pins or return bus registers"
-    exit 1
-  }
-  set_clock_uncertainty -setup $::top_partition_setup_uncertainty $pins
-  set_clock_uncertainty -setup $::top_return_setup_uncertainty $captures
-  set_clock_uncertainty -hold $::top_partition_hold_uncertainty $pins
-  puts "flow: repair keeps partition margins at [llength $pins] partition and [llength $captures] register clock pins"
-}
-
-# Return the nets of the OR merge that carry the return buses of more than
-# one partition, found from each partition's output pins.
-proc shared_merge_nets {} {
+# Walk the OR merge of the return buses from each partition's output pins
+# and return a dict: the nets that carry more than one partition (shared)
+# and the clock pins of the registers that capture them (captures).
+proc return_merge {} {
   set reached [dict create]
+  set clocks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "scupper_part"} {
       continue
@@ -164,11 +117,16 @@ proc shared_merge_nets {} {
       dict set seen [$net getName] 1
       dict lappend reached [$net getName] [$inst getName]
       foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock]} {
           continue
         }
-        foreach output [[$iterm getInst] getITerms] {
+        if {[$master isSequential]} {
+          dict set clocks [$load getName] [get_pins [$load getName]/CLK]
+          continue
+        }
+        foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
@@ -184,34 +142,39 @@ proc shared_merge_nets {} {
       lappend shared $net
     }
   }
-  return $shared
-}
-
-# Repair hold with the return margin at the capture registers and the
-# shared nets of the OR merge held as they are. Hold delay for a near
-# pair's return bus then goes on that partition's own branch, since a delay
-# after the merge is paid by all eight placements, and the far pairs' setup
-# has no room for it. The margin is taken off again afterwards, because the
-# setup repair also mends hold and would put its delay after the merge.
-# Any arguments go on to the repair, such as -hold_missed_only.
-proc repair_top_hold {args} {
-  set shared [shared_merge_nets]
-  set captures [partition_capture_clocks]
-  if {[llength $shared] == 0 || [llength $captures] == 0} {
+  if {[llength $shared] == 0 || [dict size $clocks] == 0} {
     stage_fail "no shared nets in the OR merge of the return buses or no registers behind it"
   }
-  set_clock_uncertainty -hold $::top_return_hold_uncertainty $captures
+  return [dict create shared $shared captures [dict values $clocks]]
+}
+
+# Run a repair with the shared nets of the OR merge held as they are. Hold
+# delay for a near pair's return bus then goes on that partition's own
+# branch, since a delay after the merge is paid by all eight placements, and
+# the far pairs' setup has no room for it. The setup repair is held alike,
+# because it mends hold as well.
+proc repair_with_merge_held {args} {
+  set shared [dict get [return_merge] shared]
   foreach net $shared {
     $net setDoNotTouch 1
   }
-  unset_dont_use [get_lib_cells $::kit_hold_cells]
-  repair_timing -hold -hold_margin $::top_hold_margin {*}$args
-  set_dont_use [get_lib_cells $::kit_hold_cells]
+  repair_timing {*}$args
   foreach net $shared {
     $net setDoNotTouch 0
   }
-  unset_clock_uncertainty -hold $captures
-  puts "flow: hold repair kept [llength $shared] shared nets of the OR merge as they were and $::top_return_hold_uncertainty ps at [llength $captures] return registers"
+  puts "flow: repair kept [llength $shared] shared nets of the OR merge as they were"
+}
+
+# Repair setup against the stage's margin.
+proc repair_top_setup {} {
+  repair_with_merge_held -setup -setup_margin $::top_setup_margin
+}
+
+# Repair hold with the delay cells free.
+proc repair_top_hold {} {
+  unset_dont_use [get_lib_cells $::kit_hold_cells]
+  repair_with_merge_held -hold -hold_margin $::top_hold_margin {*}$::hold_repair_options
+  set_dont_use [get_lib_cells $::kit_hold_cells]
 }
 
 # Write a stage's database and DEF.

@@ -179,6 +179,13 @@ proc report_stage {stage} {
     lappend figures setup_${corner}_wns [corner_slack $corner max] setup_${corner}_tns [corner_tns $corner max] \
       hold_${corner}_wns [corner_slack $corner min] hold_${corner}_tns [corner_tns $corner min]
   }
+
+  # Where the repair reads the partitions' budgets, give its own slack too.
+  if {[info exists ::top_contract_corners]} {
+    foreach corner $::top_contract_corners {
+      lappend figures setup_${corner}_wns [corner_slack $corner max] hold_${corner}_wns [corner_slack $corner min]
+    }
+  }
   set summary [open ${base}_figures.rpt w]
   puts $summary "$figures [join $clock_figures] cells $cells"
   puts $summary $area

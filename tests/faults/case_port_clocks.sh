@@ -21,17 +21,18 @@ run_case port_clocks_cut fail "checks: FAIL port-clocks-part-slow: no clock reac
 
 # Judge the shares against budgets tightened by 100 ps in copies of the
 # partition's constraints, well past what either side keeps in hand. In
-# one, the partition may change its return buses 100 ps earlier, which the
-# spine must then hold. In the other, the partition must take the bus
-# inputs changing 100 ps before its clock edge.
+# one, the partition may change its return buses 100 ps earlier than its
+# minimum says, which the spine must then hold. In the other, the partition
+# must take the bus inputs 100 ps before their minimum. Each plant moves the
+# constraint's own -min value, whatever it is.
 for name in port_clocks_spine port_clocks_share; do
   mkdir -p "$FAULTS/$name"
 done
 PART_SDC_FILE=${PART_SDC_FILE:-constraints/scupper_part_func.sdc}
-sed 's/-min 0 \[get_ports {ro_\* pn_\* fn_\*}\]/-min 100 [get_ports {ro_* pn_* fn_*}]/' "$PART_SDC_FILE" \
+perl -pe 's/-min (-?[0-9.]+) (\[get_ports \{ro_\* pn_\* fn_\*\}\])/"-min " . ($1 + 100) . " $2"/e' "$PART_SDC_FILE" \
   > "$FAULTS/port_clocks_spine/part_func.sdc"
 differs "$PART_SDC_FILE" "$FAULTS/port_clocks_spine/part_func.sdc"
-sed 's/-min 0 \[get_ports {ri_\* sb_\* sq_\*}\]/-min -100 [get_ports {ri_* sb_* sq_*}]/' "$PART_SDC_FILE" \
+perl -pe 's/-min (-?[0-9.]+) (\[get_ports \{ri_\* sb_\* sq_\*\}\])/"-min " . ($1 - 100) . " $2"/e' "$PART_SDC_FILE" \
   > "$FAULTS/port_clocks_share/part_func.sdc"
 differs "$PART_SDC_FILE" "$FAULTS/port_clocks_share/part_func.sdc"
 run_case port_clocks_spine fail "checks: FAIL port-clocks-top-fast: the spine takes [0-9.]+ ps more than its hold share" \
