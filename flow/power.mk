@@ -27,7 +27,7 @@ $(PART_DIR)/stamps/power_run: STAMP_INPUTS = $(PART_DESIGN_JSON) $(SIM_MODELS) $
 $(PART_DIR)/stamps/power_activity: STAMP_INPUTS = flow/power_activity.py signoff/checks/netlist.py $(PART_POWER)/workload.saif \
   $(PART_DIR)/1_synth/registers.tsv $(PART_DIR)/1_synth.v
 $(PART_DIR)/stamps/$(PART_POWER_NAME): STAMP_INPUTS = flow/kit.tcl flow/power_estimate.tcl flow/power_groups.py \
-  signoff/checks/netlist.py signoff/scupper_part.limits.toml $(PART_FUNC_SDC) $(PART_POWER)/activity.tcl \
+  signoff/checks/netlist.py signoff/$(VARIANT)_part.limits.toml $(PART_FUNC_SDC) $(PART_POWER)/activity.tcl \
   $(PART_DIR)/$(PART_POWER_STAGE).odb $(wildcard $(PART_DIR)/$(PART_POWER_STAGE).spef)
 $(PART_DIR)/stamps/power_activity: $(PART_POWER)/workload.saif $(PART_DIR)/1_synth.v
 $(PART_DIR)/stamps/$(PART_POWER_NAME): $(PART_POWER)/activity.tcl $(PART_DIR)/$(PART_POWER_STAGE).odb
@@ -49,7 +49,7 @@ $(PART_POWER_REPORT)_groups.rpt: $(PART_DIR)/stamps/$(PART_POWER_NAME) $(PART_PO
 	  $(call layout_stage,flow/power_estimate.tcl,$(PART_LOGS)/$(PART_POWER_NAME).log)
 	@head -1 $(PART_POWER_REPORT).rpt > $@.run
 	@$(PYTHON) flow/power_groups.py $(PART_POWER_REPORT)_instances.tsv --netlist $(PART_POWER_REPORT).v --top scupper_part \
-	  $(foreach lef,$(PART_LEFS),--lef $(lef)) --macro-mw signoff/scupper_part.limits.toml >> $@.run \
+	  $(foreach lef,$(PART_LEFS),--lef $(lef)) --macro-mw signoff/$(VARIANT)_part.limits.toml >> $@.run \
 	  || { cat $@.run; exit 1; }
 	@mv $@.run $@
 
@@ -68,7 +68,7 @@ $(TOP_DIR)/stamps/power_run: STAMP_INPUTS = $(DESIGN_JSON) $(SIM_MODELS) $(RTL_F
 $(TOP_DIR)/stamps/power_activity: STAMP_INPUTS = flow/power_activity.py signoff/checks/netlist.py $(TOP_POWER)/workload.saif \
   $(TOP_DIR)/1_synth/registers.tsv $(TOP_DIR)/1_synth.v $(TOP_PART_LEF)
 $(TOP_DIR)/stamps/$(TOP_POWER_NAME): STAMP_INPUTS = flow/kit.tcl flow/power_estimate.tcl flow/power_groups.py \
-  signoff/checks/netlist.py signoff/scupper.limits.toml $(TOP_FUNC_SDC) $(TOP_POWER)/activity.tcl \
+  signoff/checks/netlist.py signoff/$(VARIANT).limits.toml $(TOP_FUNC_SDC) $(TOP_POWER)/activity.tcl \
   $(TOP_PART_LEF) $(TOP_POWER_PART_LIB) $(TOP_DIR)/$(TOP_POWER_STAGE).odb $(wildcard $(TOP_DIR)/$(TOP_POWER_STAGE).spef)
 $(TOP_DIR)/stamps/power_activity: $(TOP_POWER)/workload.saif $(TOP_DIR)/1_synth.v $(TOP_PART_LEF)
 $(TOP_DIR)/stamps/$(TOP_POWER_NAME): $(TOP_POWER)/activity.tcl $(TOP_DIR)/$(TOP_POWER_STAGE).odb $(TOP_POWER_PART_LIB)
@@ -91,6 +91,6 @@ $(TOP_POWER_REPORT)_groups.rpt: $(TOP_DIR)/stamps/$(TOP_POWER_NAME) $(TOP_POWER)
 	  $(call layout_stage,flow/power_estimate.tcl,$(TOP_LOGS)/$(TOP_POWER_NAME).log)
 	@head -1 $(TOP_POWER_REPORT).rpt > $@.run
 	@$(PYTHON) flow/power_groups.py $(TOP_POWER_REPORT)_instances.tsv --netlist $(TOP_POWER_REPORT).v --top scupper \
-	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --macro-mw signoff/scupper.limits.toml >> $@.run \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --macro-mw signoff/$(VARIANT).limits.toml >> $@.run \
 	  || { cat $@.run; exit 1; }
 	@mv $@.run $@
