@@ -112,7 +112,7 @@ mutants-part:
 	$(SIGNOFF) run -j $(THREADS) $(PART_CONFIG) --only coverage,mutants --out $(BUILD)/signoff_mutants_part
 
 # continuous integration subset
-ci-part: part-legal part-equivalence part-early part-final part-check part-abstract part-views
+ci-part: part-legal part-early part-final part-equivalence part-check part-abstract part-views
 
 ci-top: top-synth top-early
 
@@ -133,7 +133,7 @@ ci:
 # sign-off, the partition through routing with its checks, and the early
 # sign-off of both levels
 ci-derivative:
-	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) LANES=4 function mutants part-legal part-equivalence part-early part-final part-check top-synth top-early
+	env $(foreach name,$(VARIANT_EXPORTS),-u $(name)) $(MAKE) LANES=4 function mutants part-legal part-early part-final part-equivalence part-check top-synth top-early
 
 # every level from a clean tree, then the sign-off command
 signoff-part: part-final part-abstract part-views

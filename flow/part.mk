@@ -184,9 +184,9 @@ $(PART_DIR)/stamps/contract_fast: STAMP_INPUTS = $(CONTRACT_INPUTS) $(PART_DIR)/
 $(PART_DIR)/stamps/contract_slow: $(PART_DIR)/scupper_part_slow.lib
 $(PART_DIR)/stamps/contract_fast: $(PART_DIR)/scupper_part_fast.lib
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the final netlist with the RTL
 PART_EQ = $(PART_DIR)/equivalence
-part-equivalence: $(PART_DIR)/3_2_legal.odb
+part-equivalence: $(PART_DIR)/6_final.odb
 	@echo "part: equivalence"
 	@rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
 	@$(call layout_stage,flow/part/equivalence_netlist.tcl,$(PART_LOGS)/equivalence_netlist.log)

@@ -90,28 +90,23 @@ proc chain_head {net} {
 }
 
 # Return the pin that takes a chain's last flop toward an output port: the
-# port, or the input of the buffer or inverter nearest the flop.
+# input of the port's own buffer, or the port. Cells further back are left
+# alone, because repair may have made the last flop's output reach the port
+# through inverters that also drive functional logic.
 proc chain_tail {bterm} {
-  set tail $bterm
   set net [$bterm getNet]
-  while {1} {
-    if {$net eq "NULL"} {
-      stage_fail "[$bterm getName] is open"
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      stage_fail "nothing drives [$bterm getName]"
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match SDFH* [$master getName]]} {
-      return $tail
-    }
-    if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
-      stage_fail "[$bterm getName] is driven by [[$driver getInst] getName] ([$master getName]), no scan flop"
-    }
-    set tail [[$driver getInst] findITerm A]
-    set net [$tail getNet]
+  if {$net eq "NULL"} {
+    stage_fail "[$bterm getName] is open"
   }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    stage_fail "nothing drives [$bterm getName]"
+  }
+  set master [[$driver getInst] getMaster]
+  if {[string match BUF* [$master getName]] && [llength [$net getITerms]] == 1} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $bterm
 }
 
 # Return the flops of a chain in shift order, from the net on its first
@@ -612,11 +607,11 @@ proc restitch_chains {heads tails axis skew_cost starts ends report} {
     set last [lindex $order end]
     lappend lines [format "chain %d: %d flops, %d leaves, %d leaf crossings, wire %.1f um" \
       $chain [llength $order] [llength [lsort -unique [lmap name $order { dict get $flops $name leaf }]]] $crossings $wire]
-    lappend lines [format "  %-8s %-56s %-56s %6s %6s %6s %6s %6s  %s" \
+    lappend lines [format "  %-8s %-56s %-56s %6s %7s %7s %7s %7s  %s" \
       hop launch capture um skew_ff skew_ss hold_ff hold_ss leaves]
     set skew [mean_skew $start_window [dict get $flops $first window]]
     lassign [dict get $flops $first place] x y
-    lappend lines [format "  %-8s %-56s %-56s %6.1f %+6.1f %+6.1f" entry $start_name $first \
+    lappend lines [format "  %-8s %-56s %-56s %6.1f %+7.1f %+7.1f" entry $start_name $first \
       [expr {abs($x - [lindex $start_point 0]) + abs($y - [lindex $start_point 1])}] [dict get $skew fast] [dict get $skew slow]]
     set previous ""
     set position 0
@@ -632,7 +627,7 @@ proc restitch_chains {heads tails axis skew_cost starts ends report} {
         set hold [hold_skew $launch $capture [dict get $tree_windows $common]]
         lassign [dict get $flops $previous place] x0 y0
         lassign [dict get $flops $name place] x1 y1
-        lappend lines [format "  %-8d %-56s %-56s %6.1f %+6.1f %+6.1f %+6.1f %+6.1f  %s %s" \
+        lappend lines [format "  %-8d %-56s %-56s %6.1f %+7.1f %+7.1f %+7.1f %+7.1f  %s %s" \
           $position $previous $name [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [dict get $skew fast] [dict get $skew slow] \
           [dict get $hold fast] [dict get $hold slow] $from $to]
       }
@@ -640,7 +635,7 @@ proc restitch_chains {heads tails axis skew_cost starts ends report} {
     }
     set skew [mean_skew [dict get $flops $last window] $end_window]
     lassign [dict get $flops $last place] x y
-    lappend lines [format "  %-8s %-56s %-56s %6.1f %+6.1f %+6.1f" exit $last $end_name \
+    lappend lines [format "  %-8s %-56s %-56s %6.1f %+7.1f %+7.1f" exit $last $end_name \
       [expr {abs($x - [lindex $end_point 0]) + abs($y - [lindex $end_point 1])}] [dict get $skew fast] [dict get $skew slow]]
     lappend lines ""
   }

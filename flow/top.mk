@@ -191,7 +191,7 @@ top-check: $(TOP_DIR)/6_final.odb
 # memories compared at their pins.
 TOP_EQ = $(TOP_DIR)/equivalence
 TOP_LIBERTY = $(shell tclsh flow/kit_files.tcl slow_libs scupper)
-top-equivalence: $(TOP_DIR)/3_2_legal.odb
+top-equivalence: $(TOP_DIR)/6_final.odb
 	@echo "top: equivalence"
 	@rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
 	@$(call layout_stage,flow/top/equivalence_netlist.tcl,$(TOP_LOGS)/equivalence_netlist.log)

@@ -1,8 +1,12 @@
 # Partition netlist for the equivalence check
 
 source flow/kit.tcl
+source flow/part/settings.tcl
 set part_dir $::env(PART_DIR)
-read_db $part_dir/3_2_legal.odb
+
+# The final layout, since the clock tree stage rewires the scan chains and
+# every repair after placement changes the logic.
+read_db $part_dir/6_final.odb
 set block [ord::get_db_block]
 
 # Take the scan outputs off, since the RTL ties them low.
@@ -15,6 +19,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "flow: removed $removed scan outputs"
 
-# netlist without taps
+# netlist without fill and taps
 file mkdir $part_dir/equivalence/in
-write_verilog -remove_cells [list $kit_tap_cell] $part_dir/equivalence/in/net.v
+write_verilog -remove_cells [concat $part_fill_cells [list $kit_tap_cell]] $part_dir/equivalence/in/net.v
