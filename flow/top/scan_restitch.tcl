@@ -38,8 +38,10 @@ puts $report "Scan chains of $top_top by clock leaf, spine segments\n"
 set spine_mean [restitch_chains $heads $tails y $top_scan_skew_cost $starts $ends $report]
 
 # Hops between the partitions are the same on every chain. A partition's
-# arrival is that of its clock pin with the tree inside it.
-puts $report "\npartition hops of every chain, skew at FF and SS"
+# arrival is that of its clock pin with the tree inside it, and the scan
+# input's that of the spine flops' mean, from which its delay counts.
+puts $report "partition hops of every chain"
+puts $report [format "  %-8s %-8s %7s %7s" launch capture skew_ff skew_ss]
 set previous scan_in
 for {set index 0} {$index < 8} {incr index} {
   set skews {}
@@ -48,7 +50,7 @@ for {set index 0} {$index < 8} {incr index} {
     set launch [expr {$previous eq "scan_in" ? ($early + $late) / 2.0 : [dict get $partition_arrivals $scene $previous]}]
     lappend skews [expr {[dict get $partition_arrivals $scene u_part$index] - $launch}]
   }
-  puts $report [format "  %-8s u_part%d skew %+6.1f %+6.1f" $previous $index {*}$skews]
+  puts $report [format "  %-8s %-8s %+7.1f %+7.1f" $previous u_part$index {*}$skews]
   set previous u_part$index
 }
 close $report

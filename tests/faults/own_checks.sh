@@ -128,35 +128,31 @@ KEEP="-o $PART_DIR/scupper_part.lef"
 
 echo "faults: planting into $FAULTS from $PART_DIR and $TOP_DIR"
 
-# check the partition floorplan
-for name in part_good part_pin; do
+# check the partition floorplan and chains on the final layout
+for name in part_good part_pin part_chain; do
   mkdir -p "$FAULTS/$name/reports" "$FAULTS/$name/logs"
   cp "$PART_DIR/reports/floorplan.rpt" "$FAULTS/$name/reports/"
 done
-cp "$PART_DIR/3_2_legal.odb" "$FAULTS/part_good/"
-edit_db "$FAULTS/edits/part_pin.tcl" "$PART_DIR/3_2_legal.odb" "$FAULTS/part_pin/3_2_legal.odb"
-for name in part_good part_pin; do
-  expected=fail
-  message="check: FAIL pins_spine_edge"
-  if [ $name = part_good ]; then
-    expected=pass
-    message="^check: PASS"
-  fi
+cp "$PART_DIR/6_final.odb" "$FAULTS/part_good/"
+edit_db "$FAULTS/edits/part_pin.tcl" "$PART_DIR/6_final.odb" "$FAULTS/part_pin/6_final.odb"
+edit_db "$FAULTS/edits/top_chain.tcl" "$PART_DIR/6_final.odb" "$FAULTS/part_chain/6_final.odb"
+for case in "part_good pass ^check: PASS" "part_pin fail check: FAIL pins_spine_edge" "part_chain fail check: FAIL chain_[0-7]:"; do
+  read -r name expected message <<< "$case"
   run_case $name $expected "$message" \
-    make $MAKE_ARGS part-check PART_DIR="$FAULTS/$name" -o "$FAULTS/$name/3_2_legal.odb"
+    make $MAKE_ARGS part-check PART_DIR="$FAULTS/$name" -o "$FAULTS/$name/6_final.odb"
 done
 
 # check the top floorplan
 for name in top_good top_moved top_chain; do
   mkdir -p "$FAULTS/$name/logs"
 done
-cp "$TOP_DIR/3_2_legal.odb" "$FAULTS/top_good/"
-edit_db "$FAULTS/edits/top_moved.tcl" "$TOP_DIR/3_2_legal.odb" "$FAULTS/top_moved/3_2_legal.odb"
-edit_db "$FAULTS/edits/top_chain.tcl" "$TOP_DIR/3_2_legal.odb" "$FAULTS/top_chain/3_2_legal.odb"
+cp "$TOP_DIR/6_final.odb" "$FAULTS/top_good/"
+edit_db "$FAULTS/edits/top_moved.tcl" "$TOP_DIR/6_final.odb" "$FAULTS/top_moved/6_final.odb"
+edit_db "$FAULTS/edits/top_chain.tcl" "$TOP_DIR/6_final.odb" "$FAULTS/top_chain/6_final.odb"
 for case in "top_good pass ^check: PASS" "top_moved fail check: FAIL pair_1_column" "top_chain fail check: FAIL chain_[0-7]:"; do
   read -r name expected message <<< "$case"
   run_case $name $expected "$message" \
-    make $MAKE_ARGS top-check TOP_DIR="$FAULTS/$name" TOP_PART_LEF="$PART_DIR/scupper_part.lef" -o "$FAULTS/$name/3_2_legal.odb"
+    make $MAKE_ARGS top-check TOP_DIR="$FAULTS/$name" TOP_PART_LEF="$PART_DIR/scupper_part.lef" -o "$FAULTS/$name/6_final.odb"
 done
 
 # Trace and shift the scan chains. One partition flop's SI takes the net of
