@@ -138,6 +138,14 @@ set top_partition_delay_limit 6
 set top_setup_margin 10
 set top_hold_margin 5
 
+# The port clock check judges the spine's hold share at a partition input
+# from the late clock arrival at the partition's clk pin, while the timer
+# credits the clock path that the spine's register and the partition share.
+# On the layouts of commit 42f0cc3 the repair's figure and the bus plan
+# differed by up to 17 ps at the partition pins, so hold is repaired there
+# with the clock's 10 ps of uncertainty and 20 ps more.
+set top_partition_hold_uncertainty 30
+
 # Extracted slews came out up to 14% over the global route's estimate on
 # nets that run the length of the spine, so repair keeps 20% in hand.
 set top_slew_margin 20
