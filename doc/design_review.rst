@@ -8,15 +8,17 @@ come from the same kind of review of the symbol sync rules, and findings 13 to 1
 of release 1.2's status packet and of the ECO stage that took it into the layout. Findings 19 and
 20 come from the power measurement of release 1.2's layouts, and finding 21 from the ECO stage's
 check of its own patch. Findings 22 to 25 come from the review of release 1.3 and from the
-four-lane derivative's layouts.
+four-lane derivative's layouts, and findings 26 to 35 from the review of release 1.5's hold budgets
+and of the top's repair against them, and finding 36 from the bus plan of its first sign-off run.
 
 Each row names the test or run that covers the finding and its result in the closing run
 (``runs/08_closing_run.rst``), or, from finding 13 on, in the release run that made the change
-(``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``, ``runs/13_four_lane_derivative.rst``).
+(``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``, ``runs/13_four_lane_derivative.rst``,
+``runs/14_hold_repair.rst``).
 Testbench runs are those of the top-level testbench (``tb/scupper_tb.sv``), selected by
 ``+test=NAME``, and run in the ``bench`` check of each sign-off run. Every testbench run compares
 every emitted row with the reference model and checks it against its mask. RTL assertions are armed
-in every testbench run. No row has a test still missing.
+in every testbench run. Rows 29 and 32 are open in part, as their results say.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +283,103 @@ in every testbench run. No row has a test still missing.
      - ``make eco-test``, and ``make eco-final`` without a configuration or with one that
        freezes nothing
      - stops as intended; the test passes
+   * - 26
+     - The partition's own repair reads an output's ``-max`` from the reference register's early
+       clock arrival and its ``-min`` from the late one, and the sign-off timer the other way
+       round. Budgets taken from the partition's session split each return bus 15.3 ps (FF) to
+       23.4 ps (SS) away from the port clock check, and at SS the derivative's near pair would
+       have taken up to 2.8 ps of the partition's hold share.
+     - high
+     - The view session writes only the reference register's early and late arrival, and the
+       contract writer counts every budget from them in the sign-off timer's reading, a maximum
+       from the late arrival and a minimum from the early one, with the constraints' own numbers.
+     - ``make checks-port-clocks`` at both corners on the layouts of both variants;
+       ``flow/contract_view.py`` fails on an unparsed or doubled port delay
+     - on commit 42f0cc3's layouts the partition's session and the contract agree at the pins (116.9 ps at the leaf against 116.0 ps at the pin for ``ri_data[39]`` at FF); the writer fails on a doubled or unparsed delay (seen)
+   * - 27
+     - The contract's early output arcs took the hold uncertainty off a required time that
+       already held the partition's, and the top derates a view's arcs as cell delays (309.5 ps
+       timed as 324.9 ps), so the spine's returns were asked 10 ps more hold and 15 ps less setup
+       than their budgets.
+     - medium
+     - Output arcs equal the budget's required times divided by the top's early and late cell
+       derates. Input checks, which are not derated, take the top's uncertainty off.
+     - ``make checks-port-clocks`` at both corners
+     - return segments on the spine's side at least +55.3 ps setup at SS and +8.0 ps hold at FF on commit 42f0cc3's block layouts, passes
+   * - 28
+     - The setup repair also mends hold, and with the contract corners loaded it put 251 delay
+       cells on the merged return nets at the global route, where all eight partitions pay for
+       them and the far pair's ``fn_*`` setup had 13.1 ps.
+     - medium
+     - Both the setup and the hold repair hold the merge's shared nets.
+     - flat timing segments at SS on the far pair's returns
+     - far pair's ``fn_*`` at +115.6 ps (``u_part0``) and +108.8 ps (``u_part1``) on the spine's side at SS, passes
+   * - 29
+     - The partition is signed off at 10 fF on each output, but the top's return pins carry
+       0.2 to 25 fF, which moves the output arcs by up to 13 ps (FF, early) and 49 ps (SS, late).
+       Constant contract arcs would hide that.
+     - medium
+     - The contract keeps the slopes of the partition's own tables over load and clock slew,
+       shifted to the budget at 10 fF. Nothing judges the partition's side of a bus at the top's
+       real loads yet.
+     - flat timing segments on every bus at both corners
+     - open in part: every return segment passes at both corners on commit 42f0cc3's block layouts, but no check compares the partition's output arcs at the top's real loads
+   * - 30
+     - The ECO stage repaired on the real views with margins sized for minimums of 0 ps, which
+       let a patched return path take up to 40 ps of the partition's hold share unseen.
+     - medium
+     - The ECO stage loads the contract corners beside the real ones and keeps no margin at the
+       partition pins.
+     - ``make eco-test``
+     - ``make eco-test`` passed on commit 42f0cc3's layouts (708 s)
+   * - 31
+     - No report showed the contract corners, so a repair that missed a budget left no figure
+       (-86.1 ps on ``u_part1/sb_data[39]`` behind a real corner's -48.0 ps).
+     - low
+     - The stage figures of the repair stages give the contract corners' worst setup and hold.
+     - the top's stage figures
+     - the stage figures give ``setup_slow_contract_wns`` and the rest; the derivative's global route showed -38.9 ps there on one layout, which led to the route stage's setup repair
+   * - 32
+     - The port clock check judges the buses but not the new ``scan_in`` and ``scan_out``
+       minimums, so the top's side of each chain hop is never judged against them.
+     - low
+     - Not done. The hops are timed whole by flat shift timing at both corners and by each
+       partition's sign-off.
+     - flat timing, shift mode, both corners
+     - open: flat shift timing passes at SS (+13.6 ps hold) on commit 42f0cc3's block layouts
+   * - 33
+     - The first derivation of the minimums took its figures from placement estimates and the
+       partition's own reading, and argued that the spine's broadcast delay sits on shared
+       trunks; in the layouts it sits on single-partition branches.
+     - low
+     - The input minimums were chosen from two layouts of each variant, and the specification
+       gives the counts and the measured cause.
+     - the minimum runs of ``runs/14_hold_repair.rst``
+     - block 30 ps, derivative 40 ps
+   * - 34
+     - ``scan_en`` is held by case analysis in both modes and ``part_id`` is tied at the top, so
+       the minimums given to them are never timed.
+     - low
+     - The specification says so; they keep the functional inputs' row.
+     - none needed
+     - stated
+   * - 35
+     - A stage that asked for the contract views with one corner loaded would have repaired on
+       the real views without a message.
+     - low
+     - The session stops with a FAIL line.
+     - a session with one corner and the contract asked for
+     - stops with "the partitions' budget views need both corners"
+   * - 36
+     - With the contract alone, the top's repair showed at least +5 ps of hold at every partition
+       pin, but the bus plan found the spine 12.0 ps short on ``ri_*`` at ``u_part3`` and 12.5 ps
+       on ``sb_*`` at ``u_part6`` (commit 42f0cc3). The check anchors the spine's hold share on the
+       late clock arrival at the partition's ``clk`` pin, and the timer credits the clock path
+       that both sides share.
+     - high
+     - The top's hold repair gives the partitions' clock pins 20 ps of hold uncertainty beyond
+       the clock's 10 ps in the block and 35 ps in the derivative, whose spine was up to 29.9 ps
+       over its share.
+     - ``make checks-bus-plan`` on layouts built with it
+     - block: bus plan passes, spine hold at the partition pins at least +7.0 ps at FF (top at
+       8 threads on a partition built at 7); derivative: RESULT36L4

@@ -276,9 +276,15 @@ chains   partition chain (flops)    spine segment         top chain (flops)
 7        815                        1,123                 7,643
 =======  =========================  ====================  ====================
 
-The lengths come from the chain reports of the placement stage (``build/part/reports/chains.rpt``
-and ``build/top/reports/chains.rpt``), and ``make checks-scan`` shifts a pattern through every
-chain of both levels. A full load at 100 MHz takes 7,643 cycles, or 76.4 us.
+The chains are stitched by location after placement and stitched again by clock leaf in the
+clock tree stage, before any repair, so that consecutive flops share a clock leaf wherever they
+can and cross between leaves where the leaves' arrivals differ least. The lengths stay those of
+placement. The clock tree stage's chain reports (``build/part/reports/4_0_chains.rpt`` and
+``build/top/reports/4_0_chains.rpt``) list every crossing between leaves and, at the top, every
+hop between the top's tree and a partition's, with its skew and hold time at FF and SS. The
+floorplan and scan checks judge the chains on the final layout, and ``make checks-scan`` shifts
+a pattern through every chain of both levels. A full load at 100 MHz takes 7,643 cycles, or
+76.4 us.
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable, which opens all clock
 gates in the shift mode. Both modes hold ``scan_en`` constant, so the sign-off timing does not
@@ -304,6 +310,42 @@ slots of a tone in the emit pass. With the FIFO checker bound into the egress st
 6 of 6 entries and checked 4,096 rows out of the station in order and unchanged (``make egress``
 in the release 1.3 run, commit 4d0c964). ``make egress`` runs every testbench run with that
 checker.
+
+Partition budgets and the top's repair
+--------------------------------------
+
+Each partition port has a maximum and a minimum delay against the reference register of the
+partition's own constraints (*Scupper-VPC Specification*, section Port budgets). The maximums are
+the same in both variants. The minimums split the hold window as the maximums split the setup
+window.
+
+==========================================  ===============  ===============
+ports                                       block            derivative
+==========================================  ===============  ===============
+``ri_*``, ``sb_*``, ``sq_*``, ``rst_n``,    30 ps            40 ps
+``part_id``, ``scan_en`` (earliest change)
+``scan_in`` (earliest change)               15 ps            15 ps
+``ro_*``, ``pn_*``, ``fn_*``, ``scan_out``  10 ps after the  10 ps after the
+(earliest change, ``-min -10``)             edge             edge
+==========================================  ===============  ===============
+
+If you drive or capture a partition from other logic, your side must keep these: deliver no input
+earlier than its minimum after the reference register's early clock edge, and hold no capture
+register beyond the partition's earliest output change. The port clock check
+(``make checks-port-clocks``) judges both sides of every bus at both corners on flat timing.
+
+The top's layout repair does not read the partition's real timing view, whose arcs carry the
+partition's own slack behind each pin. The partition's view session writes the reference
+register's early and late arrival beside each view (``scupper_part_<corner>.reference``), and
+``flow/contract_view.py`` writes a copy of the view whose port arcs are the budgets, in the
+sign-off timer's reading, with the partition's own clock insertion, pin loads and output slopes.
+The top's repair stages and the ECO stage load these copies in corners of their own beside the
+real views, so that the repair meets each budget. The top's hold repair also keeps extra hold
+uncertainty at the partitions' clock pins (20 ps in the block, 35 ps in the derivative), for the shared clock path that the timer
+credits and the port clock check does not. The clock tree, the stage reports, sign-off and the
+hand-off read the real views.
+The copies are built in the build folder and are not handed off: rebuild them from the views with
+``make part-contracts`` if you repair the top again.
 
 Placing the partition again
 ---------------------------
@@ -428,7 +470,8 @@ is empty or names a configuration that neither includes the table nor holds a co
    taking out the fill around them. The fill that no cell covers is put back under its own name.
 #. Route the nets whose pins changed, with the rest of the wiring kept.
 #. Run one timing round on extracted wires with the flow's margins (10 ps setup, 5 ps hold),
-   with every cell and net outside the patch held, then fill and connect the supplies.
+   reading each partition as its budgets state it, with every cell and net outside the patch
+   held, then fill and connect the supplies.
 #. Check that the scan chains equal the base's, register for register, and that the sign-off
    configuration holds this run's ``[frozen]`` table.
 

@@ -494,23 +494,25 @@ merge. Each level counts its budgets from the register nearest the mean clock ar
 registers, which the sign-off command's constraint helper picks. A maximum counts from that
 register's late arrival and a minimum from its early arrival.
 
-Each variant has partition constraints of its own. The four-lane derivative keeps the block's
-numbers.
+Each variant has partition constraints of its own, in both modes. The delay column gives the
+constraints' minimum and maximum. An input's minimum is the earliest time after the reference
+register's early edge at which the spine may change it, and an output's minimum, negated, is the
+earliest time at which the partition may change it (``-min -10`` means no earlier than 10 ps after
+that edge).
 
-==========  ==========  ==================================  ===========  ===============  ==========
-variant     direction   ports                               delay        partition keeps  spine gets
-==========  ==========  ==================================  ===========  ===============  ==========
-block       inputs      ``ri_*``, ``sb_*``, ``sq_*``        0 to 650 ps  261 ps           650 ps
-block       inputs      ``rst_n``, ``part_id``,             0 to 600 ps  311 ps           600 ps
-                        ``scan_en``, ``scan_in``
-block       outputs     ``ro_*``, ``pn_*``, ``fn_*``        0 to 690 ps  221 ps           690 ps
-block       outputs     ``scan_out``                        0 to 650 ps  261 ps           650 ps
-derivative  inputs      ``ri_*``, ``sb_*``, ``sq_*``        0 to 650 ps  261 ps           650 ps
-derivative  inputs      ``rst_n``, ``part_id``,             0 to 600 ps  311 ps           600 ps
-                        ``scan_en``, ``scan_in``
-derivative  outputs     ``ro_*``, ``pn_*``, ``fn_*``        0 to 690 ps  221 ps           690 ps
-derivative  outputs     ``scan_out``                        0 to 650 ps  261 ps           650 ps
-==========  ==========  ==================================  ===========  ===============  ==========
+==========  ==========  ==================================  =============  ===============  ==========
+variant     direction   ports                               delay          partition keeps  spine gets
+==========  ==========  ==================================  =============  ===============  ==========
+block       inputs      ``ri_*``, ``sb_*``, ``sq_*``        30 to 650 ps   261 ps           650 ps
+block       inputs      ``rst_n``, ``part_id``,             30 to 600 ps   311 ps           600 ps
+                        ``scan_en``
+derivative  inputs      ``ri_*``, ``sb_*``, ``sq_*``        40 to 650 ps   261 ps           650 ps
+derivative  inputs      ``rst_n``, ``part_id``,             40 to 600 ps   311 ps           600 ps
+                        ``scan_en``
+both        inputs      ``scan_in``                         15 to 600 ps   311 ps           600 ps
+both        outputs     ``ro_*``, ``pn_*``, ``fn_*``        -10 to 690 ps  221 ps           690 ps
+both        outputs     ``scan_out``                        -10 to 650 ps  261 ps           650 ps
+==========  ==========  ==================================  =============  ===============  ==========
 
 The partition's share is the period less the spine's share and the 30 ps setup uncertainty, for
 example 941 - 650 - 30 = 261 ps for the input buffer, hold buffers and setup behind a bus input.
@@ -530,17 +532,130 @@ after the partition's mean clock arrival, and the returns from the far pair need
 Both lie more than 50 ps inside the block's budgets, so the derivative keeps them, and its
 partition layout built with its own constraints is the same as before (same DEF).
 
-The slow inputs (``rst_n``, the strap and scan) keep 600 ps, and ``scan_out`` 650 ps. The
-minimum of 0 ps means that an input may change at the reference register's early clock edge and
-an output right after it, so the spine's side must cover any hold need beyond that edge.
+The slow inputs (``rst_n``, the strap and scan) keep 600 ps, and ``scan_out`` 650 ps.
 
-The top's layout tool times the partitions through their timing views, which carry the
-partitions' own slack behind each pin, so its repair would let the spine spend that slack. The
-top's repair therefore keeps it in hand as clock uncertainty at the partitions' clock pins, and
-for setup at the registers that capture the return buses. The hold repair alone also keeps 75 ps
-at those registers and leaves the nets of the OR merge that carry more than one partition as
-they are, so that the hold delay of a near pair goes on its own branch and the far pairs do not
-pay for it (``flow/top/settings.tcl``). Sign-off and the flat timing use the plain constraints.
+Hold budgets
+^^^^^^^^^^^^
+
+The minimums split the hold window at the port as the maximums split the setup window. Every
+bus is registered at both ends, so each side has a natural minimum. The spine's earliest
+arrival is its station flop's clock-to-output and the run to the pin. The partition's earliest
+output change is its output flop's clock-to-output and its port buffer. Either side can also add
+delay cells, and the split decides who pays. A delay on a broadcast's trunk in the spine is paid
+once for all eight partitions, and one behind a partition pin is paid eight times, once in each
+instance. The split is chosen so that neither side needs delay cells where the other has the
+time already, and where one side must pay, the spine does.
+
+The figures below come from release 1.4's layouts at the tree stage before any repair, with
+wires estimated from placement, over all eight placements. Each is the worst hold slack against
+a minimum of 0 ps, in ps, which is the time the side has (positive) or needs (negative) at that
+budget.
+
+==============================================  ==========  ==========  ==========  ==========
+figure                                          block FF    block SS    deriv. FF   deriv. SS
+==============================================  ==========  ==========  ==========  ==========
+partition's own paths behind ``ri_*``           -24.5       -35.0       -34.5       -41.9
+partition's own paths behind ``sb_*``           -22.3       -29.9       -32.4       -43.4
+partition's own paths behind ``rst_n``,         -24.4       -35.9       -25.8       -32.4
+``part_id``
+partition's outputs (``ro_*``, ``pn_*``,        +17.3       +17.3       +17.6       +17.6
+``fn_*``), before their hold margin
+spine's earliest arrival, ``ri_*``              +21.3       +42.7       +27.1       +61.6
+spine's earliest arrival, ``sb_*``              +52.9       +99.0       +29.6       +68.4
+spine's earliest arrival, ``sq_*``              +61.9       +115.8      +42.2       +81.5
+spine's returns at the near pair                -22.6       -26.3       -1.2        +5.0
+==============================================  ==========  ==========  ==========  ==========
+
+The partition's input paths need up to 36 ps at SS in the block and 43 ps in the derivative,
+and its repair keeps a 5 ps margin on top. Behind a minimum of 0 ps each partition paid about 640
+delay cells for them in the block and 700 in the derivative. The spine's broadcasts arrive at
+least 21 ps after the edge at FF without any delay, and more at SS. Its delay cells for them do
+not sit on the trunks, though: in the layouts below, 736 of the block's 741 delay cells on
+``ri_*`` drive a single partition, the nearest in time, so a larger minimum costs the spine a
+cell for each pin of one or two partitions rather than one for all eight.
+
+The input minimum was therefore chosen by layout. Both variants were laid out with 30 ps and
+with 40 ps on the functional inputs and otherwise the same sources, and the delay cells of the
+two classes that the minimum moves were counted: those behind the partitions' input ports, eight
+times over, and those on the spine's broadcasts.
+
+==========  =======  =====================  ==================  =====
+variant     minimum  partition inputs x 8   spine broadcasts    sum
+==========  =======  =====================  ==================  =====
+block       30 ps    43 x 8 = 344           655                 999
+block       40 ps    104 x 8 = 832          971                 1,803
+derivative  30 ps    389 x 8 = 3,112        583                 3,695
+derivative  40 ps    152 x 8 = 1,216        1,530               2,746
+==========  =======  =====================  ==================  =====
+
+The block takes 30 ps and the derivative 40 ps. The counts carry the noise of separate layouts,
+whose trees and repairs differ (the block's partition put more cells behind its inputs at 40 ps
+than at 30 ps, which the paths before repair do not explain), but both differences are larger
+than that noise.
+
+* Outputs get -10 ps, so the partition promises no change earlier than 10 ps after the edge.
+  The partition's own repair reads an output's minimum from the reference register's late
+  arrival, 15 ps after its early one at FF, and at that reading its outputs change at least
+  17 ps after the edge before repair, which leaves the 5 ps repair margin. A later promise
+  would make each of the eight partitions add delay on about 660 outputs, which the spine pays
+  only on the near pair's branches of the OR merge.
+* ``scan_in`` gets 15 ps. Each chain enters a partition from the previous partition's
+  ``scan_out``, which changes at least 10 ps after its own edge, and the hop between two
+  neighbouring partitions adds its wire and the difference of their clock arrivals (at most 8 ps
+  at FF between the eight instances).
+* ``scan_en`` is held by case analysis in both modes and ``part_id`` is tied at the top, so
+  their minimums are never timed; they share the row of the functional inputs.
+
+Each minimum is valid at every placement for the reasons given below. Flat timing with
+extracted parasitics and the port clock check judge each side against them at both corners.
+
+The top's repair and the partitions' budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's layout tool times each partition through a timing view, whose arcs carry the
+partition's own paths and so their slack behind each pin. A repair that reads those arcs would
+let the spine spend that slack. The top's repair therefore reads each partition as its budgets
+state it. The partition's view session also writes the reference register's early and late
+clock arrival from the ``clk`` port (``scupper_part_<corner>.reference``), and
+``flow/contract_view.py`` writes a copy of each corner's view in which the port arcs are the
+budgets, counted as the sign-off timer counts them, a maximum from the late arrival and a minimum
+from the early one.
+
+* The setup and hold checks of an input become constants, so that the top's check, with its own
+  clock uncertainty, asks exactly the latest and earliest arrival of the budget.
+* The clock-to-output arcs of an output keep the slopes of the partition's own tables over clock
+  slew and load, shifted so that at the partition's own load (10 fF) and an ideal clock edge they
+  equal the latest and earliest required time of the budget, divided by the top's cell derates,
+  which the top applies to these arcs.
+
+The ``clk`` insertion tables and pin loads are the partition's own. The copies are built beside
+the views and are not kept.
+
+The repair stages (``flow/top/cts_repair.tcl``, ``global_route.tcl``, ``route.tcl``) and the ECO
+stage load the copies in two corners of their own beside the slow and fast corners with the real
+views. A budget is never looser than the partition's paths behind it, so the repair meets the
+budgets. The clock tree is built in a session of its own before any repair and reads the real
+views alone, and the stage reports give the real corners' slack with the contract corners' worst
+setup and hold beside it. Sign-off, flat timing and the hand-off read the real views. The repair
+keeps its own margins of 10 ps for setup and 5 ps for hold for the difference between its
+estimated wires and the extracted ones. One more margin stays at the partition pins, for hold
+only. The port clock check and the bus plan judge the spine's hold share at a partition input
+from the late clock arrival at the instance's ``clk`` pin, while the timer credits the clock
+path that the spine's register and the partition share. With the contract alone, the repair's
+own figures showed at least +5 ps at every partition pin on the layouts of commit 42f0cc3, and
+the bus plan found the spine 12.0 ps short on ``ri_*`` at ``u_part3`` and 12.5 ps on ``sb_*`` at
+``u_part6``. The hold repair therefore gives the partitions' clock pins 20 ps of hold uncertainty
+beyond the clock's 10 ps in the block, where the bus plan then passed with at least +7.0 ps,
+and 35 ps in the derivative, whose spine was up to 29.9 ps over its share at FF on its longer
+clock path to the partitions. No margin is kept at the registers that capture the return buses.
+
+Both repairs leave the nets of the OR merge that carry more than one partition as they are, so
+that hold delay for a near pair goes on its own branch and the far pairs do not pay for it. The
+setup repair is held alike, because it also mends hold.
+
+Hold repair pads no end that already meets its margin. With padding, the repair had put 9,437
+delay cells on the block's top for 408 failing ends at the global route, and 795 on a partition
+for 7.
 
 One set serves all eight placements and both orientations for three reasons.
 
@@ -648,6 +763,13 @@ at the ``scan_out`` pins on the east edge.
 The clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``. The RTL ties ``scan_out`` to 0, and the flow replaces the flops and
 stitches the chains. Nothing but the clock gates reads ``scan_en``.
+
+Within each partition chain and each spine segment, the clock tree stage orders the flops by clock
+leaf before any repair: consecutive flops share a leaf where they can, and a chain crosses between
+leaves where their arrivals differ least, so that shift hold needs few delay cells. On release
+1.4's layouts the chains crossed between leaves 3,734 times in a partition and 6,722 times in the
+spine, and 2,572 and 8,576 delay cells sat on those hops. Ordered by leaf, a partition's chains
+cross 222 times and the spine's 836 times (layouts of commit b082098, 6 threads).
 
 Floorplan
 ---------

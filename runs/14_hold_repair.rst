@@ -97,3 +97,174 @@ trace's own output and are not repeated here. Three things stand out.
 Most of the top's cells come after the tree stage. At the block's top, the tree stage's hold
 repair stopped at its buffer limit with 8,587 cells, and the global route stage added 9,437 for
 408 endpoints (derivative 9,163 for 164).
+
+Changes and what each gained
+----------------------------
+
+Each change below was judged on layouts of both variants built from release 1.4's placement
+onward, with the hold trace run on each. The counts are hold cells of the whole block: eight
+partitions and the top.
+
+Hold budgets and the top's repair against them
+  The partition's minimums went from 0 ps to 40 ps on the inputs, 15 ps on ``scan_in`` and
+  -10 ps on the outputs, and the top's repair read each partition through a contract copy of
+  its views instead of keeping 50 ps and 75 ps of hold margin. The partition's input class fell
+  from 639 to 104 cells in the block and from 697 to 152 in the derivative, and the return
+  buses at the top from 5,674 to 3,391 and from 4,225 to 2,013. The broadcasts rose from 158 to
+  971 and from 230 to 1,530. Over the block that was 46,229 to 39,595 cells, and over the
+  derivative 52,137 to 43,030. Nearly all of the spine's new broadcast cells (736 of 741 on
+  ``ri_*`` in the block) drive a single partition, so they are not shared on a trunk.
+
+Choice of the input minimum
+  The same sources with 30 ps on the functional inputs gave 43 cells behind the block's
+  partition inputs and 655 on its broadcasts, against 104 and 971 at 40 ps, and 389 and 583 in
+  the derivative against 152 and 1,530. Counting each partition eight times, the block is best
+  at 30 ps (999 against 1,803 cells) and the derivative at 40 ps (2,746 against 3,695). The
+  specification's section Hold budgets gives the table.
+
+Contract views in the sign-off timer's reading
+  The review of the change (*Scupper-VPC Design Review*, findings 26 to 35) found that the
+  partition's own session reads an output's budget from the other edge of the reference
+  register than the sign-off timer does, that the top derates a view's arcs, and that the
+  output arcs move with the top's load. The contract writer now counts from the reference
+  register's arrivals as the sign-off timer does, divides the output arcs by the top's derates,
+  and keeps their slopes. The setup repair now holds the OR merge's shared nets as the hold
+  repair does.
+
+Clock tree in a session of its own
+  With the contract corners loaded in the tree stage, the tree differed from the one built with
+  the real views alone. The tree is now built and saved (``4_0_tree``) before a second session
+  loads the contract corners and repairs. The tree still differs from release 1.4's with the
+  new partition views on the same placement (skew of the spine's registers 64.2 ps at SS
+  against 42.5 ps, both at 8 threads). A tree built without looking at the data paths gave 67.6
+  ps, so the builder's timing is not the cause. It was not traced further.
+
+No padding at ends that meet the margin
+  The top's global route stage had put 9,437 delay cells on 408 failing ends in release 1.4, and
+  the partition's 795 on 7, because the repair pads every end that meets hold narrowly. With
+  that turned off (``tools/``), the partition fell from 2,898 to 1,625 cells, nearly all of them
+  on scan hops.
+
+Scan chains by clock leaf
+  The clock tree stage orders each chain by clock leaf before repair. A partition's chains cross
+  between leaves 222 times instead of 3,734, and the spine's 836 times instead of 6,722. The
+  partition's scan class fell from 1,614 cells to 35 and the top's from 7,619 to 206.
+
+Setup repair on extracted wires
+  With these changes the derivative's top left the global route 39 ps short of setup on the
+  update engine's paths (``u_root`` to ``high_product``), where the launch clock came 80 ps
+  after the capture clock. The route stage now repairs setup on its extracted wires before
+  hold, and the top met setup with +10.0 ps.
+
+A fault of the restitch, caught by sign-off
+  The first record run's partition sign-off failed its ``equiv`` check on two registers
+  (``u_intake.g_row[0].u_row.q[279]`` and its twin; four in the derivative), and its power run
+  failed on the final netlist. The restitch had walked back from ``scan_out[0]`` through an
+  inverter pair that repair had built, whose first inverter also drove the two registers' data
+  inputs, and had moved that inverter's input to the new last flop. The restitch now moves only
+  the port buffer's input. The partition's and the top's own equivalence checks now read the
+  final layout instead of the placed one, which would have caught it: on the faulty layout the
+  partition's check ended NOT-EQUIVALENT, and on the mended one EQUIVALENT.
+
+The sign-off run of commit 42f0cc3
+----------------------------------
+
+A clean clone of commit 42f0cc3 with an empty build folder ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` and ``make signoff-l4 THREADS=8 SIGNOFF_FLAGS=--record`` side by side.
+All four levels gave SIGNOFF PASS, with the cell-area and power goals passing::
+
+   SIGNOFF PASS scupper_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scupper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS scupper_l4_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scupper_l4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make eco-test`` passed on the block's layouts (708 s), with the ECO stage's timing unchanged
+before and after the patch. ``make faults`` gave 38 passed and 2 failed. ``targets_good``
+failed because it ran before the top's sign-off report existed (the faults were started beside
+the sign-off runs), and ``bus_plan_good`` failed with the bus plan itself, below.
+
+The own checks found the spine short of its hold share at the partition pins in the block::
+
+   checks: FAIL bus plan: 4 findings, first ri u_part3: hold slack -12.0 ps on the spine side at ri_data[39], negative at 6 of 8 placements
+   bus: sb u_part6: hold slack -12.5 ps on the spine side at sb_data[31], negative at 2 of 8 placements
+   bus: sq u_part6: hold slack -1.6 ps on the spine side at sq_hold, negative at 1 of 8 placements
+   bus: rst_n u_part3: hold slack -1.3 ps on the spine side at rst_n, negative at 1 of 8 placements
+
+The port clock check gave the same at FF, and passed at SS and on the partition's side::
+
+   checks: FAIL port-clocks-top-fast: the spine takes 12.1 ps more than its hold share at u_part3/ri_data[39]
+   checks: FAIL port-clocks-top-fast: the spine takes 12.4 ps more than its hold share at u_part6/sb_data[31]
+   checks: FAIL port-clocks-top-fast: 10 bus shares over budget
+
+Every other own check of the block passed: the scan shift through all 8 chains of both levels,
+flat timing in both modes at both corners (functional setup +22.7 ps at SS, hold +3.1 ps at FF;
+shift hold +13.6 ps at SS and +3.1 ps at FF), the floorplan figures and the targets, with SLVT
+shares of 10.7% in the partition, 21.5% in the spine and 12.5% overall (at most 32%). The
+block's ``make signoff`` took 7,752 s and ended with exit status 2 for these two checks.
+
+The budgets agree: the partition's own session puts the earliest arrival at ``ri_data[39]``'s
+input buffer at 116.9 ps after its ``clk`` pin, and the contract asks 116.0 ps at the pin. The
+difference is in the clock. The bus plan and the port clock check anchor the spine's hold share
+at an input on the late clock arrival at the instance's ``clk`` pin, while the top's timer
+credits the clock path that the launching spine register and the partition share. The repair's
+own contract figures showed at least +5 ps at every partition pin. In release 1.4 the 50 ps of
+hold uncertainty at the partition pins had covered the difference. The top's hold repair now
+gives the partitions' clock pins 20 ps of hold uncertainty beyond the clock's 10 ps in the
+block. The derivative's own checks of the same run found its spine up to 29.9 ps over its
+share at FF (``u_part0/ri_data[421]``) and 17.4 ps at SS, on a longer clock path to the
+partitions, and it keeps 35 ps.
+
+With 20 ps, the block's top rebuilt at 8 threads from the partition of the working build (7
+threads) passed the bus plan, with the spine's hold at the partition pins at least +7.0 ps at FF
+(``ri_*`` at ``u_part2``), and had 3,929 hold cells against 3,344 without it.
+
+Before and after, each level, release 1.4 (548f3e6) against the sign-off run of commit 42f0cc3,
+from the sign-off reports and the hold trace:
+
+==========================  =============  =============  =============  =============
+figure                      block          block top      derivative     derivative
+                            partition                     partition      top
+==========================  =============  =============  =============  =============
+hold cells                  3,330 / 45     19,589 /       4,071 / 49     19,569 /
+                                           3,344                         2,653
+hold cell area (um2)        206.5 / 2.7    1,307.1 /      263.3 / 3.0    1,290.0 /
+                                           255.5                         209.9
+cell area (um2)             4,646.2 /      7,423.7 /      5,887.8 /      7,548.9 /
+                            4,449.8        6,574.5        5,627.4        6,471.2
+placed cells                29,058 /       58,005 /       37,109 /       59,150 /
+                            25,770         41,530         33,051         41,689
+setup at SS (ps)            +35.2 / +37.2  +38.4 / +33.1  +30.5 / +28.5  +32.2 / +25.1
+hold at FF (ps)             +5.8 / +2.9    +8.8 / +4.6    +4.8 / +3.7    +9.2 / +3.5
+power (mW)                  20.69 / 20.64  194.00 /       23.42 / 23.31  223.19 /
+                                           193.57                        221.69
+static IR drop              0.49% / 0.49%  1.59% / 1.63%  0.47% / 0.47%  1.80% / 1.81%
+==========================  =============  =============  =============  =============
+
+Hold cells by class after the change, at the sign-off run's layouts:
+
+=====================  ==========  ==========  ==========  ==========
+class                  block       block top   derivative  derivative
+                       partition               partition   top
+=====================  ==========  ==========  ==========  ==========
+scan shift             37          224         38          183
+return buses           n/a         553         n/a         576
+broadcasts             n/a         151         n/a         29
+partition inputs       0           n/a         0           n/a
+memory inputs          1           0           6           0
+top inputs             n/a         650         n/a         843
+other functional       7           1,759       5           1,011
+=====================  ==========  ==========  ==========  ==========
+
+The block's top lost 5.3 ps of setup against release 1.4, and 17.3 ps against release 1.3's
++50.4 ps. Its worst paths are still the update engine's own (``out_step`` to
+``partial_high``, ``amplitude_q`` to ``low_product``), which no partition budget touches. The
+12 ps that release 1.4 lost is therefore not recovered by taking the margins away; the engine's
+paths follow the spine's clock tree, whose skew changed with every layout here, and were not
+traced further.
+
+Power by kind at the tops moved little: the block's top from 194.00 to 193.57 mW, of which the
+spine's combinational cells give 7.63 mW, sequential 4.56 mW and clock 2.66 mW; the derivative's
+from 223.19 to 221.69 mW.
+
+Run times, from the clean clone at 8 threads each, side by side: the partitions' sign-off
+finished in about 20 minutes, the tops' in about 50, and the own checks after them.

@@ -342,3 +342,36 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 7,423.7 (block spine), 7,548.9 (derivative spine)
      - ``13_four_lane_derivative.rst``
+   * - 32
+     - hold repair trace of release 1.4's layouts, both variants, tree stage rebuilt at 8 threads
+     - trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hold cells 1,307.1 (block top), 206.5 (block partition)
+     - ``14_hold_repair.rst``
+   * - 33
+     - hold budgets with 30 ps and 40 ps on the partition inputs and the contract views, both
+       variants, then no padding in hold repair, restitched chains and setup repair at the
+       route stage
+     - route
+     - +22.2 (block top), +15.6 (derivative top), flow's own
+     - 0
+     - +5.2, +5.1 (tops), flow's own
+     - 0
+     - 0
+     - hold cells 300.8 (block top), 301.5 (derivative top)
+     - ``14_hold_repair.rst``
+   * - 34
+     - commit 42f0cc3 from a clean clone: ``make signoff`` and ``make signoff-l4`` with
+       ``--record``, ``make eco-test``, ``make faults``
+     - sign-off (SIGNOFF PASS at all four levels; bus plan FAIL)
+     - +33.1 (block), +25.1 (derivative)
+     - 0
+     - +4.6 (block), +3.5 (derivative)
+     - 0
+     - 0
+     - 6,574.5 (block spine), 6,471.2 (derivative spine)
+     - ``14_hold_repair.rst``
