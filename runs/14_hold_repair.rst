@@ -216,7 +216,13 @@ partitions, and it keeps 35 ps.
 
 With 20 ps, the block's top rebuilt at 8 threads from the partition of the working build (7
 threads) passed the bus plan, with the spine's hold at the partition pins at least +7.0 ps at FF
-(``ri_*`` at ``u_part2``), and had 3,929 hold cells against 3,344 without it.
+(``ri_*`` at ``u_part2``), and had 3,929 hold cells against 3,344 without it. With 35 ps, the derivative's top rebuilt at 7
+threads passed the port clock check at both corners and both levels, with the spine's hold at
+the partition inputs at least +21.4 ps at FF (``sq_*`` at ``u_part6``) and the returns at least
++11.6 ps, and had 3,674 hold cells against 2,653. The derivative keeps more than it needs, and
+a smaller value was not tried. Neither rebuild was signed off, and the record runs, the ECO
+base, ``make eco-test``, ``make faults`` and the release runs are still to be made on these
+sources.
 
 Before and after, each level, release 1.4 (548f3e6) against the sign-off run of commit 42f0cc3,
 from the sign-off reports and the hold trace:
