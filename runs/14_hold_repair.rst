@@ -274,3 +274,12 @@ from 223.19 to 221.69 mW.
 
 Run times, from the clean clone at 8 threads each, side by side: the partitions' sign-off
 finished in about 20 minutes, the tops' in about 50, and the own checks after them.
+
+CI
+--
+
+From a clean clone of commit 9e1a289 with an empty ``HOME``, ``.ci/run`` passed in 1,064 s
+(17 minutes 44 seconds), against 16 minutes 18 seconds at commit 794b8eb. The partition's
+subset now runs the flow to GDS before its equivalence and floorplan checks, which read the final
+layout. A first attempt stopped when the disk filled with scratch builds, which were then
+removed.
