@@ -21,6 +21,12 @@ TOP_PART_FAST_LIB ?= $(PART_DIR)/scupper_part_fast.lib
 TOP_PART_CONTRACT_LIB ?= $(PART_DIR)/contract/scupper_part_slow.lib
 TOP_PART_CONTRACT_FAST_LIB ?= $(PART_DIR)/contract/scupper_part_fast.lib
 TOP_PART_CONTRACTS = $(TOP_PART_CONTRACT_LIB) $(TOP_PART_CONTRACT_FAST_LIB)
+
+# The contract views hold the variant's own budgets: a top that read another
+# partition build's would be repaired against the wrong ones.
+ifneq ($(filter-out $(PART_DIR)/contract/%,$(TOP_PART_CONTRACTS)),)
+$(error the contract views $(TOP_PART_CONTRACTS) are not those of $(PART_DIR))
+endif
 TOP_PART_GDS ?= $(PART_DIR)/6_final.gds
 
 # settings in the layout tool's own commands
