@@ -26,7 +26,12 @@ set_case_analysis 0 [get_ports scan_en]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# Each output is signed off for a load of 0.1 to 20 fF from the top's
+# wires and pins: the early times at the lightest load and the late ones
+# at the heaviest. Without a limit the top's layouts gave 0.5 to 21 fF;
+# its repair keeps each load under 15 fF.
+set_load -min 0.1 [all_outputs]
+set_load -max 20 [all_outputs]
 
 # budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -27,8 +27,8 @@ def one_value(text, pattern, what, path):
     return float(found[0])
 
 
-def read_constraints(path):
-    """Return the clock, derates, output load and port delays of a constraints file."""
+def read_constraints(path, loads):
+    """Return the clock, derates, output load range where asked, and port delays of a constraints file."""
     text = open(path).read()
     clock = {
         "period": one_value(text, r'^create_clock .*-period\s+([\d.]+)', "clock period", path),
@@ -37,8 +37,16 @@ def read_constraints(path):
         "early": one_value(text, r'^set_timing_derate\s+-early\s+-cell_delay\s+([\d.]+)\s*$', "early cell derate", path),
         "late": one_value(text, r'^set_timing_derate\s+-late\s+-cell_delay\s+([\d.]+)\s*$', "late cell derate", path),
     }
-    loads = re.findall(r'^set_load\s+([\d.]+)\s+\[all_outputs\]\s*$', text, re.M)
-    clock["load"] = float(loads[0]) if len(loads) == 1 else None
+    # The outputs' load range: one -min and one -max on all outputs, and no
+    # other form, since an output timed at an unread load would go unseen.
+    clock["load"] = {}
+    for line in re.findall(r'^\s*set_load\b.*$', text, re.M) if loads else []:
+        found = re.match(r'^set_load\s+-(min|max)\s+([\d.]+)\s+\[all_outputs\]\s*$', line)
+        if not found:
+            fail(f"unparsed load '{line.strip()}' in {path}")
+        if found.group(1) in clock["load"]:
+            fail(f"a second set_load -{found.group(1)} in {path}")
+        clock["load"][found.group(1)] = float(found.group(2))
     delays = []
     for number, line in enumerate(text.split("\n"), 1):
         if not re.match(r'^\s*set_(input|output)_delay\b', line):
@@ -142,13 +150,6 @@ def table_at(table, template, axes, point):
     return interpolate(first_index, along, point[first])
 
 
-def shift_values(group, offset):
-    """Add an offset to every number of the values() tables in a group."""
-    def replace(match):
-        return NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.3f}", match.group(0))
-    return re.sub(r'values\((?:[^;]*)\);', replace, group, flags=re.S)
-
-
 def constant_values(group, value):
     """Replace every number of the values() tables in a group by one value."""
     def replace(match):
@@ -156,7 +157,38 @@ def constant_values(group, value):
     return re.sub(r'values\((?:[^;]*)\);', replace, group, flags=re.S)
 
 
-def rewrite_arc(group, pin, budget, top_clock, templates, point):
+def data_slope_values(group, pin, value, templates):
+    """Replace each constraint table of a group by one value plus the table's own change over the data pin's
+    transition from an ideal edge, at an ideal clock edge."""
+    def replace(match):
+        template = match.group(2)
+        if template not in templates:
+            fail(f"pin {pin} uses an unknown template {template}")
+        axes = templates[template]
+        table = match.group(0)
+        names = [name for name, _ in axes]
+        if "constrained_pin_transition" not in names:
+            return constant_values(table, value)
+        base = table_at(table, template, axes, {name: 0.0 for name in names})
+        grid = [[]]
+        for name, index in axes:
+            grid = [point + [(name, step)] for point in grid for step in index]
+        new = []
+        for point in grid:
+            point = dict(point)
+            point["related_pin_transition"] = 0.0
+            new.append(value + table_at(table, template, axes, point) - base)
+        numbers = iter(new)
+        text = re.sub(r'values\((?:[^;]*)\);',
+                      lambda values: NUMBER.sub(lambda number: f"{next(numbers):.3f}", values.group(0)), table,
+                      flags=re.S)
+        if next(numbers, None) is not None:
+            fail(f"pin {pin}: a table of {template} does not fit its template")
+        return text
+    return re.sub(r'(rise_constraint|fall_constraint)\((\w+)\)\s*\{[^}]*\}', replace, group, flags=re.S)
+
+
+def rewrite_arc(group, pin, budget, top_clock, templates):
     """Return a timing group of a port with its times taken from the budget."""
     kind = re.search(r'timing_type\s*:\s*(\w+)\s*;', group)
     related = re.search(r'related_pin\s*:\s*"(\w+)"', group)
@@ -164,27 +196,27 @@ def rewrite_arc(group, pin, budget, top_clock, templates, point):
         fail(f"pin {pin} has an arc that is not from clk")
     kind = kind.group(1)
     direction, setup, hold = budget
+    # An input's check is the budget at an ideal edge on the data pin, with
+    # the partition's own change over that pin's transition: its port buffer
+    # slows with the slope that the top's wire delivers, and that time falls
+    # on the spine's side. The top's check adds its own uncertainty, so the
+    # check leaves the spine exactly the latest and earliest arrival of the
+    # budget at a sharp edge.
     if direction == "input" and kind == "setup_rising":
-        # The top's check adds its own uncertainty, so the check leaves the
-        # spine exactly the latest arrival of the budget.
-        return constant_values(group, top_clock["period"] - top_clock["setup"] - setup), "setup"
+        return data_slope_values(group, pin, top_clock["period"] - top_clock["setup"] - setup, templates), "setup"
     if direction == "input" and kind == "hold_rising":
-        return constant_values(group, hold - top_clock["hold"]), "hold"
+        return data_slope_values(group, pin, hold - top_clock["hold"], templates), "hold"
     if direction == "output" and kind == "rising_edge":
         early = "sdf_cond" in group
-        # The top derates the arc as a cell delay, so the budget is divided
-        # by that derate. Each delay table keeps its own slope over clock slew
-        # and load, shifted to meet the budget at the partition's own load.
+        # The partition is signed off at both ends of its load range, so at
+        # every load in it the output keeps the budget, and no more: what it
+        # has in hand at a lighter load is its own. The arcs are the budget,
+        # divided by the top's cell derate, which the top applies to them.
         time = hold / top_clock["early"] if early else setup / top_clock["late"]
         parts = re.split(r'(\w+_transition\s*\([^)]*\)\s*\{[^}]*\})', group)
         for index in range(0, len(parts), 2):
-            def shift(match):
-                template = match.group(2)
-                if template not in templates:
-                    fail(f"pin {pin} uses an unknown template {template}")
-                value = table_at(match.group(0), template, templates[template], point)
-                return shift_values(match.group(0), time - value)
-            parts[index] = re.sub(r'(cell_rise|cell_fall)\((\w+)\)\s*\{[^}]*\}', shift, parts[index], flags=re.S)
+            parts[index] = re.sub(r'(cell_rise|cell_fall)\((\w+)\)\s*\{[^}]*\}',
+                                  lambda match: constant_values(match.group(0), time), parts[index], flags=re.S)
         return "".join(parts), "early" if early else "late"
     fail(f"{direction} {pin} has an arc of type {kind}")
 
@@ -196,12 +228,17 @@ def main():
     parser.add_argument("part_sdc", help="the partition's constraints, for its port budgets")
     parser.add_argument("top_sdc", help="the top's constraints, for its clock and derates")
     parser.add_argument("output")
+    parser.add_argument("--output-load-limit", type=float, required=True,
+                        help="the most load in fF that the top may put on an output, inside the partition's range")
     args = parser.parse_args()
 
-    part_clock, delays = read_constraints(args.part_sdc)
-    top_clock, _ = read_constraints(args.top_sdc)
-    if part_clock["load"] is None:
-        fail(f"{args.part_sdc} needs one set_load on all outputs")
+    part_clock, delays = read_constraints(args.part_sdc, True)
+    top_clock, _ = read_constraints(args.top_sdc, False)
+    if sorted(part_clock["load"]) != ["max", "min"] or part_clock["load"]["min"] > part_clock["load"]["max"]:
+        fail(f"{args.part_sdc} needs set_load -min and -max on all outputs, the least first")
+    if not part_clock["load"]["min"] < args.output_load_limit <= part_clock["load"]["max"]:
+        fail(f"the top's output load limit {args.output_load_limit} fF lies outside the partition's range "
+             f"{part_clock['load']['min']} to {part_clock['load']['max']} fF")
     early, late = read_reference(args.reference)
     lines = open(args.view).read().split("\n")
     templates = read_templates(lines)
@@ -219,8 +256,6 @@ def main():
             ports[pin] = direction.group(1)
             pin = None
     budgets = port_budgets(ports, delays, part_clock, early, late)
-    point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
-             "total_output_net_capacitance": part_clock["load"]}
     print(f"contract: {args.view}, reference early {early:.3f} ps and late {late:.3f} ps, "
           f"{len(budgets)} port budgets")
 
@@ -229,6 +264,7 @@ def main():
     pin = None
     counts = {"setup": 0, "hold": 0, "early": 0, "late": 0}
     arcs = {}
+    limited = set()
     renamed = False
     index = 0
     while index < len(lines):
@@ -242,6 +278,13 @@ def main():
         found = PIN.match(line)
         if found:
             pin = found.group(1)
+        limit = re.match(r'^(\s*max_capacitance\s*:\s*)[\d.]+\s*;\s*$', line)
+        if limit and pin is not None and ports.get(pin) == "output":
+            # The top's repair keeps the load on each output under the limit.
+            out.append(f"{limit.group(1)}{args.output_load_limit:.3f};")
+            limited.add(pin)
+            index += 1
+            continue
         if pin is not None and pin != "clk" and re.match(r'^\s*timing\(\)\s*\{', line):
             depth = 0
             group = []
@@ -255,7 +298,7 @@ def main():
                     break
             if pin not in budgets:
                 fail(f"pin {pin} of the view has no budget")
-            text, kind = rewrite_arc("\n".join(group), pin, budgets[pin], top_clock, templates, point)
+            text, kind = rewrite_arc("\n".join(group), pin, budgets[pin], top_clock, templates)
             counts[kind] += 1
             arcs.setdefault(pin, set()).add(kind)
             out.extend(text.split("\n"))
@@ -271,11 +314,15 @@ def main():
         wanted = {"setup", "hold"} if direction == "input" else {"early", "late"}
         if name in arcs and arcs[name] != wanted:
             fail(f"{direction} {name} has arcs {sorted(arcs[name])} in the view, not {sorted(wanted)}")
+    unlimited = sorted(name for name, direction in ports.items() if direction == "output" and name not in limited)
+    if unlimited:
+        fail(f"{len(unlimited)} outputs of the view have no max_capacitance to bound, first {unlimited[0]}")
     missing = sorted(name for name in budgets if name not in arcs)
     with open(args.output, "w") as handle:
         handle.write("\n".join(out))
     print(f"contract: wrote {args.output}: {counts['setup']} setup and {counts['hold']} hold checks, "
-          f"{counts['early']} early and {counts['late']} late output arcs; untimed: {' '.join(missing) or 'none'}")
+          f"{counts['early']} early and {counts['late']} late output arcs, {len(limited)} outputs limited to "
+          f"{args.output_load_limit:.1f} fF; untimed: {' '.join(missing) or 'none'}")
 
 
 if __name__ == "__main__":

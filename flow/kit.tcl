@@ -105,8 +105,9 @@ set kit_row_height 0.27
 # at a fraction of a plain buffer's input load and internal power.
 set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-proc repair_hold_with_delay_cells {margin} {
+# The hold repair leaves every path at least setup_margin of setup slack.
+proc repair_hold_with_delay_cells {margin {setup_margin 0}} {
   unset_dont_use [get_lib_cells $::kit_hold_cells]
-  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::kit_hold_cells]
 }

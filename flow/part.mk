@@ -167,13 +167,19 @@ $(PART_DIR)/stamps/view_slow $(PART_DIR)/stamps/view_fast $(PART_DIR)/stamps/vie
 # budgets in place of the arcs behind the pins, counted from the reference
 # register's arrivals that the view's session writes beside it. The top's
 # constraints give the clock's period, uncertainty and derates.
-CONTRACT_INPUTS = flow/contract_view.py $(PART_FUNC_SDC) constraints/scupper_func.sdc
+# The views also bound the load on each output to the top's limit, which
+# lies inside the load range that the partition is signed off at.
+CONTRACT_INPUTS = flow/contract_view.py $(PART_FUNC_SDC) constraints/scupper_func.sdc flow/top/settings.tcl \
+  $(TOP_VARIANT_SETTINGS)
+CONTRACT_LOAD_LIMIT = $(shell echo 'foreach file {flow/top/settings.tcl $(TOP_VARIANT_SETTINGS)} { source $$file }; \
+  puts $$top_partition_output_load' | tclsh)
 part-contracts: $(PART_DIR)/contract/scupper_part_slow.lib $(PART_DIR)/contract/scupper_part_fast.lib
 $(PART_DIR)/contract/scupper_part_%.lib: $(PART_DIR)/stamps/contract_% $(PART_DIR)/scupper_part_%.lib
 	@echo "part: $* contract view"
 	@mkdir -p $(PART_DIR)/contract
 	@$(PYTHON) flow/contract_view.py $(PART_DIR)/scupper_part_$*.lib $(PART_DIR)/scupper_part_$*.reference \
-	  $(PART_FUNC_SDC) constraints/scupper_func.sdc $@ > $(PART_LOGS)/contract_$*.log 2>&1 \
+	  $(PART_FUNC_SDC) constraints/scupper_func.sdc $@ --output-load-limit $(CONTRACT_LOAD_LIMIT) \
+	  > $(PART_LOGS)/contract_$*.log 2>&1 \
 	  || { cat $(PART_LOGS)/contract_$*.log; exit 1; }
 	@tail -1 $(PART_LOGS)/contract_$*.log
 

@@ -166,9 +166,9 @@ report_stage 4_0_tree
 # Keep the tree before repair, for the hold trace.
 save_stage 4_0_tree
 
-# repair at both corners
+# repair at both corners, the hold repair keeping the setup margin
 repair_timing -setup -setup_margin $part_setup_margin
-repair_hold_with_delay_cells $part_hold_margin
+repair_hold_with_delay_cells $part_hold_margin $part_setup_margin
 
 # legalize
 global_connect

@@ -21,9 +21,15 @@ report_stage 5_0_grt
 
 # repair on the global routes
 global_route -start_incremental
+# The outputs are timed at both ends of their load range: setup at the
+# heaviest load and hold at the lightest, so hold delay on an output path
+# costs setup time that its port buffer must win back. Setup is repaired
+# again after hold, and the hold repairs keep the setup margin.
 repair_design
 repair_timing -setup -setup_margin $part_setup_margin
-repair_hold_with_delay_cells $part_hold_margin
+repair_hold_with_delay_cells $part_hold_margin $part_setup_margin
+repair_timing -setup -setup_margin $part_setup_margin
+repair_hold_with_delay_cells $part_hold_margin $part_setup_margin
 global_connect
 detailed_placement
 check_placement -verbose

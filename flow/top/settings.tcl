@@ -138,13 +138,10 @@ set top_partition_delay_limit 6
 set top_setup_margin 10
 set top_hold_margin 5
 
-# The port clock check judges the spine's hold share at a partition input
-# from the late clock arrival at the partition's clk pin, while the timer
-# credits the clock path that the spine's register and the partition share.
-# On the layouts of commit 42f0cc3 the repair's figure and the bus plan
-# differed by up to 17 ps at the partition pins, so hold is repaired there
-# with the clock's 10 ps of uncertainty and 20 ps more.
-set top_partition_hold_uncertainty 30
+# The partitions are signed off with 0.1 to 20 fF on each output. The
+# contract views limit each output's load to 15 fF, so that the top's
+# repair buffers a longer net and its loads keep 5 fF inside the range.
+set top_partition_output_load 15
 
 # Extracted slews came out up to 14% over the global route's estimate on
 # nets that run the length of the spine, so repair keeps 20% in hand.

@@ -13,9 +13,3 @@ set top_m8_pitch 6.048
 set top_m9_width 2.0
 set top_m9_spacing 1.024
 set top_m9_pitch 6.048
-
-# With the budgets alone the derivative's spine took up to 29.9 ps more than
-# its hold share at the partition pins at FF (commit 42f0cc3), on a longer
-# clock path to the partitions than the block's, so its hold repair keeps
-# 35 ps beyond the clock's 10 ps at their clock pins.
-set top_partition_hold_uncertainty 45

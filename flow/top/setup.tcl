@@ -170,21 +170,14 @@ proc repair_top_setup {} {
   repair_with_merge_held -setup -setup_margin $::top_setup_margin
 }
 
-# Repair hold with the delay cells free, and with the partitions' clock pins
-# given the hold uncertainty that the port budgets are judged with.
+# Repair hold with the delay cells free. The partitions' clock pins keep
+# the clock's own uncertainty: the timer credits the clock path that a
+# spine register and a partition share, and the port clock check and the
+# bus plan give the spine's share the same credit.
 proc repair_top_hold {} {
-  set pins {}
-  foreach cell [get_cells -filter "ref_name == scupper_part"] {
-    lappend pins [get_pins [get_full_name $cell]/clk]
-  }
-  if {[llength $pins] == 0} {
-    stage_fail "no partition clock pins"
-  }
-  set_clock_uncertainty -hold $::top_partition_hold_uncertainty $pins
   unset_dont_use [get_lib_cells $::kit_hold_cells]
   repair_with_merge_held -hold -hold_margin $::top_hold_margin {*}$::hold_repair_options
   set_dont_use [get_lib_cells $::kit_hold_cells]
-  unset_clock_uncertainty -hold $pins
 }
 
 # Write a stage's database and DEF.
