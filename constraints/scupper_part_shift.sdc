@@ -26,16 +26,26 @@ set_case_analysis 1 [get_ports scan_en]
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# Each output is signed off for a load of 0.1 to 20 fF from the top's
+# wires and pins: the early times at the lightest load and the late ones
+# at the heaviest. Without a limit the top's layouts gave 0.5 to 21 fF;
+# its repair keeps each load under 15 fF.
+set_load -min 0.1 [all_outputs]
+set_load -max 20 [all_outputs]
 
 # budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan chains, with the functional mode's minimums
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+# Scan chains, with the functional mode's minimums. The maximums split a
+# shift cycle at each hop: a partition's scan_out is ready 4,000 ps after
+# the edge, the next partition takes its scan_in up to 4,500 ps after it,
+# and the top's wire between them gets the 500 ps between. The top's own
+# scan pins have 4,000 ps outside, which leaves 500 ps from its scan_in
+# pin to the first partition and 2,000 ps from the last to its scan_out.
+set_input_delay {*}$outside -max 4500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 15 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 6000 [get_ports scan_out*]
 set_output_delay {*}$outside -min -10 [get_ports scan_out*]
 
 # functional inputs

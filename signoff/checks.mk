@@ -28,9 +28,11 @@ endif
 CHECKS_PART_NETLIST = $(PART_DIR)/6_final.v
 CHECKS_PART_SPEF = $(PART_DIR)/6_final.spef
 
-# the variant's functional constraints, whose port budgets the checks judge
+# the variant's constraints of both modes, whose port budgets the checks judge
 CHECKS_PART_SDC ?= $(PART_FUNC_SDC)
 CHECKS_TOP_SDC ?= $(TOP_FUNC_SDC)
+CHECKS_PART_SHIFT_SDC ?= $(PART_SHIFT_SDC)
+CHECKS_TOP_SHIFT_SDC ?= constraints/scupper_shift.sdc
 
 CHECKS_PART_LEFS = $(shell tclsh flow/kit_files.tcl lefs scupper_part)
 CHECKS_TOP_LEFS = $(shell tclsh flow/kit_files.tcl lefs scupper) \
@@ -44,9 +46,9 @@ export PART_DIR
 export TOP_DIR
 
 .PHONY: checks checks-scan checks-scan-part checks-scan-top checks-flat-timing $(CHECKS_FLAT_RUNS) \
-  checks-bus-plan checks-port-clocks checks-targets checks-clean
+  checks-bus-plan checks-port-clocks checks-port-loads checks-targets checks-clean
 
-checks: checks-scan checks-flat-timing checks-bus-plan checks-port-clocks checks-targets
+checks: checks-scan checks-flat-timing checks-bus-plan checks-port-clocks checks-port-loads checks-targets
 	@echo "checks: PASS every project check on the $(CHECKS_SOURCE)"
 
 checks-scan: checks-scan-part checks-scan-top
@@ -141,28 +143,31 @@ bus-plan-doc: $(CHECKS_BUS_SEGMENTS) $(CHECKS_BUS_PINS)
 	    cp $(CHECKS_DIR)/bus_plan.rst $(CHECKS_BUS_TABLE) && echo "checks: wrote $(CHECKS_BUS_TABLE)"; fi; \
 	  exit $$status
 
-# Measure the clock arrival at the port registers of each level and corner
-# in its own session, and judge each side's share of every bus. The top
-# compares its partition bus pins with the partition's own times, so it
-# runs after the partition at each corner.
-CHECKS_PORT_CLOCK_RUNS = part-slow part-fast top-slow top-fast
-CHECKS_PORT_CLOCK_PART_INPUTS = $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) $(CHECKS_PART_SDC) \
-  $(CHECKS_SCRIPTS)/port_clocks.tcl
+# Measure the clock arrival at the port registers of each level, mode and
+# corner in its own session, and judge each side's share of every bus and
+# scan hop. The top compares its partition pins with the partition's own
+# times, so it runs after the partition at each mode and corner. A run is
+# named by level, then shift- for the shift mode, then corner.
+CHECKS_PORT_CLOCK_RUNS = part-slow part-fast top-slow top-fast part-shift-slow part-shift-fast top-shift-slow top-shift-fast
+CHECKS_PORT_CLOCK_PART_INPUTS = $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) $(CHECKS_PART_SDC) $(CHECKS_PART_SHIFT_SDC) \
+  $(CHECKS_SCRIPTS)/port_clocks.tcl $(CHECKS_SCRIPTS)/pin_shares.tcl
 
 $(CHECKS_DIR)/port-clocks-part-%.txt: $(CHECKS_PORT_CLOCK_PART_INPUTS)
 	$(call port_clocks,part,$*)
 
 $(CHECKS_DIR)/port-clocks-top-%.txt: $(CHECKS_DIR)/port-clocks-part-%.txt $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) \
-  $(CHECKS_TOP_SDC) $(CHECKS_PORT_CLOCK_PART_INPUTS)
+  $(CHECKS_TOP_SDC) $(CHECKS_TOP_SHIFT_SDC) $(CHECKS_PORT_CLOCK_PART_INPUTS)
 	$(call port_clocks,top,$*)
 
-# one session: $(call port_clocks,level,corner)
+# one session: $(call port_clocks,level,[shift-]corner)
+port_clock_mode = $(if $(filter shift-%,$(1)),shift,func)
 define port_clocks
 @mkdir -p $(CHECKS_DIR)
 @rm -f $@
 @echo "checks: port clocks $(1)-$(2)"
-@CHECKS_LEVEL=$(1) CHECKS_CORNER=$(2) CHECKS_TOP_STAGE=$(CHECKS_TOP_STAGE_NAME) \
-  CHECKS_SDC=$(if $(filter part,$(1)),$(CHECKS_PART_SDC),$(CHECKS_TOP_SDC)) \
+@CHECKS_LEVEL=$(1) CHECKS_MODE=$(call port_clock_mode,$(2)) CHECKS_CORNER=$(lastword $(subst -, ,$(2))) \
+  CHECKS_TOP_STAGE=$(CHECKS_TOP_STAGE_NAME) \
+  CHECKS_SDC=$(if $(filter part,$(1)),$(if $(filter shift-%,$(2)),$(CHECKS_PART_SHIFT_SDC),$(CHECKS_PART_SDC)),$(if $(filter shift-%,$(2)),$(CHECKS_TOP_SHIFT_SDC),$(CHECKS_TOP_SDC))) \
   CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) \
   CHECKS_PART_NETLIST=$(CHECKS_PART_NETLIST) CHECKS_PART_SPEF=$(CHECKS_PART_SPEF) \
   sta -no_splash -threads $(THREADS) -exit $(CHECKS_SCRIPTS)/port_clocks.tcl > $(CHECKS_DIR)/port-clocks-$(1)-$(2).log 2>&1 \
@@ -176,7 +181,25 @@ checks-port-clocks: $(foreach run,$(CHECKS_PORT_CLOCK_RUNS),$(CHECKS_DIR)/port-c
 	@for run in $(CHECKS_PORT_CLOCK_RUNS); do \
 	  grep -q "^checks: PASS" $(CHECKS_DIR)/port-clocks-$$run.log \
 	  || { echo "checks: FAIL port clocks $$run has no verdict"; exit 1; }; done
-	@echo "checks: PASS port clocks at both levels and corners, every bus share within its budget"
+	@echo "checks: PASS port clocks at both levels, modes and corners, every share within its budget"
+
+# Each partition output's load at the top, wire and pins, against the load
+# range that the partition was signed off at, at each corner in its own
+# session, with the partition as its timing view.
+$(CHECKS_DIR)/port-loads-%.txt: $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_PART_SDC) $(PART_DIR)/scupper_part_%.lib \
+  $(CHECKS_SCRIPTS)/port_loads.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@
+	@echo "checks: port loads $*"
+	@CHECKS_CORNER=$* CHECKS_TOP_STAGE=$(CHECKS_TOP_STAGE_NAME) CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+	  CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) CHECKS_PART_SDC=$(CHECKS_PART_SDC) CHECKS_PART_VIEW=$(PART_DIR)/scupper_part_$*.lib \
+	  sta -no_splash -threads $(THREADS) -exit $(CHECKS_SCRIPTS)/port_loads.tcl > $(CHECKS_DIR)/port-loads-$*.log 2>&1 \
+	  || { grep -h "^checks: FAIL" $(CHECKS_DIR)/port-loads-$*.log || tail -5 $(CHECKS_DIR)/port-loads-$*.log; \
+	  rm -f $@; exit 1; }
+	@grep -h "^checks: \(PASS \)\?port-loads-$*[ :]" $(CHECKS_DIR)/port-loads-$*.log
+
+checks-port-loads: $(CHECKS_DIR)/port-loads-slow.txt $(CHECKS_DIR)/port-loads-fast.txt
+	@echo "checks: PASS port loads at both corners, every partition output within its load range"
 
 # threshold mix, partition utilization, channels and the summed IR drop
 CHECKS_PART_REPORT ?= $(SIGNOFF_DIR)/$(VARIANT)_part/report.json

@@ -160,7 +160,7 @@ def read_timing(path, mode, corner):
         fail(f"cannot read {path}: {error}")
     if not lines or lines[0].split() != ["timing", mode, corner]:
         fail(f"{path} does not start with 'timing {mode} {corner}'")
-    shapes = {"boundary": 12, "port": 5, "register": 4, "enable": 11, "enables": 12, "reference": 4, "clock": 4,
+    shapes = {"boundary": 13, "port": 5, "register": 4, "enable": 11, "enables": 12, "reference": 4, "clock": 4,
               "clocked": 3}
     try:
         for line in lines[1:]:
@@ -201,7 +201,9 @@ def read_timing(path, mode, corner):
 
 
 def read_pins(path):
-    """Return {(port, leaf): (direction, setup, hold)}: the partition's own times at its budgets, from its mean."""
+    """Return {(port, leaf): (direction, setup, hold)}: the partition's own times at its budgets, from its clk pin.
+
+    Each line also gives the partition's own slack at the leaf, which the port clock check sums."""
     pins = {}
     try:
         with open(path) as handle:
@@ -213,8 +215,9 @@ def read_pins(path):
         if not words:
             continue
         try:
-            if len(words) != 5:
+            if len(words) != 7 or words[2] not in ("input", "output"):
                 raise ValueError
+            float(words[5]), float(words[6])
             pins[(words[0], words[1])] = (words[2], float(words[3]), float(words[4]))
         except ValueError:
             fail(f"unparsed line '{line.strip()}' in {path}")
@@ -540,25 +543,29 @@ def boundary_slack(plan, timing_setup, timing_hold, pins_setup, pins_hold):
                 fail(f"{prefix} {instance}: no {check} timing for {len(missing)} pins, first {missing[0]}")
             spine_values = []
             inside_values = []
-            for bit, leaf, direction, slack_max, slack_min, arrival_max, arrival_min, required_max, required_min in records:
+            for (bit, leaf, direction, slack_max, slack_min, arrival_max, arrival_min, required_max, required_min,
+                 credit) in records:
                 slack = slack_max if check == "setup" else slack_min
                 if direction == "input":
                     time = arrival_max if check == "setup" else arrival_min
                 else:
                     time = required_max if check == "setup" else required_min
-                if slack is None or time is None:
+                if slack is None or time is None or credit is None:
                     plan.problems.add(f"{instance}/{bit}: no {check} path at {leaf}")
                     continue
                 key = (bit, leaf[len(instance) + 1:])
                 if key not in pins or pins[key][0] != direction:
                     fail(f"no partition {check} time for {direction} {bit} at {key[1]}")
                 # The partition's own time at the leaf counts the wire from the port as the flat time does,
-                # so the split falls at the port. Both count from the clock at the partition's clk pin, early
-                # where the spine's side is late, so the top's tree falls on the spine's side.
+                # so the split falls at the port, or after an input's port buffer, whose delay follows the
+                # top's wire. Both count from the clock at the partition's clk pin, early where the spine's
+                # side is late, so the top's tree falls on the spine's side, less the credit that the timer
+                # gives for the clock path that the far register and the clk pin share. An output's flat
+                # required time holds that credit already.
                 late = (direction == "input") == (check == "setup")
                 budget = pins[key][1 if check == "setup" else 2]
                 flat = time - edges[0 if late else 1]
-                spine = budget - flat if late else flat - budget
+                spine = (budget - flat if late else flat - budget) + (credit if direction == "input" else 0.0)
                 spine_values.append((spine, bit))
                 inside_values.append((slack - spine, bit))
             figures[check] = (min(spine_values, default=None), min(inside_values, default=None))
@@ -983,7 +990,9 @@ def main():
         "Segments at the partition pins",
         "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~",
         "",
-        "Worst slack in ps at each placement, split at the partition's port against its port budget.",
+        "Worst slack in ps at each placement, split at the partition's port against its port budget. The "
+        "spine's segment counts from the partition's clk pin with the credit that the timer gives for the clock "
+        "path that the register at the far end and the clk pin share.",
         "",
         rst_table(["bus", "segment", "check", *headers], segment_rows),
         "Segments in the spine",

@@ -1,6 +1,7 @@
 # Flat timing across both levels
 
 source flow/kit.tcl
+source signoff/checks/pin_shares.tcl
 set mode $::env(CHECKS_MODE)
 set corner $::env(CHECKS_CORNER)
 set out_dir $::env(CHECKS_DIR)
@@ -62,18 +63,7 @@ read_sdc constraints/scupper_$mode.sdc
 # flops' enables. Held at the port, it also holds the clock gates' test
 # enables at 1, and the timer then passes no rising edge through the gates,
 # so the flops behind them would go untimed.
-set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
-  -filter "name == SE"]
-set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
-  -filter "name == SE"]
-if {[llength $scan_enables] == 0 || [llength $gate_enables] == 0} {
-  give_up "found [llength $scan_enables] scan flop enables and [llength $gate_enables] clock gate enables"
-}
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "checks: scan_en held at [llength $scan_enables] scan flops, free at [llength $gate_enables] clock gates"
-}
+lassign [scan_enables_at_flops $mode] scan_enables gate_enables
 
 # The partition's banks have a typical view only. The top's constraints do
 # not name them, so they get the partition's 10% derate here.
@@ -174,12 +164,17 @@ proc pin_required {pin} {
 
 # Write one line for each cell pin that a partition pin of the bus meets
 # inside the partition: the first loads of an input, the driver of an output.
-proc write_boundary {channel bus instance pattern} {
+# With split set, an input's line is taken after its port buffer, where the
+# bus plan splits it, with the credit for the clock path that the register
+# at the far end and the partition's clk pin share; an output's required
+# time holds that credit already, and its line gives none.
+proc write_boundary {channel bus instance pattern {split 1}} {
   set pins [get_pins -quiet $instance/$pattern]
   if {[llength $pins] == 0} {
     give_up "no pins $instance/$pattern"
   }
   set count 0
+  set clock [partition_clock_load $instance]
   foreach pin $pins {
     set bit [string range [get_full_name $pin] [string length $instance/] end]
     set direction [get_property $pin direction]
@@ -190,13 +185,16 @@ proc write_boundary {channel bus instance pattern} {
       }
     }
     if {[llength $leaves] == 0} {
-      puts $channel "boundary $bus $instance $bit - $direction none none none none none none"
+      puts $channel "boundary $bus $instance $bit - $direction none none none none none none none"
       continue
     }
     foreach leaf $leaves {
+      if {$split} {
+        set leaf [split_pin $leaf $direction]
+      }
       puts $channel "boundary $bus $instance $bit [get_full_name $leaf] $direction\
         [timing_value [get_property $leaf slack_max]] [timing_value [get_property $leaf slack_min]] [pin_arrivals $leaf]\
-        [pin_required $leaf]"
+        [pin_required $leaf] [expr {$direction eq "input" ? [format %.1f [pin_credit $leaf $direction $clock]] : "0.0"}]"
       incr count
     }
   }
@@ -376,7 +374,7 @@ if {$mode eq "shift"} {
     incr records
   }
   for {set index 0} {$index < $partitions} {incr index} {
-    incr records [write_boundary $segments scan_en u_part$index scan_en]
+    incr records [write_boundary $segments scan_en u_part$index scan_en 0]
   }
 }
 close $segments

@@ -1,12 +1,14 @@
 # Clock arrival at the port registers
 
 source flow/kit.tcl
+source signoff/checks/pin_shares.tcl
 set level $::env(CHECKS_LEVEL)
+set mode $::env(CHECKS_MODE)
 set corner $::env(CHECKS_CORNER)
 set out_dir $::env(CHECKS_DIR)
-set name port-clocks-$level-$corner
+set run [expr {$mode eq "func" ? "$level-$corner" : "$level-$mode-$corner"}]
+set name port-clocks-$run
 set partitions 8
-set buses {ri sb sq rst ro pn fn}
 puts "checks: $name on the routed $level with extracted parasitics"
 
 # Stop on anything that cannot be read or run.
@@ -14,9 +16,17 @@ proc give_up {message} {
   puts "checks: FAIL $::name: $message"
   exit 1
 }
-if {$level ni {part top} || $corner ni {slow fast}} {
-  give_up "unknown level $level or corner $corner"
+if {$level ni {part top} || $corner ni {slow fast} || $mode ni {func shift}} {
+  give_up "unknown level $level, mode $mode or corner $corner"
 }
+
+# The functional mode times the buses. The shift mode times the scan chains'
+# ports, and the buses where a path remains with the scan enable high.
+set buses {ri sb sq rst ro pn fn}
+if {$mode eq "shift"} {
+  lappend buses scan
+}
+set bus_patterns {scan {scan_in* scan_out*}}
 set corner_name [dict get {slow SS fast FF} $corner]
 
 # inputs of the level
@@ -41,7 +51,7 @@ foreach variable $variables {
 
 # The top compares its bus pins with the partition's own times at the same
 # corner, which the partition's session wrote.
-set budget_file $out_dir/port-clocks-part-$corner.pins
+set budget_file $out_dir/port-clocks-[string map {top part} $run].pins
 if {$level eq "top" && (![file readable $budget_file] || [file size $budget_file] == 0)} {
   give_up "cannot read $budget_file"
 }
@@ -75,10 +85,11 @@ foreach {path spef} $spefs {
   }
 }
 
-# the variant's functional constraints with the clock tree propagated
+# the variant's constraints of the mode with the clock tree propagated
 set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
+lassign [scan_enables_at_flops $mode] scan_enables
 
 # The partition's banks have a typical view only, and the top's constraints
 # do not name them, so they get the partition's 10% derate here.
@@ -232,28 +243,50 @@ if {$level eq "top"} {
   }
 }
 
+# Return the worst of a timing property over rise and fall at a pin, or
+# nothing where no path of the mode passes the pin.
+proc timed_worst {pin property side} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {![string is double -strict $value]} {
+      give_up "no $property at [get_full_name $pin]"
+    }
+    if {abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return [expr {[llength $values] == 0 ? "" : [tcl::mathfunc::$side {*}$values]}]
+}
+
 # Return the time at a leaf pin that a port budget bounds: the latest
 # arrival at an input and the earliest required time at an output for
 # setup, the earliest arrival and the latest required time for hold. Each
-# edge keeps its own arrival and slack.
+# edge keeps its own arrival and slack. Nothing where no path passes.
 proc boundary {leaf direction check} {
   if {$direction eq "input"} {
-    return [expr {$check eq "setup" ? [worst $leaf arrival_max max] : [worst $leaf arrival_min min]}]
+    return [expr {$check eq "setup" ? [timed_worst $leaf arrival_max max] : [timed_worst $leaf arrival_min min]}]
   }
   set times {}
   foreach edge {rise fall} {
     if {$check eq "setup"} {
-      lappend times [expr {[get_property $leaf arrival_max_$edge] + [get_property $leaf slack_max_$edge]}]
+      set time [expr {[get_property $leaf arrival_max_$edge] + [get_property $leaf slack_max_$edge]}]
     } else {
-      lappend times [expr {[get_property $leaf arrival_min_$edge] - [get_property $leaf slack_min_$edge]}]
+      set time [expr {[get_property $leaf arrival_min_$edge] - [get_property $leaf slack_min_$edge]}]
+    }
+    if {abs($time) < 1e6} {
+      lappend times $time
     }
   }
-  foreach time $times {
-    if {abs($time) > 1e6} {
-      give_up "no $check required time at [get_full_name $leaf]"
-    }
+  if {[llength $times] == 0} {
+    return ""
   }
   return [tcl::mathfunc::[expr {$check eq "setup" ? "min" : "max"}] {*}$times]
+}
+
+# Return the worst slack of the paths through a leaf pin, or nothing.
+proc leaf_slack {leaf check} {
+  return [timed_worst $leaf [dict get {setup slack_max hold slack_min} $check] min]
 }
 
 # Return a name without its instance prefix.
@@ -261,28 +294,37 @@ proc local {prefix name} {
   return [expr {$prefix eq "" ? $name : [string range $name [string length $prefix/] end]}]
 }
 
-# Return {port leaf direction pin} of the leaf pins just inside the partition
-# that carry each port of a bus, with the instance prefix removed.
+# Return the port patterns of a bus.
+proc bus_patterns {bus} {
+  return [expr {[dict exists $::bus_patterns $bus] ? [dict get $::bus_patterns $bus] : [list ${bus}_*]}]
+}
+
+# Return {port point direction pin} of the pins just inside the partition
+# where each port of a bus is split, with the instance prefix removed: the
+# leaf pins that carry it, or an input buffer's output.
 proc bus_leaves {prefix bus} {
   set found {}
-  set pattern [expr {$prefix eq "" ? "${bus}_*" : "$prefix/${bus}_*"}]
-  set ports [expr {$prefix eq "" ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
-  if {[llength $ports] == 0} {
-    give_up "no ports $pattern"
-  }
-  foreach port $ports {
-    set port_name [get_full_name $port]
-    set direction [get_property $port direction]
-    set count 0
-    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $port_name]] {
-      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
-        continue
-      }
-      lappend found [list [local $prefix $port_name] [local $prefix [get_full_name $leaf]] $direction $leaf]
-      incr count
+  foreach pattern [bus_patterns $bus] {
+    set pattern [expr {$prefix eq "" ? $pattern : "$prefix/$pattern"}]
+    set ports [expr {$prefix eq "" ? [get_ports -quiet $pattern] : [get_pins -quiet $pattern]}]
+    if {[llength $ports] == 0} {
+      give_up "no ports $pattern"
     }
-    if {$count == 0} {
-      give_up "no leaf pin on $port_name"
+    foreach port $ports {
+      set port_name [get_full_name $port]
+      set direction [get_property $port direction]
+      set count 0
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $port_name]] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
+          continue
+        }
+        set point [split_pin $leaf $direction]
+        lappend found [list [local $prefix $port_name] [local $prefix [get_full_name $point]] $direction $point]
+        incr count
+      }
+      if {$count == 0} {
+        give_up "no leaf pin on $port_name"
+      }
     }
   }
   return $found
@@ -301,48 +343,128 @@ proc anchor {edges direction check} {
   return [lindex $edges [expr {[late $direction $check] ? 0 : 1}]]
 }
 
+# The shares at a pin may sum to more than the flat slack through it by
+# no more than this, in ps. The partition's own session sees the sharp
+# slope of its constraints' driver at an input, the flat timing the slope
+# of the top's wire, which reaches a little past the port buffer; and each
+# figure takes its worse edge on its own. On the layouts of both variants
+# that left up to 6.2 ps at SS (specification, section Hold budgets).
+set sum_tolerance 10.0
+
+# Return the partition instance that holds a cell, or nothing for the spine.
+proc partition_of {cell} {
+  return [expr {[regexp {^(u_part[0-9]+)/} $cell -> instance] ? $instance : ""}]
+}
+
+# Return the delay from one pin to another on the worst path of a check
+# through both.
+proc delay_between {from to check} {
+  set paths [find_timing_paths -through $from -through $to -path_delay [dict get {setup max hold min} $check] \
+    -group_path_count 1]
+  if {[llength $paths] == 0} {
+    give_up "no $check path from [get_full_name $from] to [get_full_name $to]"
+  }
+  set times {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    foreach end [list $from $to] {
+      if {[get_full_name $pin] eq [get_full_name $end]} {
+        dict set times [get_full_name $end] [get_property $point arrival]
+      }
+    }
+  }
+  if {[dict size $times] != 2} {
+    give_up "the $check path from [get_full_name $from] to [get_full_name $to] does not name both"
+  }
+  return [expr {[dict get $times [get_full_name $to]] - [dict get $times [get_full_name $from]]}]
+}
+
 # The split is taken at the partition's port. Alone, the partition writes
 # its own time at every bus leaf pin under its own constraints: the
 # helper's reference register, its budgets and the driver and load that
-# they assume. Between the leaf and the port, both sessions then time the
-# same wire. At the top, each instance's flat time at the same leaf is
-# compared with it. Both count from the clock's arrival at the partition's
-# clk pin, so the top's tree, its early and late spread included, falls on
-# the spine's side. The margin is what the spine leaves of its share,
-# negative where it takes more. The partition's own share is the slack of
-# its paths behind each bus at its budgets.
+# they assume, with the worst slack of its paths through the leaf. Between
+# the leaf and the port, both sessions then time the same wire. At the top,
+# each instance's flat time at the same leaf is compared with it. Both count
+# from the clock's arrival at the partition's clk pin, so the top's tree,
+# its early and late spread included, falls on the spine's side, less the
+# credit that the timer gives for the clock path that the register at the
+# far end and the partition's clk pin share. The margin is what the spine
+# leaves of its share, negative where it takes more. The partition's own
+# share is the slack of its paths behind each bus at its budgets.
+#
+# A scan hop from one partition's scan_out to another's scan_in has no
+# spine register: the flat arrival holds the first partition's real output
+# time. The top's part of the hop is judged between the two budgets: the
+# first partition's promise at its leaf, counted from its early or late
+# clk pin arrival, plus the top's wire to the second's leaf, against the
+# second's budget there, with the credit for the clock path that the two
+# clk pins share.
+#
+# The shares are then summed at every partition pin and compared with the
+# flat slack through the pin: the spine's margin and the partition's own
+# slack there, and at a hop both partitions' slacks with the top's part.
 set boundary_rows {}
+set sum_rows {}
 set failures {}
+set untimed 0
 set checks {setup hold}
 if {$level eq "part"} {
   set edges [clock_edges clk]
-  set pins_file [open $out_dir/port-clocks-part-$corner.pins.partial w]
+  set pins_file [open $out_dir/$name.pins.partial w]
   foreach bus $buses {
     foreach entry [bus_leaves "" $bus] {
       lassign $entry port relative direction leaf
-      set times [lmap check $checks {
-        format %.3f [expr {[boundary $leaf $direction $check] - [anchor $edges $direction $check]}]
-      }]
-      puts $pins_file "$port $relative $direction [join $times]"
+      set times {}
+      set slacks {}
+      foreach check $checks {
+        set time [boundary $leaf $direction $check]
+        set slack [leaf_slack $leaf $check]
+        if {$time eq "" || $slack eq ""} {
+          if {$mode eq "func"} {
+            give_up "no $check path through $relative"
+          }
+          lappend times none
+          lappend slacks none
+          incr untimed
+          continue
+        }
+        lappend times [format %.3f [expr {$time - [anchor $edges $direction $check]}]]
+        lappend slacks [format %.3f $slack]
+      }
+      puts $pins_file "$port $relative $direction [join $times] [join $slacks]"
     }
   }
   close $pins_file
-  file rename -force $out_dir/port-clocks-part-$corner.pins.partial $budget_file
+  file rename -force $out_dir/$name.pins.partial $budget_file
 
-  # worst slack of the partition's own paths behind each bus
+  # Worst slack of the partition's own paths behind each group of ports.
+  # The functional mode judges them. In the shift mode this session times
+  # the flops behind the clock gates too, from the reference register that
+  # the constraints' helper picks among the flops that the gates' held test
+  # enables leave clocked, which sign-off's reading of the shift mode does
+  # not; there they are given for the sums at the top, and sign-off judges
+  # the partition's own paths.
   foreach bus $buses {
-    set ports [get_ports ${bus}_*]
-    set direction [get_property [lindex $ports 0] direction]
-    foreach check $checks {
-      set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $ports \
-        -path_delay [dict get {setup max hold min} $check] -group_path_count 1]
-      if {[llength $paths] == 0} {
-        give_up "no $check path through ${bus}_*"
-      }
-      set slack [get_property [lindex $paths 0] slack]
-      lappend boundary_rows [format "%-4s %-6s %5d %-5s %7.1f" $bus $direction [llength $ports] $check $slack]
-      if {$slack < 0} {
-        lappend failures [format "the partition takes %.1f ps more than its %s share behind %s_*" [expr {-$slack}] $check $bus]
+    foreach pattern [bus_patterns $bus] {
+      set ports [get_ports $pattern]
+      set direction [get_property [lindex $ports 0] direction]
+      set label [string trimright $pattern *]
+      foreach check $checks {
+        set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $ports \
+          -path_delay [dict get {setup max hold min} $check] -group_path_count 1]
+        if {[llength $paths] == 0} {
+          if {$mode eq "func"} {
+            give_up "no $check path through $pattern"
+          }
+          lappend boundary_rows [format "%-8s %-6s %5d %-5s %7s" $label $direction [llength $ports] $check untimed]
+          continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        lappend boundary_rows [format "%-8s %-6s %5d %-5s %7.1f" $label $direction [llength $ports] $check $slack]
+        if {$slack < 0 && $mode eq "func"} {
+          lappend failures [format "the partition takes %.1f ps more than its %s share behind %s" [expr {-$slack}] \
+            $check $pattern]
+        }
       }
     }
   }
@@ -353,40 +475,172 @@ if {$level eq "part"} {
     if {[llength $line] == 0} {
       continue
     }
-    if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
+    set values [lrange $line 3 6]
+    if {[llength $line] != 7 || [lindex $line 2] ni {input output} || [llength [lsearch -all -not -regexp $values \
+      {^(none|-?[0-9]+\.[0-9]+)$}]] > 0} {
       give_up "unparsed line '$line' in $budget_file"
     }
-    dict set budgets [lindex $line 0],[lindex $line 1] [lrange $line 3 4]
+    dict set budgets [lindex $line 0],[lindex $line 1] [list [lrange $line 3 4] [lrange $line 5 6]]
   }
   close $handle
+  if {[dict size $budgets] == 0} {
+    give_up "no partition times in $budget_file"
+  }
+
+  # each partition's clock at its clk pin, and a load of that pin that
+  # stands for it in the clock paths
+  for {set index 0} {$index < $partitions} {incr index} {
+    dict set edges_of u_part$index [clock_edges u_part$index/clk]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_part$index/clk]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    dict set clock_load u_part$index [lindex $loads 0]
+  }
+
+  # Return the partition's time at its own leaf, and its slack there.
+  proc own_times {instance port relative} {
+    if {![dict exists $::budgets $port,$relative]} {
+      give_up "the partition's times have no entry for $instance/$port at $relative"
+    }
+    return [dict get $::budgets $port,$relative]
+  }
+
+  set sum_worst {}
   foreach bus $buses {
     for {set index 0} {$index < $partitions} {incr index} {
       set instance u_part$index
-      set edges [clock_edges $instance/clk]
-      set worst {setup {} hold {}}
-      set count 0
+      set edges [dict get $edges_of $instance]
+      set worst {}
+      set counts {}
       foreach entry [bus_leaves $instance $bus] {
         lassign $entry port relative direction leaf
-        if {![dict exists $budgets $port,$relative]} {
-          give_up "$budget_file has no time for $instance/$port at $relative"
-        }
-        foreach check $checks budget [dict get $budgets $port,$relative] {
-          set flat [expr {[boundary $leaf $direction $check] - [anchor $edges $direction $check]}]
-          set margin [expr {[late $direction $check] ? $budget - $flat : $flat - $budget}]
-          if {[dict get $worst $check] eq "" || $margin < [lindex [dict get $worst $check] 0]} {
-            dict set worst $check [list $margin $flat $budget $port]
+        lassign [own_times $instance $port $relative] times slacks
+
+        # Where the paths through the pin start or end: the spine and the
+        # top's ports, or another partition (a scan hop).
+        set others {}
+        set spine 0
+        foreach end [far_ends $leaf $direction] {
+          set other [partition_of [lindex $end 0]]
+          if {$other ne "" && $other ne $instance} {
+            lappend others $other
+          } else {
+            set spine 1
           }
         }
-        incr count
-      }
-      foreach check $checks {
-        lassign [dict get $worst $check] margin flat budget port
-        lappend boundary_rows [format "%-4s %-9s %5d %-5s %7.1f %7.1f %+7.1f" $bus $instance $count $check $flat $budget $margin]
-        if {$margin < 0} {
-          lappend failures [format "the spine takes %.1f ps more than its %s share at %s/%s" [expr {-$margin}] $check \
-            $instance $port]
+        set others [lsort -unique $others]
+        if {[llength $others] > 0 && ($spine || [llength $others] > 1 || $bus ne "scan")} {
+          give_up "$instance/$port meets [join $others] and the spine"
+        }
+        if {[llength $others] > 0 && $direction eq "output"} {
+          # judged at the other partition's scan input
+          continue
+        }
+        set hop [expr {[llength $others] == 1}]
+        if {$hop} {
+          set from [lindex $others 0]
+          set from_edges [dict get $edges_of $from]
+          set from_leaf {}
+          set cone [lmap pin [get_fanin -to $leaf -flat] { get_full_name $pin }]
+          foreach candidate [bus_leaves $from scan] {
+            lassign $candidate from_port from_relative from_direction from_pin
+            if {$from_direction eq "output" && [get_full_name $from_pin] in $cone} {
+              set from_leaf $candidate
+            }
+          }
+          if {$from_leaf eq ""} {
+            give_up "no scan output of $from reaches $instance/$port"
+          }
+          lassign $from_leaf from_port from_relative from_direction from_pin
+          lassign [own_times $from $from_port $from_relative] from_times from_slacks
+          set credit [shared_clock_credit [dict get $clock_load $from] [dict get $clock_load $instance]]
+        } elseif {$direction eq "input"} {
+          set credit [pin_credit $leaf $direction [dict get $clock_load $instance]]
+        } else {
+          # the flat required time at an output already holds the credit
+          set credit 0.0
+        }
+
+        foreach check $checks budget $times own_slack $slacks {
+          set flat_slack [leaf_slack $leaf $check]
+          if {$budget eq "none" || $flat_slack eq ""} {
+            if {$mode eq "func"} {
+              give_up "no $check time at $instance/$port"
+            }
+            incr untimed
+            continue
+          }
+          if {$hop} {
+            # the first partition's promise, counted from its own clk pin,
+            # and the top's wire, from the second's clk pin
+            set promise [lindex $from_times [expr {$check eq "setup" ? 0 : 1}]]
+            set from_slack [lindex $from_slacks [expr {$check eq "setup" ? 0 : 1}]]
+            if {$promise eq "none" || $from_slack eq "none"} {
+              give_up "no $check time at $from/$from_port"
+            }
+            set wire [delay_between $from_pin $leaf $check]
+            if {$check eq "setup"} {
+              set flat [expr {[lindex $from_edges 1] + $promise + $wire - [lindex $edges 0]}]
+            } else {
+              set flat [expr {[lindex $from_edges 0] + $promise + $wire - [lindex $edges 1]}]
+            }
+            set shares [expr {$own_slack + $from_slack}]
+          } else {
+            set time [boundary $leaf $direction $check]
+            set flat [expr {$time - [anchor $edges $direction $check]}]
+            set shares $own_slack
+          }
+          set margin [expr {([late $direction $check] ? $budget - $flat : $flat - $budget) + $credit}]
+          set kind [expr {$hop ? "$bus<$from" : $bus}]
+          if {![dict exists $worst $kind,$check] || $margin < [lindex [dict get $worst $kind,$check] 0]} {
+            dict set worst $kind,$check [list $margin $flat $budget $credit $port]
+          }
+          dict incr counts $kind,$check
+          set difference [expr {$flat_slack - ($margin + $shares)}]
+          set key [expr {$hop ? "scan hop" : "$bus $direction"}],$check
+          if {![dict exists $sum_worst $key]} {
+            dict set sum_worst $key [list 0 $difference $difference {} {}]
+          }
+          lassign [dict get $sum_worst $key] pins least most least_pin most_pin
+          if {$least_pin eq "" || $difference < $least} {
+            set least $difference
+            set least_pin $instance/$port
+          }
+          if {$most_pin eq "" || $difference > $most} {
+            set most $difference
+            set most_pin $instance/$port
+          }
+          dict set sum_worst $key [list [incr pins] $least $most $least_pin $most_pin]
         }
       }
+      foreach key [lsort [dict keys $worst]] {
+        lassign [split $key ,] kind check
+        lassign [dict get $worst $key] margin flat budget credit port
+        lappend boundary_rows [format "%-12s %-9s %5d %-5s %7.1f %7.1f %7s %+7.1f" $kind $instance \
+          [dict get $counts $key] $check $flat $budget [expr {$credit == 0 ? "-" : [format %.1f $credit]}] $margin]
+        if {$margin < 0} {
+          lappend failures [format "the %s takes %.1f ps more than its %s share at %s/%s" \
+            [expr {[string match *<* $kind] ? "top's part of the scan hop from [lindex [split $kind <] 1]" : "spine"}] \
+            [expr {-$margin}] $check $instance $port]
+        }
+      }
+    }
+  }
+
+  # The shares at each pin sum to the flat slack through it, less what the
+  # split cannot see: the partition's outputs drive the top's real load,
+  # between the two loads that its own slack was judged at, and a pin whose
+  # paths reach several registers at the far end gets the least credit.
+  foreach key [lsort [dict keys $sum_worst]] {
+    lassign [split $key ,] group check
+    lassign [dict get $sum_worst $key] pins least most least_pin most_pin
+    lappend sum_rows [format "%-12s %-5s %5d %+7.1f %-28s %+7.1f %s" $group $check $pins $least $least_pin $most $most_pin]
+    if {$least < -$sum_tolerance} {
+      lappend failures [format "the shares at %s sum to %.1f ps more than the flat %s slack" $least_pin [expr {-$least}] \
+        $check]
     }
   }
 }
@@ -394,6 +648,9 @@ if {$level eq "part"} {
 # Group the ports by interface prefix and direction, scan_en alone. Case
 # analysis is lifted from scan_en so that its fanout can be traced.
 unset_case_analysis [get_ports scan_en]
+if {$mode eq "shift"} {
+  unset_case_analysis $scan_enables
+}
 set groups {}
 set port_names {}
 set unregistered {}
@@ -481,7 +738,7 @@ dict for {path time} $inputs {
 # Write the table under a temporary name, so that a session that stops
 # early leaves none behind.
 set result [open $out_dir/$name.txt.partial w]
-puts $result "Clock at the port registers of $design, $corner_name, routed layout with extracted parasitics"
+puts $result "Clock at the port registers of $design, $corner_name, $mode mode, routed layout with extracted parasitics"
 puts $result [format "Times in ps from the clk pin, midway between early and late. The constraints' driver adds %.1f ps ahead of it." $root]
 puts $result [format "Offsets count from the mean of the %s registers, %.1f ps." [expr {$level eq "top" ? "spine" : "partition"}] $reference]
 puts $result ""
@@ -495,17 +752,34 @@ puts $result ""
 if {$level eq "top"} {
   puts $result "Spine's share at the partition ports: the flat time at the leaf pins against the partition's own time"
   puts $result "there at its budgets, in ps from the clock at the instance's clk pin, early for input setup and output"
-  puts $result "hold, late otherwise. The margin is the worst of the bus."
-  puts $result [format "%-4s %-9s %5s %-5s %7s %7s %7s" bus partition pins check flat budget margin]
+  puts $result "hold, late otherwise. An input counts after its port buffer, with the credit for the clock path"
+  puts $result "that the register at the far end and the clk pin share; an output's required time holds it already (-)."
+  puts $result "A scan hop (scan<u_partK) counts from partition K's promise at its scan output and its clk pin, plus"
+  puts $result "the top's wire. The margin is the worst of the bus, with its credit."
+  puts $result [format "%-12s %-9s %5s %-5s %7s %7s %7s %7s" bus partition pins check flat budget credit margin]
 } else {
-  puts $result "Partition's share: worst slack of its own paths behind each bus, at its budgets"
-  puts $result [format "%-4s %-6s %5s %-5s %7s" bus side ports check slack]
+  puts $result "Partition's share: worst slack of its own paths behind each group of ports, at its budgets"
+  if {$mode eq "shift"} {
+    puts $result "(for the sums at the top; sign-off judges the partition's own paths in the shift mode)"
+  }
+  puts $result [format "%-8s %-6s %5s %-5s %7s" ports side ports check slack]
 }
 foreach line $boundary_rows {
   puts $result $line
 }
+if {$level eq "top"} {
+  puts $result ""
+  puts $result [format "Shares summed against the flat slack at each pin: flat slack less the spine's margin and the partitions'"]
+  puts $result [format "own slack there, least and most over the pins of each group; a sum more than %.1f ps over the flat" \
+    $sum_tolerance]
+  puts $result "slack fails. Pins that no path of the mode passes: $untimed."
+  puts $result [format "%-12s %-5s %5s %7s %-28s %7s %s" group check pins least at most at]
+  foreach line $sum_rows {
+    puts $result $line
+  }
+}
 close $result
-foreach line [concat $rows [list $enable_row] $boundary_rows] {
+foreach line [concat $rows [list $enable_row] $boundary_rows $sum_rows] {
   puts "checks: $name $line"
 }
 file rename -force $out_dir/$name.txt.partial $out_dir/$name.txt
