@@ -89,9 +89,18 @@ lanes-part:
 	  || { echo "lanes: FAIL partition $$plusargs"; grep -h '^bench: LANES' $(BUILD)/lanes/part_$$name/sim.log; failed=$$((failed + 1)); }; done; \
 	test $$failed -eq 0 && echo "lanes: PASS partition bench" || { echo "lanes: FAIL $$failed partition runs"; exit 1; }
 
-# own checks on planted faults, on copies of the routed layouts
-faults:
+# Own checks on planted faults, on copies of the routed layouts. The cases
+# read both levels' sign-off reports, so they run only once those exist and
+# are newer than the layouts that they judged.
+FAULTS_REPORTS = $(SIGNOFF_DIR)/$(VARIANT)_part/report.json $(SIGNOFF_DIR)/$(VARIANT)/report.json
+faults: $(FAULTS_REPORTS)
 	THREADS=$(THREADS) PYTHON=$(PYTHON) tests/faults/own_checks.sh
+
+$(SIGNOFF_DIR)/$(VARIANT)_part/report.json: $(wildcard $(PART_DIR)/6_final.def)
+$(SIGNOFF_DIR)/$(VARIANT)/report.json: $(wildcard $(TOP_DIR)/6_final.def)
+$(FAULTS_REPORTS):
+	@echo "faults: FAIL $@ is missing or older than its layout: sign the level off first (make signoff)"
+	@exit 1
 
 # testbench on the RTL, both levels
 function: function-top function-part
