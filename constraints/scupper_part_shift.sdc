@@ -40,9 +40,9 @@ set outside [at_mean_arrival clk]
 # Scan chains, with the functional mode's minimums. The maximums split a
 # shift cycle at each hop: a partition's scan_out is ready 4,000 ps after
 # the edge, the next partition takes its scan_in up to 4,500 ps after it,
-# and the top's wire between them gets the 500 ps between. The top's own
-# scan pins have 4,000 ps outside, which leaves 500 ps from its scan_in
-# pin to the first partition and 2,000 ps from the last to its scan_out.
+# and the top's wire between them gets the 500 ps between. The top's
+# scan_in pins have 4,000 ps outside, which leaves 500 ps to the first
+# partition, and the last partition's scan_out feeds the spine's flops.
 set_input_delay {*}$outside -max 4500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 6000 [get_ports scan_out*]

@@ -278,10 +278,10 @@ def main():
         found = PIN.match(line)
         if found:
             pin = found.group(1)
-        limit = re.match(r'^(\s*max_capacitance\s*:\s*)[\d.]+\s*;\s*$', line)
+        limit = re.match(r'^(\s*max_capacitance\s*:\s*)([\d.]+)\s*;\s*$', line)
         if limit and pin is not None and ports.get(pin) == "output":
             # The top's repair keeps the load on each output under the limit.
-            out.append(f"{limit.group(1)}{args.output_load_limit:.3f};")
+            out.append(f"{limit.group(1)}{min(float(limit.group(2)), args.output_load_limit):.3f};")
             limited.add(pin)
             index += 1
             continue

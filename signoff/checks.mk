@@ -97,7 +97,7 @@ $(CHECKS_DIR)/top_placed.v $(CHECKS_DIR)/top_placed.spef &: $(TOP_DIR)/3_2_legal
 # Time each mode and corner flat in its own session. The session's status
 # is kept, so that the bus plan can use its segments when slack is short.
 $(CHECKS_DIR)/flat-%.segments: $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_PART_NETLIST) $(CHECKS_PART_SPEF) \
-  $(CHECKS_SCRIPTS)/flat_timing.tcl
+  $(CHECKS_SCRIPTS)/flat_timing.tcl $(CHECKS_SCRIPTS)/pin_shares.tcl
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $@ $(CHECKS_DIR)/flat-$*.status
 	@echo "checks: flat timing $* on the $(CHECKS_SOURCE)"
@@ -118,7 +118,7 @@ $(CHECKS_FLAT_RUNS): checks-flat-%: $(CHECKS_DIR)/flat-%.segments
 # Bus plan from the netlists, the layouts and the flat timing of both modes.
 # The shift mode's timing gives the scan enable's window slack, and the
 # partition's own times at its budgets split each bus at the port.
-CHECKS_BUS_RUN ?= the routed layouts of commit $(shell git rev-parse --short HEAD)
+CHECKS_BUS_RUN ?= the routed layouts of commit $(shell git describe --always --dirty --abbrev=7)
 CHECKS_BUS_TABLE = doc/$(subst scupper,bus_plan_table,$(VARIANT)).rst
 CHECKS_BUS_SEGMENTS = $(foreach run,func-slow func-fast shift-slow shift-fast,$(CHECKS_DIR)/flat-$(run).segments)
 CHECKS_BUS_PINS = $(CHECKS_DIR)/port-clocks-part-slow.txt $(CHECKS_DIR)/port-clocks-part-fast.txt

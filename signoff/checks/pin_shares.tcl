@@ -1,25 +1,10 @@
-# Shared procedures of the checks that split a partition pin's paths
-# between the spine and the partition
-#
-# The split point. A partition input's first cell is its port buffer, whose
-# delay follows the slope that the top's wire delivers, so the split falls
-# at the buffer's output: the spine's share carries the buffer at the real
-# slope, and the partition's is judged from there as in its own sessions.
-# An output's split stays at its driver's output, whose delay the partition
-# bounds by signing off at both ends of its load range.
-#
-# Credit for the clock path that two clock pins share. A timer removes the
-# pessimism of the clock path common to a path's launch and capture: the
-# late and early arrivals there are one and the same edge. The credit is the
-# spread between them at the last pin that both clock paths pass. These
-# procedures give that credit for the registers at the far end of a
-# partition pin's paths and the partition's clk pin. A required time that
-# the timer gives already holds it; an arrival does not. The caller defines
-# give_up.
+# Shares at the partition pins
 
-# Return the pin where a partition input's or output's paths are split:
-# for an input leaf on a buffer or inverter, that cell's output; else the
-# leaf itself.
+# Return the pin where a partition pin's paths are split. An input's port
+# cell, a buffer or the delay cell that hold repair may have put in its
+# place, slows with the slope that the top's wire delivers, so the split
+# falls at that cell's output. An output's stays at its driver, whose load
+# the partition bounds by signing off at both ends of its range.
 proc split_pin {leaf direction} {
   if {$direction ne "input"} {
     return $leaf
@@ -27,7 +12,7 @@ proc split_pin {leaf direction} {
   set cell [get_cells -of_objects $leaf]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength $inputs] == 1 && [llength $outputs] == 1 && [regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+  if {[llength $inputs] == 1 && [llength $outputs] == 1} {
     return $outputs
   }
   return $leaf
@@ -139,9 +124,9 @@ proc clock_spread {name} {
   return [tcl::mathfunc::min {*}$spreads]
 }
 
-# Return the credit for the clock path that two clock pins share: the
-# spread at the shared pin with the latest arrival, which is the last one
-# that both paths pass.
+# Return the credit that the timer gives for the clock path that two clock
+# pins share: the spread between the late and early arrival at the last pin
+# that both paths pass, which is the shared pin with the latest arrival.
 proc shared_clock_credit {first second} {
   set key "[get_full_name $first] [get_full_name $second]"
   if {[info exists ::clock_credit_cache($key)]} {

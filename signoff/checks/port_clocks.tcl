@@ -344,11 +344,10 @@ proc anchor {edges direction check} {
 }
 
 # The shares at a pin may sum to more than the flat slack through it by
-# no more than this, in ps. The partition's own session sees the sharp
-# slope of its constraints' driver at an input, the flat timing the slope
-# of the top's wire, which reaches a little past the port buffer; and each
-# figure takes its worse edge on its own. On the layouts of both variants
-# that left up to 6.2 ps at SS (specification, section Hold budgets).
+# no more than this, in ps. The partition's own session clocks it with the
+# sharp edge of its constraints' driver, while the top drives its clk pin
+# from a small delay buffer with a slower slope, which lengthens the
+# partition's own clock insertion by a few ps in flat timing.
 set sum_tolerance 10.0
 
 # Return the partition instance that holds a cell, or nothing for the spine.
@@ -420,8 +419,8 @@ if {$level eq "part"} {
         set time [boundary $leaf $direction $check]
         set slack [leaf_slack $leaf $check]
         if {$time eq "" || $slack eq ""} {
-          if {$mode eq "func"} {
-            give_up "no $check path through $relative"
+          if {$mode eq "func" || $bus eq "scan"} {
+            give_up "no $mode $check path through $relative"
           }
           lappend times none
           lappend slacks none
@@ -567,8 +566,8 @@ if {$level eq "part"} {
         foreach check $checks budget $times own_slack $slacks {
           set flat_slack [leaf_slack $leaf $check]
           if {$budget eq "none" || $flat_slack eq ""} {
-            if {$mode eq "func"} {
-              give_up "no $check time at $instance/$port"
+            if {$mode eq "func" || $bus eq "scan"} {
+              give_up "no $mode $check time at $instance/$port"
             }
             incr untimed
             continue

@@ -1,4 +1,4 @@
-# Load of each partition output at the top, against the partition's range
+# Partition output loads at the top
 
 source flow/kit.tcl
 set corner $::env(CHECKS_CORNER)
