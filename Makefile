@@ -94,7 +94,8 @@ lanes-part:
 # are newer than the layouts that they judged.
 FAULTS_REPORTS = $(SIGNOFF_DIR)/$(VARIANT)_part/report.json $(SIGNOFF_DIR)/$(VARIANT)/report.json
 faults: $(FAULTS_REPORTS)
-	THREADS=$(THREADS) PYTHON=$(PYTHON) tests/faults/own_checks.sh
+	THREADS=$(THREADS) PYTHON=$(PYTHON) PART_SDC_FILE=$(PART_FUNC_SDC) PART_SHIFT_SDC_FILE=$(PART_SHIFT_SDC) \
+	  tests/faults/own_checks.sh
 
 $(SIGNOFF_DIR)/$(VARIANT)_part/report.json: $(wildcard $(PART_DIR)/6_final.def)
 $(SIGNOFF_DIR)/$(VARIANT)/report.json: $(wildcard $(TOP_DIR)/6_final.def)

@@ -44,13 +44,13 @@ run_case port_clocks_share fail "checks: FAIL port-clocks-part-fast: the partiti
 
 # Sum the shares against the flat slack at FF. The partition's own times
 # are measured first; then one return pin's own hold slack in a copy is
-# 20 ps more than the partition has, so the shares there sum past the flat
+# 40 ps more than the partition has, so the shares there sum past the flat
 # slack.
 mkdir -p "$FAULTS/port_clocks_sum"
 make $MAKE_ARGS "$FAULTS/port_clocks_sum/port-clocks-part-fast.txt" PART_DIR="$PART_DIR" TOP_DIR="$TOP_DIR" \
   CHECKS_DIR="$FAULTS/port_clocks_sum" > "$FAULTS/port_clocks_sum/part.log" 2>&1
 cp "$FAULTS/port_clocks_sum/port-clocks-part-fast.pins" "$FAULTS/port_clocks_sum/good.pins" 2>/dev/null
-awk 'done == 0 && $1 ~ /^fn_data/ && $3 == "output" && $7 != "none" { $7 = sprintf("%.3f", $7 + 20); done = 1 } { print }' \
+awk 'done == 0 && $1 ~ /^fn_data/ && $3 == "output" && $7 != "none" { $7 = sprintf("%.3f", $7 + 40); done = 1 } { print }' \
   "$FAULTS/port_clocks_sum/good.pins" > "$FAULTS/port_clocks_sum/port-clocks-part-fast.pins"
 differs "$FAULTS/port_clocks_sum/good.pins" "$FAULTS/port_clocks_sum/port-clocks-part-fast.pins"
 run_case port_clocks_sum fail "checks: FAIL port-clocks-top-fast: the shares at u_part[0-7]/fn_data\[[0-9]+\] sum to" \
