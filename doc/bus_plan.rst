@@ -84,32 +84,38 @@ with setup at SS and hold at FF, in the functional mode. The flat slack at each 
 split at the pin, by the partition's port budgets (*Scupper-VPC Specification*, section Port
 budgets). The partition's side is timed as its own sign-off times it. A ``-max`` budget counts
 from the late clock arrival at the register that the sign-off command's constraint helper names,
-a ``-min`` budget from its early arrival, and the port has the driver and load that the
-constraints give it. In the block's partition that register's late arrival lies 15.2 ps after
+a ``-min`` budget from its early arrival, the port has the driver that the constraints give
+it, and an output has the lightest load of the constraints' range for hold and the heaviest for
+setup. In the block's partition that register's late arrival lies 15.2 ps after
 the partition's mean at SS, and its early arrival 9.8 ps before it at FF.
 
 The port clock check's partition sessions write the partition's time at the first cell inside
-every bus pin, in ps from the clock at its ``clk`` pin. For an input this is the latest arrival
+every bus pin, in ps from the clock at its ``clk`` pin: after the port buffer of an input, and at
+the driver of an output. For an input this is the latest arrival
 (setup) or earliest arrival (hold) that its budgets allow there, and for an output the earliest
 (setup) or latest (hold) time that they require there. The bus plan places these times on each
 instance at the clock arrival at its ``clk`` pin in flat timing. The early arrival is taken for
 input setup and output hold and the late one otherwise, because the partition's own registers
 then use that edge. The spine's segment is what the flat time at that cell leaves of the
-partition's time, and the partition's segment is the rest of the flat slack, so the two segments
+partition's time, with the credit that the timer gives an input's flat arrival for the clock path
+that the register at the far end and the ``clk`` pin share (a flat required time at an output
+holds it already), and the partition's segment is the rest of the flat slack, so the two segments
 of a pin add up to its flat slack.
 
 Three things follow from this split.
 
-* The wire between the pin and the first cell inside is timed in both sessions alike, so it stays
-  on the partition's side and the split falls at the pin. A real load other than the
-  constraints' 10 fF moves only the partition's segment.
+* The wire between the pin and the first cell inside is timed in both sessions alike. An input's
+  port buffer slows with the slope that the top's wire delivers, which the partition's own
+  session does not see, so its delay falls on the spine's side. An output's driver is signed off
+  at both ends of its load range, so a real load inside the range moves only the partition's
+  segment.
 * The top's clock tree up to each partition's ``clk`` pin, with the spread between its early and
   late arrival, falls on the spine's side. At the partitions' pins this spread is 22.3 to
   23.7 ps at FF and 36.4 to 38.7 ps at SS on the block's top, and 24.5 to 26.2 ps and 38.1 to
   40.9 ps on the derivative's. In the partition's own session it is under 1 ps, the derate on
   the constraints' driving cell.
-* ``make checks-port-clocks`` judges the same spine segments, at both corners, and gives the same
-  figures to within 0.1 ps.
+* ``make checks-port-clocks`` judges the same spine segments, at both corners and in both modes,
+  and sums each pin's two shares against its flat slack.
 
 Segments that lie wholly in the spine, from a top pin or between spine registers, carry the flat
 slack of their own paths, and the segment at the reset pin is the recovery and removal check of

@@ -10,6 +10,10 @@ of release 1.2's status packet and of the ECO stage that took it into the layout
 check of its own patch. Findings 22 to 25 come from the review of release 1.3 and from the
 four-lane derivative's layouts, and findings 26 to 35 from the review of release 1.5's hold budgets
 and of the top's repair against them, and finding 36 from the bus plan of its first sign-off run.
+Findings 37 to 46 come from the finishing review of release 1.5: the spine's share as the timer
+times it, the shares summed against flat slack, the partition outputs at both ends of their load
+range, the scan hops judged between two budgets, and the derivation of the partition-pin hold
+uncertainty on the released sources.
 
 Each row names the test or run that covers the finding and its result in the closing run
 (``runs/08_closing_run.rst``), or, from finding 13 on, in the release run that made the change
@@ -18,7 +22,7 @@ Each row names the test or run that covers the finding and its result in the clo
 Testbench runs are those of the top-level testbench (``tb/scupper_tb.sv``), selected by
 ``+test=NAME``, and run in the ``bench`` check of each sign-off run. Every testbench run compares
 every emitted row with the reference model and checks it against its mask. RTL assertions are armed
-in every testbench run. Rows 29 and 32 are open in part, as their results say.
+in every testbench run. Rows 29 and 32 were open in part until findings 40 and 42 closed them.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +327,7 @@ in every testbench run. Rows 29 and 32 are open in part, as their results say.
        shifted to the budget at 10 fF. Nothing judges the partition's side of a bus at the top's
        real loads yet.
      - flat timing segments on every bus at both corners
-     - open in part: every return segment passes at both corners on commit 42f0cc3's block layouts, but no check compares the partition's output arcs at the top's real loads
+     - closed by finding 40: every return segment passed at both corners on commit 42f0cc3's block layouts, and the partition is now signed off at both ends of the load range that ``make checks-port-loads`` holds the top to
    * - 30
      - The ECO stage repaired on the real views with margins sized for minimums of 0 ps, which
        let a patched return path take up to 40 ps of the partition's hold share unseen.
@@ -346,7 +350,7 @@ in every testbench run. Rows 29 and 32 are open in part, as their results say.
      - Not done. The hops are timed whole by flat shift timing at both corners and by each
        partition's sign-off.
      - flat timing, shift mode, both corners
-     - open: flat shift timing passes at SS (+13.6 ps hold) on commit 42f0cc3's block layouts
+     - closed by finding 42: flat shift timing passed at SS (+13.6 ps hold) on commit 42f0cc3's block layouts, and the port clock check now judges every hop
    * - 33
      - The first derivation of the minimums took its figures from placement estimates and the
        partition's own reading, and argued that the spine's broadcast delay sits on shared
@@ -381,6 +385,125 @@ in every testbench run. Rows 29 and 32 are open in part, as their results say.
        the clock's 10 ps in the block and 35 ps in the derivative, whose spine was up to 29.9 ps
        over its share.
      - ``make checks-bus-plan`` on layouts built with it
-     - block: bus plan passes, spine hold at the partition pins at least +7.0 ps at FF (top at
-       8 threads on a partition built at 7); derivative: port clock check passes at both corners, spine hold at
-       the partition inputs at least +21.4 ps at FF (working build, 7 threads)
+     - block: bus plan passed, spine hold at the partition pins at least +7.0 ps at FF (top at
+       8 threads on a partition built at 7); derivative: port clock check passed at both corners, spine hold at
+       the partition inputs at least +21.4 ps at FF (working build, 7 threads). Superseded by
+       findings 37 and 46: the uncertainty is gone, and the derivative's layouts behind it had
+       read the block's contract views (finding 44)
+   * - 37
+     - The port clock check and the bus plan counted the spine's share at a partition input from
+       the clock at the partition's ``clk`` pin with no credit for the clock path that the
+       launching register and that pin share, which the timer gives. The spine's hold share was
+       judged up to the credit short (6.1 to 22.5 ps at SS on a working block layout), and the
+       top's repair was given extra hold uncertainty to agree with the check.
+     - high
+     - Both count the spine's share of an input with the credit: the spread between the late and
+       early clock at the last pin that the register at the far end and the ``clk`` pin share,
+       the least over the pin's far registers. An output's flat required time holds it already.
+       The test is the sum: at every partition pin the two shares must add up to the flat slack
+       through the pin, at SS and FF, setup and hold, in both modes.
+     - ``make checks-port-clocks`` on the layouts of both variants; fault case
+       ``port_clocks_sum`` (a partition slack 20 ps too high at one pin)
+     - on the record run's layouts (commit c821aea) the port clock check and the bus plan pass in both variants, at both corners and in both modes, with credits of 9.6 to 17.4 ps at FF in the block; on a working layout the credit equalled the timer's own at every pin compared; the sum case fails (seen, 18.5 ps over)
+   * - 38
+     - The sum test found the shares at a partition input up to 45.2 ps over the flat setup slack
+       at SS (``ri_data[422]`` at ``u_part7``, working block layout): the partition's own session
+       times its port buffer with the sharp edge of its constraints' driver, and the top's wire
+       delivers a slope up to ten times slower.
+     - high
+     - Inputs are split after the port buffer in both checks and in flat timing's segments, and
+       the contract's input checks keep the partition's own change over the data pin's slope, so
+       the top's repair pays for a slow slope.
+     - ``make checks-port-clocks`` at both corners and modes
+     - the sums lie between 6.7 ps over and 63.9 ps under the flat slack in the block and 6.2 ps over and 60.4 ps under in the derivative; the five ``scan_in`` pins whose port cells hold repair had made delay cells are split after them since commit 750a07a
+   * - 39
+     - A first version of the credit also added it to an output's share, whose flat required
+       time already holds it: the shares at ``fn_data[63]`` of ``u_part6`` summed to 20.7 ps over
+       the flat hold slack.
+     - medium
+     - The credit is added to arrivals only.
+     - the sum test
+     - outputs' sums lie at or above the flat slack on every later layout
+   * - 40
+     - Partition outputs were signed off at 10 fF while the top loads them with 0.5 to 21 fF
+       (finding 29), and the contract's output arcs kept the partition's slope over load, so the
+       top's repair could spend the partition's own time at a light load.
+     - medium
+     - The partition is signed off at 0.1 fF for its early times and 20 fF for its late times,
+       in both modes and variants; the contract's output arcs are the budget at every load and
+       limit each output to 15 fF; ``make checks-port-loads`` compares every output's load at the
+       top with both ends; ``flow/contract_view.py`` fails on any other load form.
+     - ``make checks-port-loads`` at both corners; fault cases ``port_loads_max``,
+       ``port_loads_min`` and ``contract_load``
+     - both partitions pass sign-off at the range; the tops' loads are 0.51 to 11.00 fF (block) on the record run's layouts; the three cases fail as planted (seen)
+   * - 41
+     - At 30 fF the derivative's partition missed setup by 0.3 ps at the route: the hold repair
+       slowed output paths, whose hold is judged at the lightest load, to within the setup
+       repair's margin, and the heaviest load took the rest.
+     - medium
+     - The range ends at 20 fF; the partition's hold repair keeps the 10 ps setup margin, and its
+       setup repair runs again after it at the global route.
+     - partition sign-off ``slack`` of both variants
+     - partition setup +20.3 ps (block) and +36.9 ps (derivative) at sign-off in the record run
+   * - 42
+     - The scan hops between partitions and the chains' ends were not judged against the
+       ``scan_in`` and ``scan_out`` budgets (finding 32), and the shift mode's maximums (4,000 ps
+       on both) left no time for the wire of a hop: a partition's ``scan_out`` was promised 6,000
+       ps after the edge and the next ``scan_in`` expected by 4,000 ps.
+     - medium
+     - The port clock check judges every hop in the shift mode at both corners between the two
+       budgets, from the first partition's promise and ``clk`` pin to the second's budget and
+       ``clk`` pin, with the credit of the clock path the two pins share, and the chains' ends
+       against the top's pins. The partitions' shift maximums are 6,000 ps on ``scan_out`` and
+       4,500 ps on ``scan_in``, which leaves 500 ps for a hop's wire.
+     - ``make checks-port-clocks`` (shift runs); fault cases ``port_clocks_hop``,
+       ``port_clocks_scan_out`` and ``port_clocks_scan_in``
+     - every hop passes at both corners on the record run's block layouts, the top's part of a hop keeping at least +23.4 ps of hold at FF, the first ``scan_in`` +8.2 ps and the last ``scan_out`` +16.4 ps; the three cases fail with their messages on a working layout (seen)
+   * - 43
+     - ``make faults`` ran its cases ahead of the sign-off reports that two of them read (commit
+       42f0cc3's ``targets_good``).
+     - low
+     - ``make faults`` depends on both levels' sign-off reports and stops where one is missing or
+       older than its layout.
+     - ``make faults`` without the reports
+     - stops with "sign the level off first" (seen)
+   * - 44
+     - The four-lane derivative's top read the block's contract views: the variant's sub-make did
+       not take the contract paths out of the environment, so the derivative's repair met the
+       block's 30 ps input minimum and not its own 40 ps, and a derivative built alone would not
+       have found them. The derivative's 35 ps of extra hold uncertainty (finding 36) was set on
+       such layouts.
+     - high
+     - The contract paths follow the variant like the other views, and the top's make stops if
+       its contract views are not those of its own partition build.
+     - ``make top-final-l4`` after the block's build
+     - the derivative's contract log names ``build/l4/part``; a top given another build's views
+       stops at once (seen)
+   * - 45
+     - The port clock check's shift session times the flops behind the clock gates, counted from
+       the reference register that the constraints' helper picks among the flops that the held
+       gates leave clocked; the partition's own hold there read 1.3 ps short behind ``ri_*``
+       where sign-off found +2.7 ps.
+     - low
+     - In the shift mode the check gives the partition's own slack for the sums and leaves its
+       judgement to sign-off.
+     - partition sign-off ``slack`` in the shift mode
+     - stated in the specification
+   * - 46
+     - With the credit in both checks, the extra hold uncertainty at the partitions' ``clk`` pins
+       (finding 36) had no cause left, and was derived again on layouts of the released sources.
+     - medium
+     - The uncertainty is removed: the repair keeps the clock's own 10 ps at the partitions' ``clk`` pins.
+     - port clock check and bus plan on layouts at ``THREADS=8`` of both variants
+     - passes without it: spine hold at the partition pins at least +3.3 ps (block) and +1.8 ps (derivative) at FF, on layouts at ``THREADS=8`` that the record run of commit c821aea reproduced byte for byte
+   * - 47
+     - The contract's input checks count the budget at the pin from a sharp edge with no driver,
+       while the partition's sign-off and the port clock check count it after the constraints'
+       driving cell. A top that meets the contract exactly is short in the check's hold reading
+       by that cell's delay and the slope it gives: the repair's contract hold at FF read +4.3 ps
+       (block) and +4.8 ps (derivative) where the check found +3.3 ps and +1.8 ps.
+     - medium
+     - Not done. The view session can write each input's driver delay and slope beside the
+       reference register's arrivals, for the contract to count from.
+     - port clock check, functional mode at FF
+     - open: both variants pass on the record run's layouts with the margin that the repair keeps

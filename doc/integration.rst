@@ -327,23 +327,39 @@ ports                                       block            derivative
 ``scan_in`` (earliest change)               15 ps            15 ps
 ``ro_*``, ``pn_*``, ``fn_*``, ``scan_out``  10 ps after the  10 ps after the
 (earliest change, ``-min -10``)             edge             edge
+``scan_in`` in the shift mode (latest)      4,500 ps         4,500 ps
+``scan_out`` in the shift mode (ready by)   4,000 ps         4,000 ps
+load on each output                         0.1 to 20 fF     0.1 to 20 fF
 ==========================================  ===============  ===============
 
 If you drive or capture a partition from other logic, your side must keep these: deliver no input
-earlier than its minimum after the reference register's early clock edge, and hold no capture
-register beyond the partition's earliest output change. The port clock check
-(``make checks-port-clocks``) judges both sides of every bus at both corners on flat timing.
+earlier than its minimum after the reference register's early clock edge, hold no capture
+register beyond the partition's earliest output change, and load each output with no less than
+0.1 fF and no more than 20 fF of wire and pins. The partition is signed off at both ends of that
+range, its early times at the lightest load and its late times at the heaviest, so any load in
+between keeps its budgets. In the shift mode the maximums split each cycle of a chain: a
+partition's ``scan_out`` is ready 4,000 ps after the edge and the next partition takes its
+``scan_in`` up to 4,500 ps after it, which leaves 500 ps for the wire between them.
+
+The budgets assume that your timer removes the pessimism of the clock path that a path's launch
+and capture registers share (clock reconvergence pessimism removal), as the sign-off timer does:
+the spine's share of a bus counts from the clock at the partition's ``clk`` pin, less the spread
+between the late and early clock at the last pin that the spine's register and that ``clk`` pin
+share. Without that credit a bus input at FF can be short by that spread, up to 17.4 ps in the
+block and 21.7 ps in the derivative on the layouts of the record run of commit c821aea. The port clock check (``make checks-port-clocks``) judges both sides of every bus and
+scan hop at both corners and in both modes on flat timing, with that credit, and sums the two
+shares at every partition pin against the flat slack there. ``make checks-port-loads`` compares
+every output's load at the top with the range.
 
 The top's layout repair does not read the partition's real timing view, whose arcs carry the
 partition's own slack behind each pin. The partition's view session writes the reference
 register's early and late arrival beside each view (``scupper_part_<corner>.reference``), and
 ``flow/contract_view.py`` writes a copy of the view whose port arcs are the budgets, in the
-sign-off timer's reading, with the partition's own clock insertion, pin loads and output slopes.
-The top's repair stages and the ECO stage load these copies in corners of their own beside the
-real views, so that the repair meets each budget. The top's hold repair also keeps extra hold
-uncertainty at the partitions' clock pins (20 ps in the block, 35 ps in the derivative), for the shared clock path that the timer
-credits and the port clock check does not. The clock tree, the stage reports, sign-off and the
-hand-off read the real views.
+sign-off timer's reading, with the partition's own clock insertion, pin loads and output slopes,
+and a limit of 15 fF on the load of each output, so that the top's repair buffers a longer net
+and every load stays 5 fF inside the partition's range. The top's repair stages and the ECO stage
+load these copies in corners of their own beside the real views, so that the repair meets each
+budget. The clock tree, the stage reports, sign-off and the hand-off read the real views.
 The copies are built in the build folder and are not handed off: rebuild them from the views with
 ``make part-contracts`` if you repair the top again.
 

@@ -621,12 +621,17 @@ clock arrival from the ``clk`` port (``scupper_part_<corner>.reference``), and
 budgets, counted as the sign-off timer counts them, a maximum from the late arrival and a minimum
 from the early one.
 
-* The setup and hold checks of an input become constants, so that the top's check, with its own
-  clock uncertainty, asks exactly the latest and earliest arrival of the budget.
-* The clock-to-output arcs of an output keep the slopes of the partition's own tables over clock
-  slew and load, shifted so that at the partition's own load (10 fF) and an ideal clock edge they
-  equal the latest and earliest required time of the budget, divided by the top's cell derates,
-  which the top applies to these arcs.
+* The setup and hold checks of an input are the budget at a sharp edge on the data pin, so that
+  the top's check, with its own clock uncertainty, asks the latest and earliest arrival of the
+  budget. Each keeps the partition's own change over the data pin's transition: the port buffer
+  behind the pin slows with the slope that the top's wire delivers, and that time falls on the
+  spine's side.
+* The clock-to-output arcs of an output are the latest and earliest required time of the
+  budget, divided by the top's cell derates, which the top applies to these arcs, at every load.
+  The partition is signed off at both ends of its load range (section Output loads), so at any
+  load in it the output keeps its budget; what it has in hand at a lighter load is its own.
+* Each output's load is limited to 15 fF, so that the top's repair buffers a longer net and
+  every load keeps 5 fF inside the range.
 
 The ``clk`` insertion tables and pin loads are the partition's own. The copies are built beside
 the views and are not kept.
@@ -638,16 +643,10 @@ budgets. The clock tree is built in a session of its own before any repair and r
 views alone, and the stage reports give the real corners' slack with the contract corners' worst
 setup and hold beside it. Sign-off, flat timing and the hand-off read the real views. The repair
 keeps its own margins of 10 ps for setup and 5 ps for hold for the difference between its
-estimated wires and the extracted ones. One more margin stays at the partition pins, for hold
-only. The port clock check and the bus plan judge the spine's hold share at a partition input
-from the late clock arrival at the instance's ``clk`` pin, while the timer credits the clock
-path that the spine's register and the partition share. With the contract alone, the repair's
-own figures showed at least +5 ps at every partition pin on the layouts of commit 42f0cc3, and
-the bus plan found the spine 12.0 ps short on ``ri_*`` at ``u_part3`` and 12.5 ps on ``sb_*`` at
-``u_part6``. The hold repair therefore gives the partitions' clock pins 20 ps of hold uncertainty
-beyond the clock's 10 ps in the block, where the bus plan then passed with at least +7.0 ps,
-and 35 ps in the derivative, whose spine was up to 29.9 ps over its share at FF on its longer
-clock path to the partitions. No margin is kept at the registers that capture the return buses.
+estimated wires and the extracted ones, and no margin of its own at the partition pins. The
+timer credits the clock path that the spine's register and the partition's ``clk`` pin share,
+and the port clock check and the bus plan give the spine's share the same credit (section Shares
+at the partition pins).
 
 Both repairs leave the nets of the OR merge that carry more than one partition as they are, so
 that hold delay for a near pair goes on its own branch and the far pairs do not pay for it. The
@@ -656,6 +655,83 @@ setup repair is held alike, because it also mends hold.
 Hold repair pads no end that already meets its margin. With padding, the repair had put 9,437
 delay cells on the block's top for 408 failing ends at the global route, and 795 on a partition
 for 7.
+
+Output loads
+^^^^^^^^^^^^
+
+The partition is signed off with 0.1 to 20 fF on each output: its constraints set the lightest
+load for the early times (hold) and the heaviest for the late ones (setup), so that every load in
+between keeps the budgets. Signed off at one load of 10 fF, an output at the top's 25 fF arrived
+up to 49 ps later at SS, and one at 0.2 fF changed earlier at FF than the promise allowed for.
+Without a limit the top's layouts gave the partitions' outputs 0.5 to 21 fF. The contract views
+limit each output to 15 fF, and ``make checks-port-loads`` compares the load on every partition
+output at the top, wire and pins from the extracted parasitics, with both ends of the range at
+both corners. On the layouts of the record run of commit c821aea the block's outputs carried 0.51
+to 11.00 fF.
+
+The partition's repair then meets both ends: an output's path must be slow enough at FF with
+0.1 fF for its hold promise and fast enough at SS with 20 fF for its setup budget. With 30 fF the
+derivative's partition missed setup by 0.3 ps at the route, because the hold repair had slowed
+output paths that the setup repair had left with just their margin. The partition's hold repair
+therefore keeps the 10 ps setup margin, and its setup repair runs again after it at the global
+route.
+
+Shares at the partition pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port clock check (``make checks-port-clocks``) and the bus plan split each path through a
+partition pin into the spine's share and the partition's, at both corners and, in the port clock
+check, in both modes.
+
+* The partition's share is judged from its own ``clk`` pin, in its own session at its budgets:
+  the worst slack of its paths through the pin.
+* The spine's share is the flat time at the same pin against the partition's own time there,
+  both counted from the clock at the instance's ``clk`` pin: the early arrival where the spine's
+  side is late (input setup, output hold) and the late one otherwise. A flat arrival at an input
+  gets the credit that the timer gives for the clock path common to the launching register and
+  the ``clk`` pin: the spread between the late and early clock at the last pin that both pass.
+  Where a pin's paths start at several registers, the least credit counts. A flat required time
+  at an output holds that credit already.
+* An input is split after its port cell (its buffer, or a delay cell that hold repair put in
+  its place), whose delay follows the slope that the top's wire delivers. Split at the pin, the shares summed to up to 45.2 ps more than the flat setup slack
+  at SS, on the block's ``ri_data[422]`` at ``u_part7``, because the partition's own session
+  times its port buffer with the sharp edge of its constraints' driver.
+* A scan hop from one partition's ``scan_out`` to the next one's ``scan_in`` has no spine
+  register, and its flat arrival holds the first partition's real output time. The top's part
+  of the hop is judged between the two budgets: the first partition's promise at its driver,
+  from its own ``clk`` pin arrival, plus the top's wire to the second's port buffer, against the
+  second's budget there, with the credit for the clock path that the two ``clk`` pins share. The
+  chains' first ``scan_in``, which the top's ``scan_in`` pins drive, and last ``scan_out``, which
+  feeds the spine's scan flops, are judged like the buses. In the shift mode the partition's
+  maximums split each cycle at a hop: ``scan_out`` is ready 4,000 ps after the edge and
+  ``scan_in`` is taken up to 4,500 ps after it, which leaves 500 ps for the wire between, and
+  500 ps from the top's ``scan_in`` pins (4,000 ps outside) to the first partition.
+
+The two shares are summed at every partition pin and compared with the slack of flat timing with
+extracted parasitics through that pin, at SS and FF, for setup and hold, in both modes; at a hop
+the sum holds both partitions' shares and the top's part. The check fails where the sum exceeds
+the flat slack by more than 10 ps. Two things keep the sum from the flat slack exactly. An
+output's own slack is judged at an end of the load range, while the top's real load lies inside
+it, so the sum is below the flat slack there. And the top drives each partition's ``clk`` pin
+from a small delay buffer, whose slope (63 ps at SS on ``u_part0`` of a working block layout)
+is slower than the sharp edge of the constraints' driver that the partition is signed off with,
+so the partition's own clock insertion is a few ps longer in flat timing, which moves its hold
+and setup a little against the sum. On the layouts of the record run of commit c821aea the sums
+lay between 6.7 ps over and 63.9 ps under the flat slack in the block, and between 6.2 ps over
+and 60.4 ps under in the derivative, the most over at SS hold on bus inputs.
+
+The credit is the only one that the split gives, and an integrator's timer must give it too: a
+timer without clock reconvergence pessimism removal sees each bus input short by its credit,
+9.6 to 17.4 ps at FF and 15.5 to 27.4 ps at SS in the block, and 10.6 to 21.7 ps and 17.8 to
+34.7 ps in the derivative, on the layouts of the record run of commit c821aea.
+
+In the shift mode the check's sessions hold the scan enable at the scan flops and leave the clock
+gates' test enables free, so that the flops behind the gates are timed. The partition's own
+session then counts its budgets from the reference register that the constraints' helper picks
+among the flops that the gates' held test enables leave clocked, which sign-off's reading of the
+shift mode does not, and its own hold there read up to 1.3 ps short behind ``ri_*`` on one
+layout where sign-off found the partition's hold at +2.7 ps. The check gives the partition's own
+shift-mode slack for the sums and leaves its judgement to sign-off.
 
 One set serves all eight placements and both orientations for three reasons.
 

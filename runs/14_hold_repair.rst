@@ -275,6 +275,118 @@ from 223.19 to 221.69 mW.
 Run times, from the clean clone at 8 threads each, side by side: the partitions' sign-off
 finished in about 20 minutes, the tops' in about 50, and the own checks after them.
 
+The finishing changes
+---------------------
+
+The first sign-off run left the partition-pin hold uncertainty as the answer to a check that
+disagreed with the timer. The finishing work took the checks to the timer's reading and judged
+each step on layouts of both variants at ``THREADS=8`` (working builds of the sources as they
+stood, each named by what it tested).
+
+The spine's share with the timer's credit
+  The port clock check and the bus plan now give a flat arrival at a partition input the credit
+  for the clock path that its launching register and the partition's ``clk`` pin share, found
+  by walking both clock paths to the last pin they share; on a working block layout it matched
+  the timer's own clock reconvergence pessimism removal at every pin compared (6.09 ps at the
+  tree's first branch, 10.63 to 15.45 ps deeper). The check now also runs in the shift mode and
+  sums the two shares at every partition pin against the flat slack through it.
+
+What the sums found
+  The first sums were up to 45.2 ps over the flat setup slack at SS (block, ``ri_data[422]`` at
+  ``u_part7``): the partition's own session times its port buffer behind a sharp edge, and the
+  top's wire gives a slope up to ten times slower (74.8 ps through the buffer against about
+  35 ps). Inputs are now split after their port buffer, and the contract's input checks keep the
+  partition's own change over the data slope so that the top's repair pays for it. Outputs'
+  sums were 20.7 ps over at FF until the credit was left off their flat required times, which
+  hold it already. The derivative's sums at SS were then within -6.2 to +53 ps, the excess being
+  the partitions' own time in hand at lighter loads and at pins that reach several registers.
+
+Output loads
+  Signed off at 0.1 to 30 fF, the derivative's partition missed setup by 0.3 ps at the route and
+  the block's kept 3.1 ps at 25 fF: the hold repair, which judges an output at 0.1 fF, had slowed
+  output paths that the setup repair had left at its margin. With the contract limiting each
+  output to 20 fF, the tops' heaviest loads were 17.0 fF (derivative) and 21.2 fF before the
+  limit (block). The range is 0.1 to 20 fF, the contract limits each output to 15 fF, the
+  partition's hold repair keeps the setup margin, and setup is repaired again after hold; the
+  block's partition went from -1.5 ps to +9.0 ps at the route.
+
+The derivative's contract views
+  Both earlier derivative tops of this release, the sign-off run's included, had been repaired
+  against the block's contract views: the variant's sub-make kept the block's contract paths
+  from the environment. The derivative's 29.9 ps shortfall and its 35 ps of uncertainty came
+  from those layouts.
+
+The partition-pin hold uncertainty
+  On layouts of the finished sources with the uncertainty at the clock's own 10 ps, the port
+  clock check and the bus plan passed in both variants: the spine's hold at the partition pins
+  was at least +3.3 ps in the block and +1.8 ps in the derivative at FF. The uncertainty is
+  gone.
+
+The record run of commit c821aea
+--------------------------------
+
+A clean clone of commit c821aea with an empty build folder ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` and ``make signoff-l4 THREADS=8 SIGNOFF_FLAGS=--record`` side by side.
+Its layouts are byte for byte those of the working builds above (same DEF checksums at all four
+levels), so the derivation of the partition-pin hold uncertainty stands on them. All four levels
+gave SIGNOFF PASS with the cell-area and power goals passing::
+
+   SIGNOFF PASS scupper_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scupper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS scupper_l4_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scupper_l4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` and ``eco/base.md5`` were renewed from it, and ``make eco-test`` passed on
+the block's layouts in 601 s. The clone was then moved to commit a7e32ec, whose changes are to
+the own checks and fault cases alone, before the own checks ran. OWN_CHECKS
+
+Before and after, each level, release 1.4 (548f3e6) against the record run of commit c821aea,
+from the sign-off reports and the hold trace:
+
+==========================  =============  =============  =============  =============
+figure                      block          block top      derivative     derivative
+                            partition                     partition      top
+==========================  =============  =============  =============  =============
+hold cells                  3,330 / 211    19,589 /       4,071 / 93     19,569 /
+                                           2,101                         2,279
+hold cell area (um2)        206.5 / 14.1   1,307.1 /      263.3 / 6.2    1,290.0 /
+                                           170.7                         175.4
+cell area (um2)             4,646.2 /      7,423.7 /      5,887.8 /      7,548.9 /
+                            4,456.3        6,472.7        5,633.6        6,597.0
+placed cells                29,058 /       58,005 /       37,109 /       59,150 /
+                            25,786         43,262         32,939         44,755
+setup at SS (ps)            +35.2 / +20.3  +38.4 / +30.0  +30.5 / +36.9  +32.2 / +30.7
+hold at FF (ps)             +5.8 / +2.7    +8.8 / +4.4    +4.8 / +2.7    +9.2 / +2.6
+power (mW)                  20.69 / 20.83  194.00 /       23.42 / 23.55  223.19 /
+                                           195.01                        223.66
+static IR drop              0.49% / 0.49%  1.59% / 1.68%  0.47% / 0.47%  1.80% / 1.77%
+==========================  =============  =============  =============  =============
+
+Over the whole block, eight partitions and the top, that is 46,229 hold cells in release 1.4
+against 3,789 here, and 52,137 against 3,023 in the derivative. Hold cells by class at the
+record run's layouts (``make hold-trace-part``, ``hold-trace-top`` and their ``-l4`` twins):
+
+=====================  ==========  ==========  ==========  ==========
+class                  block       block top   derivative  derivative
+                       partition               partition   top
+=====================  ==========  ==========  ==========  ==========
+scan shift             31          176         43          155
+return buses           n/a         166         n/a         261
+broadcasts             n/a         5           n/a         43
+memory inputs          0           0           44          0
+top inputs             n/a         1,024       n/a         1,167
+other functional       180         730         6           651
+=====================  ==========  ==========  ==========  ==========
+
+The block's partition has 166 more hold cells than in the run of commit 42f0cc3: 78 sit on
+output paths, whose hold is now judged at the lightest load of the range, and 64 on the row
+intake's write data. The top's ``in_data`` inputs keep the most cells, behind their locked
+minimum of 0 ps. The partitions' setup fell (block +37.2 to +20.3 ps), because an output is now
+timed at 20 fF; the block's top kept +30.0 ps, still on the update engine's own paths.
+
+Run times at 8 threads, side by side: each partition's sign-off about 25 minutes, each top's
+about 80 minutes with the other variant's run beside it, and the own checks after them.
+
 CI
 --
 

@@ -375,3 +375,26 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 6,574.5 (block spine), 6,471.2 (derivative spine)
      - ``14_hold_repair.rst``
+   * - 35
+     - finishing work on working builds at 8 threads: the checks' clock path credit, the split
+       after the input port cell, the shift mode and scan hops, the load range (30, 25 and 20 fF),
+       the contract's constant output arcs, and the partition-pin hold uncertainty removed
+     - route, own checks
+     - +9.0 (block partition), +27.0 (derivative partition), flow's own
+     - 0
+     - spine at the partition pins +3.3 (block), +1.8 (derivative), bus plan
+     - 0
+     - 0
+     - partition loads 0.49 to 12.3 fF at the block's top
+     - ``14_hold_repair.rst``
+   * - 36
+     - commit c821aea from a clean clone: ``make signoff`` and ``make signoff-l4`` with
+       ``--record``, ``make eco-test``, ``make faults``
+     - sign-off (SIGNOFF PASS at all four levels)
+     - +30.0 (block), +30.7 (derivative)
+     - 0
+     - +4.4 (block), +2.6 (derivative)
+     - 0
+     - 0
+     - 6,472.7 (block spine), 6,597.0 (derivative spine)
+     - ``14_hold_repair.rst``
