@@ -22,11 +22,12 @@ TOP_PART_CONTRACT_LIB ?= $(PART_DIR)/contract/scupper_part_slow.lib
 TOP_PART_CONTRACT_FAST_LIB ?= $(PART_DIR)/contract/scupper_part_fast.lib
 TOP_PART_CONTRACTS = $(TOP_PART_CONTRACT_LIB) $(TOP_PART_CONTRACT_FAST_LIB)
 
-# The contract views hold the variant's own budgets: a top that read another
-# partition build's would be repaired against the wrong ones.
-ifneq ($(filter-out $(PART_DIR)/contract/%,$(TOP_PART_CONTRACTS)),)
-$(error the contract views $(TOP_PART_CONTRACTS) are not those of $(PART_DIR))
-endif
+# The contract views hold the variant's own budgets: a repair stage that
+# read another partition build's would meet the wrong ones. The check runs
+# in the repair stages alone, so that a make given another PART_DIR for a
+# check of its own still runs.
+top_contracts_own = $(if $(filter-out $(PART_DIR)/contract/%,$(TOP_PART_CONTRACTS)),\
+  { echo "top: FAIL the contract views $(TOP_PART_CONTRACTS) are not those of $(PART_DIR)"; exit 1; },true)
 TOP_PART_GDS ?= $(PART_DIR)/6_final.gds
 
 # settings in the layout tool's own commands
@@ -140,18 +141,21 @@ $(TOP_DIR)/4_0_tree.odb: $(TOP_DIR)/stamps/4_0_tree $(TOP_DIR)/3_2_legal.odb
 # repair at both corners against the partitions' budgets
 $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/4_1_cts $(TOP_DIR)/4_0_tree.odb
 	@echo "top: timing repair after the tree"
+	@$(top_contracts_own)
 	@$(call layout_stage,flow/top/cts_repair.tcl,$(TOP_LOGS)/4_1_cts.log)
 	@cat $(TOP_REPORTS)/4_1_cts_figures.rpt
 
 # global route and repair, failing on overflow
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/5_1_grt $(TOP_DIR)/4_1_cts.odb
 	@echo "top: global route and repair"
+	@$(top_contracts_own)
 	@$(call layout_stage,flow/top/global_route.tcl,$(TOP_LOGS)/5_1_grt.log)
 	@cat $(TOP_REPORTS)/5_1_grt_figures.rpt
 
 # detailed route, fill and checks
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route $(TOP_DIR)/5_1_grt.odb
 	@echo "top: detailed route"
+	@$(top_contracts_own)
 	@$(call layout_stage,flow/top/route.tcl,$(TOP_LOGS)/5_2_route.log)
 	@cat $(TOP_REPORTS)/5_2_route_figures.rpt
 
