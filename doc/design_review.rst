@@ -435,7 +435,7 @@ in every testbench run. Rows 29 and 32 were open in part until findings 40 and 4
        top with both ends; ``flow/contract_view.py`` fails on any other load form.
      - ``make checks-port-loads`` at both corners; fault cases ``port_loads_max``,
        ``port_loads_min`` and ``contract_load``
-     - both partitions pass sign-off at the range; the tops' loads are 0.51 to 11.00 fF (block) on the record run's layouts; the three cases fail as planted (seen)
+     - both partitions pass sign-off at the range; the tops' loads are 0.51 to 11.00 fF (block) and 0.50 to 11.75 fF (derivative) on the record run's layouts; the three cases fail as planted (seen)
    * - 41
      - At 30 fF the derivative's partition missed setup by 0.3 ps at the route: the hold repair
        slowed output paths, whose hold is judged at the lightest load, to within the setup

@@ -666,8 +666,8 @@ up to 49 ps later at SS, and one at 0.2 fF changed earlier at FF than the promis
 Without a limit the top's layouts gave the partitions' outputs 0.5 to 21 fF. The contract views
 limit each output to 15 fF, and ``make checks-port-loads`` compares the load on every partition
 output at the top, wire and pins from the extracted parasitics, with both ends of the range at
-both corners. On the layouts of the record run of commit c821aea the block's outputs carried 0.51
-to 11.00 fF.
+both corners. On the layouts of the record run of commit c821aea the outputs carried 0.51 to
+11.00 fF in the block and 0.50 to 11.75 fF in the derivative.
 
 The partition's repair then meets both ends: an output's path must be slow enough at FF with
 0.1 fF for its hold promise and fast enough at SS with 20 fF for its setup budget. With 30 fF the

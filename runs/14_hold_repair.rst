@@ -338,7 +338,16 @@ gave SIGNOFF PASS with the cell-area and power goals passing::
 
 ``runs/signoff.csv`` and ``eco/base.md5`` were renewed from it, and ``make eco-test`` passed on
 the block's layouts in 601 s. The clone was then moved to commit a7e32ec, whose changes are to
-the own checks and fault cases alone, before the own checks ran. OWN_CHECKS
+the own checks and fault cases alone, before the own checks ran. In the block every own check passed: the scan shift
+through all 8 chains of both levels, flat timing in both modes at both corners (functional setup
++17.5 ps at SS, hold +4.3 ps at FF), the bus plan, the port clock check at both levels, modes
+and corners, the port loads (0.51 to 11.00 fF against 0.1 to 20 fF), the targets with SLVT
+shares of 10.3% in the partition, 21.7% in the spine and 12.3% overall, the four-state run and
+the egress runs (``runs/reports/own_checks_c821aea_block.txt``). In the derivative every own
+check passed as well: flat timing setup +21.4 ps at SS and hold +3.7 ps at FF, the spine's hold
+at the partition pins at least +1.8 ps at FF, loads of 0.50 to 11.75 fF, and SLVT shares of
+12.2%, 24.0% and 13.9% (``runs/reports/own_checks_c821aea_l4.txt``). Both ``make signoff`` runs
+ended with exit status 0.
 
 Before and after, each level, release 1.4 (548f3e6) against the record run of commit c821aea,
 from the sign-off reports and the hold trace:
