@@ -404,7 +404,7 @@ in every testbench run. Rows 29 and 32 were open in part until findings 40 and 4
        through the pin, at SS and FF, setup and hold, in both modes.
      - ``make checks-port-clocks`` on the layouts of both variants; fault case
        ``port_clocks_sum`` (a partition slack 20 ps too high at one pin)
-     - on the record run's layouts (commit c821aea) the port clock check and the bus plan pass in both variants, at both corners and in both modes, with credits of 9.6 to 17.4 ps at FF in the block; on a working layout the credit equalled the timer's own at every pin compared; the sum case fails (seen, 18.5 ps over)
+     - on the record run's layouts (commit c821aea) the port clock check and the bus plan pass in both variants, at both corners and in both modes, with credits of 9.6 to 17.4 ps at FF in the block; on a working layout the credit equalled the timer's own at every pin compared; the sum case fails in the record run's ``make faults`` (38.5 ps over)
    * - 38
      - The sum test found the shares at a partition input up to 45.2 ps over the flat setup slack
        at SS (``ri_data[422]`` at ``u_part7``, working block layout): the partition's own session
@@ -474,11 +474,13 @@ in every testbench run. Rows 29 and 32 were open in part until findings 40 and 4
        have found them. The derivative's 35 ps of extra hold uncertainty (finding 36) was set on
        such layouts.
      - high
-     - The contract paths follow the variant like the other views, and the top's make stops if
-       its contract views are not those of its own partition build.
+     - The contract paths follow the variant like the other views, and the top's repair stages
+       stop if their contract views are not those of their own partition build.
      - ``make top-final-l4`` after the block's build
-     - the derivative's contract log names ``build/l4/part``; a top given another build's views
-       stops at once (seen)
+     - the derivative's contract log names ``build/l4/part``; a repair stage given another
+       build's views stops (seen). A first version stopped at parse time, which also stopped the
+       makes that four fault cases run with a PART_DIR of their own; it now runs in the repair
+       stages alone
    * - 45
      - The port clock check's shift session times the flops behind the clock gates, counted from
        the reference register that the constraints' helper picks among the flops that the held

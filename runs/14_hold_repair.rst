@@ -337,7 +337,14 @@ gave SIGNOFF PASS with the cell-area and power goals passing::
    SIGNOFF PASS scupper_l4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``runs/signoff.csv`` and ``eco/base.md5`` were renewed from it, and ``make eco-test`` passed on
-the block's layouts in 601 s. The clone was then moved to commit a7e32ec, whose changes are to
+the block's layouts in 601 s. ``make faults`` gave 44 passed and 4 failed. The four
+(``part_good``, ``part_pin``, ``part_chain``, ``placed_view``) never reached their checks: the
+new make-time test that a top reads its own partition build's contract views stopped each
+case's make, which sets a PART_DIR of its own while the contract paths came from the parent's
+environment. The test now runs in the top's repair stages alone (commit fc8c431), and the four
+cases' commands, run again by hand on the same copies, gave the expected pass and three
+failures with their messages. The new cases all behaved as planted, among them the sum (38.5 ps
+over the flat hold slack), the scan hop, chain ends and both load ends. The clone was then moved to commit a7e32ec, whose changes are to
 the own checks and fault cases alone, before the own checks ran. In the block every own check passed: the scan shift
 through all 8 chains of both levels, flat timing in both modes at both corners (functional setup
 +17.5 ps at SS, hold +4.3 ps at FF), the bus plan, the port clock check at both levels, modes
