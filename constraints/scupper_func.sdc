@@ -42,8 +42,16 @@ set_input_delay {*}$outside -min 0 [get_ports out_ready]
 set_output_delay {*}$outside -max 470 [get_ports {out_valid out_first out_data* err_sync}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_first out_data* err_sync}]
 
-# reset and scan
-set_input_delay {*}$outside -max 425 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+# reset
+# rst_n is asynchronous and reaches only the clear pins of the two
+# synchronizer flops, where the budget of every functional port is timed as
+# recovery and removal. Every other register takes the assertion from the
+# reset tree's trunk register, the only one that samples the synchronizer.
+set_input_delay {*}$outside -max 425 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan
+set_input_delay {*}$outside -max 425 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -10,15 +10,16 @@ of release 1.2's status packet and of the ECO stage that took it into the layout
 check of its own patch. Findings 22 to 25 come from the review of release 1.3 and from the
 four-lane derivative's layouts, and findings 26 to 35 from the review of release 1.5's hold budgets
 and of the top's repair against them, and finding 36 from the bus plan of its first sign-off run.
-Findings 37 to 46 come from the finishing review of release 1.5: the spine's share as the timer
+Findings 37 to 47 come from the finishing review of release 1.5: the spine's share as the timer
 times it, the shares summed against flat slack, the partition outputs at both ends of their load
 range, the scan hops judged between two budgets, and the derivation of the partition-pin hold
-uncertainty on the released sources.
+uncertainty on the released sources. Finding 48 comes from a review of the reset's assertion at
+the top's ports.
 
 Each row names the test or run that covers the finding and its result in the closing run
 (``runs/08_closing_run.rst``), or, from finding 13 on, in the release run that made the change
 (``runs/10_release_1_2.rst``, ``runs/12_release_1_3.rst``, ``runs/13_four_lane_derivative.rst``,
-``runs/14_hold_repair.rst``).
+``runs/14_hold_repair.rst``, ``runs/15_reset_ports.rst``).
 Testbench runs are those of the top-level testbench (``tb/scupper_tb.sv``), selected by
 ``+test=NAME``, and run in the ``bench`` check of each sign-off run. Every testbench run compares
 every emitted row with the reference model and checks it against its mask. RTL assertions are armed
@@ -509,3 +510,18 @@ in every testbench run. Rows 29 and 32 were open in part until findings 40 and 4
        reference register's arrivals, for the contract to count from.
      - port clock check, functional mode at FF
      - open: both variants pass on the record run's layouts with the margin that the repair keeps
+   * - 48
+     - ``rst_n`` falls 20 ps before edge k. The synchronizer clears at once, and its output went as
+       plain data into the reset terms of the flops behind ``in_ready``, ``out_valid``,
+       ``out_first`` and ``err_sync``, so it changed inside their setup window. At edge k each could
+       keep its value or go metastable, and a neighbour sampling the port at edge k + 1 could see
+       an unresolved value.
+     - high
+     - Only the reset tree's trunk register samples the synchronizer. The four port flops take
+       their reset from the trunk register and fall at the second edge after ``rst_n`` falls, one
+       edge before the units behind the ports are reset. The reset crossing lists three stages.
+     - testbench checks the four outputs low from the second edge of a reset; sign-off
+       ``crossings``
+     - fixed. A zero-delay testbench cannot show the window, so the bench passed 15 of 15 runs
+       before the mend and after it. ``crossings`` passed with three stages on working layouts of
+       both variants at ``THREADS=8`` (``runs/15_reset_ports.rst``)

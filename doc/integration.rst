@@ -229,8 +229,11 @@ Reset
 ``rst_n`` is active low and may fall and rise at any time. It asserts the two-flop synchronizer
 in the spine at once, and the synchronizer releases on the second rising edge after ``rst_n``
 rises. The synchronized reset then passes two registers in the spine and one in each partition,
-so all eight partitions leave reset in the same cycle, one cycle after the spine's units. Every
-flop but the two synchronizer flops has a synchronous reset.
+so all eight partitions leave reset in the same cycle, one cycle after the spine's units. Only the
+first of those registers samples the synchronizer's output, and the flops behind ``in_ready``,
+``out_valid``, ``out_first`` and ``err_sync`` take their reset from it, so they fall one edge
+before the units behind the ports are reset. Every flop but the two synchronizer flops has a
+synchronous reset.
 
 You must hold ``rst_n`` low for at least 8 cycles of a running ``clk`` (RESET_MIN_CYCLES), which
 covers a reset tree of up to 7 registered stages. Here the tree has 3. In the shift mode you must
@@ -239,18 +242,18 @@ hold ``rst_n`` high.
 ===============================  =====================================  ==============================
 port                             during reset                           first cycle after reset
 ===============================  =====================================  ==============================
-``in_ready``                     low from the first rising edge after   low, and it stays low until
+``in_ready``                     low from the second rising edge after  low, and it stays low until
                                  ``rst_n`` falls                        the mask fill ends at least
                                                                         64 cycles later
 ``in_valid``, ``in_kind``,       ignored, since ``in_ready`` is low     ignored
 ``in_first``, ``in_data``
-``out_valid``, ``out_first``     low from the first rising edge after   low until the first row of
+``out_valid``, ``out_first``     low from the second rising edge after  low until the first row of
                                  ``rst_n`` falls                        the first block leaves
 ``out_data``                     not reset, valid only with             the same
                                  ``out_valid``
 ``out_ready``                    ignored                                ignored while ``out_valid``
                                                                         is low
-``err_sync``                     low from the first rising edge after   low
+``err_sync``                     low from the second rising edge after  low
                                  ``rst_n`` falls
 ``scan_out``                     follows the last flop of each chain    the same
 ===============================  =====================================  ==============================

@@ -418,6 +418,10 @@ Reset
 
 ``rst_n`` is asynchronous at the top pin. It passes a two-flop synchronizer that asserts at once
 and releases on the second edge, and then a registered tree of equal depth to every partition.
+The synchronizer's output can fall inside a setup window, so only the tree's first register
+samples it. The flops behind ``in_ready``, ``out_valid``, ``out_first`` and ``err_sync`` take
+their reset from that register and fall at the second rising edge after ``rst_n`` falls, one edge
+before the units behind the ports are reset.
 Every other flop has a synchronous reset, because the kit's scan flops have no asynchronous
 reset. Wide data registers whose valid bit is reset need no reset of their own.
 

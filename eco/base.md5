@@ -4,5 +4,5 @@
 76705652d514247434ff0b7012eef8f0  build/part/scupper_part_slow.lib
 f6083f4f668a13f3df8c30968ed9bfd1  build/part/scupper_part_fast.lib
 4ecfc28769a59dc13a99baff970132d2  build/part/scupper_part_typical.lib
-0261b22896a867f16185f3b026069738  build/top/1_synth.v
-eae48cf544d259e725a250e895f83bae  build/top/6_final.def
+fdc0ac048cfaf4182b7525c9bbec5004  build/top/1_synth.v
+baffc5d5c4c93c0ca0743a92c353f9ee  build/top/6_final.def

@@ -5,7 +5,7 @@ module reset_tree
 (
   input  logic             clk,
   input  logic             rst_n,
-  output logic             sync_rst_n,
+  output logic             port_rst_n,
   output logic [PARTS-1:0] part_rst_n,
   output logic             ingress_rst_n,
   output logic             decoder_rst_n,
@@ -13,6 +13,7 @@ module reset_tree
   output logic             egress_rst_n
 );
 
+  logic sync_rst_n;
   logic trunk_rst_n;
 
   // synchronize the pin
@@ -22,12 +23,17 @@ module reset_tree
     .rst_n_out (sync_rst_n)
   );
 
-  // Every leaf sits two registers behind the synchronizer, so that the spine
-  // and all eight partitions leave reset in the same cycle.
+  // The synchronizer asserts at once, so its output can fall inside a setup
+  // window. Only the trunk register samples it, and the port flops take the
+  // trunk's output to fall one edge before the leaves reset their units.
   always_ff @(posedge clk) begin
     trunk_rst_n <= sync_rst_n;
   end
 
+  assign port_rst_n = trunk_rst_n;
+
+  // Every leaf sits two registers behind the synchronizer, so that the spine
+  // and all eight partitions leave reset in the same cycle.
   always_ff @(posedge clk) begin
     part_rst_n <= {PARTS{trunk_rst_n}};
     ingress_rst_n <= trunk_rst_n;

@@ -21,7 +21,7 @@ module scupper
 );
 
   // resets
-  logic                           sync_rst_n;
+  logic                           port_rst_n;
   logic [PARTS-1:0]               part_rst_n;
   logic                           ingress_rst_n;
   logic                           decoder_rst_n;
@@ -87,7 +87,7 @@ module scupper
   reset_tree u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
-    .sync_rst_n    (sync_rst_n),
+    .port_rst_n    (port_rst_n),
     .part_rst_n    (part_rst_n),
     .ingress_rst_n (ingress_rst_n),
     .decoder_rst_n (decoder_rst_n),
@@ -98,7 +98,7 @@ module scupper
   ingress_station u_ingress (
     .clk        (clk),
     .rst_n      (ingress_rst_n),
-    .sync_rst_n (sync_rst_n),
+    .sync_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .open       (open),
     .in_valid   (in_valid),
@@ -116,7 +116,7 @@ module scupper
   packet_decoder u_decoder (
     .clk             (clk),
     .rst_n           (decoder_rst_n),
-    .sync_rst_n      (sync_rst_n),
+    .sync_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_kind       (head_kind),
@@ -181,7 +181,7 @@ module scupper
   egress_station u_egress (
     .clk        (clk),
     .rst_n      (egress_rst_n),
-    .sync_rst_n (sync_rst_n),
+    .sync_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .ro_valid   (ro_valid),
     .ro_first   (ro_first),

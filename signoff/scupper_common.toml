@@ -34,7 +34,8 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the reset pin is asynchronous and passes the two-flop synchronizer"
+stages = 3
+reason = "the reset pin is asynchronous and clears only the two-flop synchronizer, whose output only the reset tree's trunk register samples, so every other register takes the assertion after a further stage"
 
 [[crossing]]
 scheme = "other"

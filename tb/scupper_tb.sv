@@ -449,7 +449,7 @@ module scupper_tb;
 
     // reset behaviour
     if (rst_sample !== 1'b1) begin
-      if (armed && reset_edges > 0) begin
+      if (armed && reset_edges > 1) begin
         if (in_ready !== 1'b0) begin
           fail($sformatf("in_ready %b in reset cycle %0d", in_ready, reset_edges + 1));
         end
