@@ -114,6 +114,9 @@ There is one clock, ``clk``, in both modes, with no generated clocks. Each level
 tree, and the top balances its tree to the partitions' register arrivals. The SRAMs are clocked
 early on purpose, about 42 ps before the registers in the partition at SS.
 
+``clk`` may stop in either phase for any time, and the design goes on at the next edge with its
+state kept.
+
 The table gives the insertion delay from the ``clk`` pin to the registers, midway between the
 early and late arrival, as ``make checks-port-clocks`` measures it on each level with extracted
 parasitics. It leaves out the delay of the constraints' driving cell on ``clk`` (4.8 ps at SS

@@ -23,7 +23,8 @@ port                  dir   width  description
 ``in_data``           in    512    row or packet
 ``out_valid``         out   1      an emitted row is offered (register output)
 ``out_ready``         in    1      the row is taken at the rising edge
-``out_first``         out   1      the row is tone 0, line 0 of a symbol (register output)
+``out_first``         out   1      the row is tone 0, line 0 of a symbol, valid only with
+                                   ``out_valid`` (register output)
 ``out_data``          out   512    the emitted row (register output)
 ``err_sync``          out   1      sticky sync error, cleared by reset or a status packet's clear
 ``scan_en``           in    1      scan shift enable
@@ -114,10 +115,10 @@ After reset you send a row with ``in_first`` and then the rest of the symbol, wi
 anywhere between rows. Every block is emitted once its last row has been accepted, as 512 rows in
 input order, and blocks leave in input order. ``out_first`` is high on the first row of block 0
 of each symbol and low on every other row. The emitted values are exactly those of the reference
-model for the block's rows, bank mask and bank count. The latency from a block's last row to its
-first emitted row is not specified.
+model for the block's rows, bank mask and bank count. With ``out_ready`` high, the first row of
+a block leaves no later than 2 x 6,144 / ``LANES`` cycles after its last row is accepted.
 
-``in_ready`` falls in these cases, and you must not rely on its pattern:
+``in_ready`` falls only in these cases, and you must not rely on its pattern within them:
 
 * during reset and until the mask fill after reset ends
 * after the last row of each block, until the block's first update has read its fill powers
@@ -126,9 +127,10 @@ first emitted row is not specified.
   which can be as few as 2 cycles (see Symbol sync)
 * when ``out_ready`` has been low long enough to stop processing
 
-With ``out_ready`` high and rows offered in every cycle, N = 4, a block is emitted every
-``block_cycles`` cycles on average, and ``block_cycles`` times ``LANES`` is at most 6,144 (1,536
-cycles at 4 lanes).
+With ``out_ready`` high and rows offered in every cycle, and up to one mask, one control and one
+status packet between the rows of each block, N = 4, a block is emitted every ``block_cycles``
+cycles on average, and ``block_cycles`` times ``LANES`` is at most 6,144 (1,536 cycles at 4
+lanes).
 
 Requests that meet
 ------------------
@@ -161,9 +163,9 @@ row without ``in_first`` while waiting    After reset or after the last row of a
 reset in mid-traffic                      Every row, packet and emitted row in flight is lost.
                                           The masks return to 0xFFFF, N to 4, ``err_sync`` to 0,
                                           and the decoder waits for ``in_first``.
-first transfer after reset                ``in_ready`` is low in the first cycle after ``rst_n``
-                                          rises and stays low until the mask fill ends, at least
-                                          64 cycles later. The first transfer then taken is
+first transfer after reset                No transfer is taken at the first 64 rising edges after
+                                          ``rst_n`` rises. ``in_ready`` stays low until the mask
+                                          fill ends, and the first transfer then taken is
                                           processed in the reset state.
 iteration count 1                         One update, the safe rule on the fill powers, then the
                                           emit pass.
@@ -195,10 +197,12 @@ Symbol sync
 The decoder is waiting after reset and after the last row of a symbol, and in a symbol
 otherwise. It takes transfers from the input registers in the order in which they were accepted,
 and holds them there during a restart and after the last row of a block, until that block's
-first update has read its fill powers. ``err_sync`` takes the value that a transfer leaves no later
-than 16 cycles after the decoder takes the transfer, and it never shows a value that no prefix of
-the accepted transfers leaves. The input registers hold two transfers, so the decoder has taken a
-transfer once two later transfers have been accepted. Once set, ``err_sync`` stays high until
+first update has read its fill powers. A transfer acts on ``err_sync`` only once the decoder has
+taken it. ``err_sync`` takes the value that a transfer leaves no later than 16 cycles after the
+decoder takes the transfer, and it never shows a value that no prefix of the accepted transfers
+leaves. The input registers hold two transfers, so the decoder has taken a transfer once two later
+transfers have been accepted. When the decoder holds nothing, ``err_sync`` takes a transfer's value
+no later than 16 cycles after the transfer is accepted. Once set, ``err_sync`` stays high until
 reset or a clear.
 
 ===========  ======================  ==========================================================
@@ -218,11 +222,9 @@ Reset
 
 ``rst_n`` must stay low for at least RESET_MIN_CYCLES = 8 cycles with ``clk`` running. Within
 the first 8 rising edges after ``rst_n`` falls, ``in_ready``, ``out_valid`` and ``err_sync`` go
-low. They stay low for the rest of the reset, and ``in_ready`` stays low until the mask fill
-after it ends. Before they fall, a transfer can still complete on
-either port. An input taken then is lost, and a row taken then is a correct row of the
-interrupted stream. You should check neither port from the fall of ``rst_n`` until ``out_valid``
-is low.
+low. Once low, they stay low for the rest of the reset, and ``in_ready`` stays low until the
+mask fill after it ends. Before they fall, a transfer can still complete on either port. An input
+taken then is lost, and a row taken then is a correct row of the interrupted stream.
 
 Partition ports
 ---------------
