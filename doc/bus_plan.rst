@@ -39,8 +39,9 @@ Pass powers and fill powers
 
 Reset
    ``rst_n`` is synchronized by two flops with asynchronous assertion. A trunk register then feeds
-   one leaf register per partition and per spine unit, and each partition registers its reset
-   once more for each of its five units.
+   one leaf register per partition and per spine unit, and the flops behind the top's handshake
+   and ``err_sync`` outputs. Each partition registers its reset once more for each of its five
+   units.
 
 Scan enable
    ``scan_en`` is not registered. A buffer tree carries it to every scan flop and clock gate of
@@ -110,10 +111,9 @@ Three things follow from this split.
   at both ends of its load range, so a real load inside the range moves only the partition's
   segment.
 * The top's clock tree up to each partition's ``clk`` pin, with the spread between its early and
-  late arrival, falls on the spine's side. At the partitions' pins this spread is 22.3 to
-  23.7 ps at FF and 36.4 to 38.7 ps at SS on the block's top, and 24.5 to 26.2 ps and 38.1 to
-  40.9 ps on the derivative's. In the partition's own session it is under 1 ps, the derate on
-  the constraints' driving cell.
+  late arrival, falls on the spine's side. At the partitions' pins on the top this spread is some
+  tens of picoseconds, and in the partition's own session it is under 1 ps, the derate on the
+  constraints' driving cell.
 * ``make checks-port-clocks`` judges the same spine segments, at both corners and in both modes,
   and sums each pin's two shares against its flat slack.
 

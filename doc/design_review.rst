@@ -523,5 +523,5 @@ in every testbench run. Rows 29 and 32 were open in part until findings 40 and 4
      - testbench checks the four outputs low from the second edge of a reset; sign-off
        ``crossings``
      - fixed. A zero-delay testbench cannot show the window, so the bench passed 15 of 15 runs
-       before the mend and after it. ``crossings`` passed with three stages on working layouts of
-       both variants at ``THREADS=8`` (``runs/15_reset_ports.rst``)
+       before the fix and after it. ``crossings`` passed with three stages in the release run of
+       commit ae9046a, in both variants (``runs/15_reset_ports.rst``)

@@ -112,28 +112,29 @@ Clock
 
 There is one clock, ``clk``, in both modes, with no generated clocks. Each level builds its own
 tree, and the top balances its tree to the partitions' register arrivals. The SRAMs are clocked
-early on purpose, about 42 ps before the registers in the partition at SS.
+early on purpose, about 39 ps before the registers in the partition at SS.
 
 ``clk`` may stop in either phase for any time, and the design goes on at the next edge with its
 state kept.
 
 The table gives the insertion delay from the ``clk`` pin to the registers, midway between the
-early and late arrival, as ``make checks-port-clocks`` measures it on each level with extracted
-parasitics. It leaves out the delay of the constraints' driving cell on ``clk`` (4.8 ps at SS
-and 2.7 ps at FF at the top).
+early and late arrival, as ``make checks-port-clocks`` measured it on each level of the block with
+extracted parasitics in the release run of commit ae9046a. It leaves out the delay of the
+constraints' driving cell on ``clk`` (7.9 ps at SS and 4.3 ps at FF at the top). The derivative's
+figures are in its own reports (``build/l4/checks``).
 
 ==========================  ===========================  ===========================
 registers                   SS, min / mean / max (ps)    FF, min / mean / max (ps)
 ==========================  ===========================  ===========================
-top, spine                  403.0 / 419.1 / 443.5        249.2 / 263.2 / 280.1
-top, each partition's mean  433.9 to 447.3               266.6 to 274.7
-top, SRAMs                  353.1 / 396.9 / 406.0        222.4 / 244.1 / 249.3
-partition alone             156.5 / 162.5 / 171.3        89.6 / 95.3 / 103.0
+top, spine                  387.5 / 406.7 / 438.0        246.4 / 259.0 / 286.3
+top, each partition's mean  415.3 to 424.3               256.8 to 268.7
+top, SRAMs                  333.2 / 376.5 / 388.0        217.9 / 239.3 / 249.2
+partition alone             157.2 / 171.5 / 188.2        91.5 / 102.2 / 119.9
 ==========================  ===========================  ===========================
 
 The top's port budgets (425 ps on inputs, 470 ps on outputs) count from the mean arrival at the
 spine's registers. You must therefore clock the neighbouring registers that talk to Scupper-VPC
-as if their edge came 419.1 ps after the edge at the ``clk`` pin at SS and 263.2 ps after it at
+as if their edge came 406.7 ps after the edge at the ``clk`` pin at SS and 259.0 ps after it at
 FF. The registers behind the ports sit close to that mean, as the next table shows. The offset
 is the mean of a group less the spine's mean, and the distance is the largest gap between one
 register of the group and the spine's mean.
@@ -141,14 +142,14 @@ register of the group and the spine's mean.
 ===============  =====  =========  ===============  ===============  ================
 port group       ports  registers  offset, SS (ps)  offset, FF (ps)  distance, SS (ps)
 ===============  =====  =========  ===============  ===============  ================
-``in_*`` inputs  516    1,033      -4.7             -5.2             11.1
-``out_ready``    1      9          +16.1            +5.0             16.8
-``rst_n``        1      2          +6.3             +2.4             6.4
-``scan_in``      8      8          +25.1            +10.2            26.2
-``in_ready``     1      1          +6.9             +3.0             6.9
-``out_*``        514    514        -1.4             +1.6             16.8
-``err_sync``     1      1          +6.4             +2.4             6.4
-``scan_out``     8      8          +2.8             +2.8             21.5
+``in_*`` inputs  516    1,033      -11.1            -4.9             15.1
+``out_ready``    1      9          -1.9             -1.6             10.9
+``rst_n``        1      2          -2.1             -2.4             2.1
+``scan_in``      8      8          +13.5            +5.8             15.6
+``in_ready``     1      1          -2.9             -3.2             2.9
+``out_*``        514    514        +2.9             +2.6             25.5
+``err_sync``     1      1          -4.8             -7.1             4.8
+``scan_out``     8      8          +7.4             +4.8             12.4
 ===============  =====  =========  ===============  ===============  ================
 
 The full tables and the partition's own port groups are in
@@ -401,7 +402,8 @@ The four-lane derivative (``make handoff-l4``, views in ``build/l4/handoff``) is
 same RTL with four lanes in each partition. Its cells keep the names ``scupper_part`` and
 ``scupper``, and its files the names of the table under Hand-off views, so a chip takes one
 variant or the other, never both. The derivative's sign-off levels are ``scupper_l4_part`` and
-``scupper_l4``. It differs from the block only in these items.
+``scupper_l4``. It differs from the block only in these items, with the figures of the release
+run of commit ae9046a.
 
 =====================  ===========================  ===========================
 item                   block (two lanes)            derivative (four lanes)
@@ -415,10 +417,10 @@ M8 and M9 mesh         1.6 um on a 12.096 um pitch  2.0 um on a 6.048 um pitch
 first bump column      ``VDD`` at x = 25 um         ``VDD`` at x = 9.312 um
 block of rows          2,104 cycles                 1,328 cycles
 bus latency            1 cycle on every bus         1 cycle on every bus
-spine's mean clock     419.1 ps at SS, 263.2 ps     458.2 ps at SS, 289.6 ps
+spine's mean clock     406.7 ps at SS, 259.0 ps     429.8 ps at SS, 273.3 ps
 arrival                at FF                        at FF
-partition's mean       162.5 ps at SS, 95.3 ps at   178.1 ps at SS, 106.0 ps
-clock arrival, alone   FF                           at FF
+partition's mean       171.5 ps at SS, 102.2 ps at  169.6 ps at SS, 99.7 ps at
+clock arrival, alone   FF                           FF
 =====================  ===========================  ===========================
 
 The pin order, the layers, the partition's power pins, its placement rules and the clock are

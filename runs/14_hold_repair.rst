@@ -411,3 +411,9 @@ From a clean clone of commit 9e1a289 with an empty ``HOME``, ``.ci/run`` passed 
 subset now runs the flow to GDS before its equivalence and floorplan checks, which read the final
 layout. A first attempt stopped when the disk filled with scratch builds, which were then
 removed.
+
+Release run
+-----------
+
+Release 1.5 also carries the reset fix of ``15_reset_ports.rst``, which records its release run
+(commit ae9046a). The partitions of that run equal those of the record run above byte for byte.

@@ -45,8 +45,9 @@ Layouts
 The fix was taken into new layouts rather than by the functional ECO stage, since a full run of
 both variants at 8 threads takes about ten minutes to GDS. The partitions do not contain the
 changed RTL, and their rebuilt layouts, netlists and views equal the record run's of commit
-c821aea byte for byte (``eco/base.md5``). The tops changed. Sign-off ``slack`` on the working
-layouts of both variants, against the record run of commit c821aea:
+c821aea byte for byte (``eco/base.md5``). The tops changed. Sign-off's ``slack`` and
+``placement`` on the working layouts of both variants, against the record run of commit c821aea
+(wire length from the router's log):
 
 =========================  ==================  ==================  ==================  ==================
 figure                     block, c821aea      block, fixed        derivative,         derivative,
@@ -55,6 +56,52 @@ figure                     block, c821aea      block, fixed        derivative,  
 setup at SS (ps)           +30.0               +22.4               +30.7               +19.3
 hold at FF (ps)            +4.4                +2.3                +2.6                +2.3
 timed endpoints            47,694              47,694              47,694              47,694
+cell area (um2)            6,472.7             6,553.9             6,597.0             6,582.3
+wire length (um)           1,218,830           1,241,123           1,304,660           1,287,358
 =========================  ==================  ==================  ==================  ==================
 
-``eco/base.md5`` was renewed from these layouts.
+``eco/base.md5`` was renewed from these layouts, and ``make eco-test`` passed on them (1,170 s,
+including a rebuild of the top to the same bytes).
+
+Release run
+-----------
+
+The release run of 1.5 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` and
+``make signoff-l4`` beside it, in a fresh clone of commit ae9046a with an empty build folder. Its
+layouts equal the working layouts above byte for byte (``eco/base.md5`` and the derivative's DEF
+files), so the hold traces of ``runs/reports/hold_trace_top_ae9046a_*.txt``, made on the working
+layouts, are the release's. Every level gave SIGNOFF PASS with the release bars, the goals and the
+record check passing:
+
+=========================  ==================  ==================  ==================  ==================
+figure                     block partition     block top           derivative          derivative top
+                                                                   partition
+=========================  ==================  ==================  ==================  ==================
+setup at SS (ps)           +20.3               +22.4               +36.9               +19.3
+hold at FF (ps)            +2.7                +2.25               +2.7                +2.29
+cell area (um2)            4,456.3             6,553.9             5,633.6             6,582.3
+power (mW)                 20.83               195.69              23.55               223.36
+static IR drop             0.49%               1.59%               0.47%               1.72%
+synthesized cells          23,153              25,894              29,920              25,660
+wire length (um)           156,818             1,241,124           189,867             1,287,358
+=========================  ==================  ==================  ==================  ==================
+
+The partitions' figures equal those of the record run of commit c821aea. ``runs/signoff.csv``
+still holds that record run, and the release's top figures lie within its 2% (the block top's
+wire length 1.8% over, its cell area 1.3% over). The block top's hold repair fell from 2,101 to
+1,837 cells. The derivative top's rose from 2,279 to 3,062, nearly all of it on the spine's other
+functional paths (651 to 1,405 cells), which was not traced further. The top I/O class keeps
+about 1,150 to 1,190 cells in every layout.
+
+Every own check passed in both variants: scan shift through every chain, flat timing of both
+modes at both corners, the port clock check, the bus plan, the output loads, the floorplan and
+Vt targets, the four-state run and the egress runs (``runs/reports/own_checks_ae9046a_*.txt``).
+At FF the spine keeps at least +3.5 ps (block) and +2.1 ps (derivative) of hold at the partition
+pins. The shares at a pin sum to between 6.6 ps over and 64.5 ps under its flat slack in the
+block, and between 6.1 ps over and 54.1 ps under in the derivative. The output loads at the top
+lie between 0.51 and 11.64 fF (block) and 0.46 and 10.89 fF (derivative). The bus plan tables
+of *Scupper-VPC Bus Plan* and the clock tables of the integration notes come from this run.
+
+Run times at 8 threads, side by side: ``make signoff`` took 8,364 s and ``make signoff-l4``
+9,713 s, each from an empty build folder through the own checks. Sign-off of each partition
+took 976 s (block) and 1,089 s (derivative), and of each top 3,993 s and 4,570 s.

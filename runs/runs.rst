@@ -398,3 +398,25 @@ area without macros. The record beside each row gives the paths, the cause and t
      - 0
      - 6,472.7 (block spine), 6,597.0 (derivative spine)
      - ``14_hold_repair.rst``
+   * - 37
+     - working layouts of commit 113cfa4 (reset fix) at 8 threads, both variants, with sign-off's
+       ``slack``, ``crossings``, ``sdc``, ``constrained``, ``exceptions`` and ``placement``
+     - route, sign-off checks
+     - +22.4 (block), +19.3 (derivative)
+     - 0
+     - +2.3 (block), +2.3 (derivative)
+     - 0
+     - 0
+     - 6,553.9 (block spine), 6,582.3 (derivative spine)
+     - ``15_reset_ports.rst``
+   * - 38
+     - release 1.5: commit ae9046a from a clean clone, ``make signoff`` and ``make signoff-l4``
+       with ``--release``, ``make faults``, ``make eco-test``, ``make handoff``
+     - sign-off (SIGNOFF PASS at all four levels)
+     - +22.4 (block), +19.3 (derivative)
+     - 0
+     - +2.25 (block), +2.29 (derivative)
+     - 0
+     - 0
+     - 6,553.9 (block spine), 6,582.3 (derivative spine)
+     - ``15_reset_ports.rst``
