@@ -105,3 +105,11 @@ of *Scupper-VPC Bus Plan* and the clock tables of the integration notes come fro
 Run times at 8 threads, side by side: ``make signoff`` took 8,364 s and ``make signoff-l4``
 9,713 s, each from an empty build folder through the own checks. Sign-off of each partition
 took 976 s (block) and 1,089 s (derivative), and of each top 3,993 s and 4,570 s.
+
+``make faults THREADS=8`` ran in the release checkout after both sign-off runs (4,068 s): 47 of
+48 cases passed. ``eco_checks`` failed because it reads the ECO test's netlist, and
+``make eco-test`` had not yet run in that checkout. ``make eco-test`` then passed there (534 s),
+and the case rerun by hand passed (``runs/reports/faults_ae9046a_block.txt``).
+
+``make handoff handoff-sdc-check`` passed in both variants in the release checkout (1,469 s and
+1,389 s at 4 threads): the 12 standalone constraint files of each time like the flow's.
